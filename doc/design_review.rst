@@ -1,0 +1,173 @@
+Clarion-RTR design review
+=========================
+
+The plan was reviewed by reviewers who had only the requirements and the plan.
+They worked concrete cases through it and reported the faults that they could
+show. Each finding below was checked against the plan and the kit, and the plan
+was then changed as the table states. Rows C1 to C4 are cases found afterwards
+by reading the plan, and were handled in the same way.
+
+Testbench runs are named by their ``+test=`` argument. Layout runs are named
+by what they check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - D6 of one flowlet reads its row six cycles after D0, at the edge where
+       D0's write lands, and gets X. Stages 4 to 8 forward only five
+       predecessors, so D0's entry reaches no compare.
+     - serious
+     - Stage 4 also takes the write at the SRAM's port at its read edge. The
+       window is six write-backs, seven with a registered encoder.
+     - ``forward``, with one index at every spacing from 1 to 8 cycles, and 5, 6
+       and 7 flows in round-robin
+   * - R2
+     - Traffic to a hot group reads its replica row in the cycle in which a
+       notification writes it. The congestion byte, the score and the port
+       become X, and the X is stored in the flowlet entry.
+     - serious
+     - The ring node compares the rows and merges the written byte into the
+       stage-4 replica word.
+     - ``replica``, with one group read every cycle while updates to it arrive every cycle
+   * - R3
+     - A forwarded entry replaced the read data but kept the read's check
+       bits, so the check flagged a false error or flipped a good bit.
+     - serious
+     - Only the SRAM word is checked. A forwarded entry skips the check, and an
+       uncorrectable read with no forward counts as invalid and is rewritten
+       clean.
+     - ``ecc``, with spacings 2 to 5 while the stamp changes, single and double
+       errors injected in each field
+   * - R4
+     - Two flows on one index alternate. With the tag in the keep rule each
+       packet finds the other's tag, takes a new path and can overtake its
+       predecessor.
+     - serious
+     - The keep rule uses only the valid bit and the gap. A tag mismatch sets
+       the collision flag and its counter.
+     - ``collide``, in which two interleaved flows keep one path while both are active
+   * - R5
+     - The two-entry north skid closes a four-cycle loop with three entries,
+       so ready held high gives 0.75 decisions a cycle, and a fall of ready can
+       drop a decision.
+     - serious
+     - At least four entries beyond the output register, from a cycle model of
+       the loop.
+     - ``workload`` at 1.0 decisions a cycle, and ``backpressure`` with ready
+       low for 1, 2, 3 and 10 cycles and at random
+   * - R6
+     - The registered ``descN_ready`` stays high for one cycle after the
+       partition stops, so a second descriptor reaches a single south register
+       that still holds the first.
+     - serious
+     - A two-entry skid at each south port. The ring node lowers the
+       partition's ready for exactly one cycle for a route-write bubble.
+     - ``backpressure`` until the output FIFO is full, and ``route`` with
+       route writes under full traffic, every descriptor counted
+   * - R7
+     - A table reload sends a route write every two cycles while each waits up
+       to 16 cycles for a bubble on a ring that cannot stall. Words A and B of
+       one entry landed in different bubbles and mixed two routes.
+     - serious
+     - Both words are written in one bubble, made at once. One route write is
+       outstanding per partition, with a done flit, and ``cfg_ready`` stays
+       low meanwhile.
+     - ``route``, with a full reload under full load on all four ports
+   * - R8
+     - Notification N1 reads the single-port master table at t+1 and writes at
+       t+2, where N2 to another row reads. One access is lost, and the master
+       and the replicas disagree.
+     - serious
+     - Each macro takes at most one notification every two cycles, enforced
+       by ``ntf_ready``, and the interface specification states the rate.
+     - ``notify``, with back-to-back notifications to different rows of one macro
+       and to one word
+   * - R9
+     - After ``tbase_rst_n`` the count restarts near 0. A flowlet last seen at
+       0x5678 reads a gap of 43,416 ticks 50 ns later and takes a new path
+       with packets in flight.
+     - serious
+     - ``time_now`` holds for at least 12 cycles after the synchronized reset
+       and then counts on from its last value, so it never goes backwards. The
+       minimum ``tbase_rst_n`` is four ``tbase_clk`` periods.
+     - ``tbase``, with a gap that spans a time-base reset, and an access in the
+       first cycle after the hold
+   * - R10
+     - The 16-bit stamp wraps. A flowlet idle for 2^16 + 312 ticks reads a gap
+       of 312 and keeps its path.
+     - minor
+     - None in logic, because keeping a path never reorders packets. The stamp
+       position is a register, and the specification states the modular gap.
+     - ``wrap``, with a gap of 2^16 + 10 ticks
+   * - R11
+     - With shift 3, a steady sample of 100 settles at 93 from 0, and a sample
+       of 7 never moves the average.
+     - minor
+     - The shifted difference is rounded away from zero, so any nonzero
+       difference moves the average.
+     - ``notify``, with the update against the reference model over a sweep of
+       samples
+   * - R12
+     - The queue-depth hop over the monitor cannot use M7, which runs
+       north-south. M6 over the 20 um keep-out gives 312 tracks for 513 wires.
+     - minor
+     - An M6 band of about 40 um at the keep-out's x, over the spine and the
+       partitions' south edge, with the M6 straps thinned. The ring and
+       ``time_now`` pass beside the keep-out on M4.
+     - top global route, congestion at the keep-out
+   * - R13
+     - The kit's port-register skew bar reads as 5% or as 30 ps, and the plan
+       had taken 50 ps.
+     - minor
+     - The tree holds the port registers within 30 ps of their mean arrival.
+     - top clock tree, port-register skew, and the sign-off clock check
+   * - R14
+     - For a 6.4 ns time-base reset, a hold of four cycles ended before the
+       Gray register's many-bit change had passed the synchronizer.
+     - minor
+     - Merged into R9, with a minimum reset length and a hold of at least 12
+       cycles.
+     - ``tbase``, with the reset at its minimum length in each phase of
+       ``tbase_clk``, and ``reset``
+   * - C1
+     - Two flows share a flowlet index but go to different groups. The keep
+       took the stored port, so the second flow was sent towards the first
+       one's group.
+     - serious
+     - The entry stores the slot, and a kept flow takes the port and group from
+       its own route entry at that slot.
+     - ``collide``
+   * - C2
+     - Stamps are truncated, so a true gap shorter than the threshold can read
+       as equal to it, and the packet took a new path.
+     - minor
+     - Keep when the stamp gap is at most the threshold. The specification
+       states the one-unit tolerance, and the threshold is programmed at least
+       one unit above the worst path skew.
+     - ``wrap``
+   * - C3
+     - The top's static-drop check might leave out the current of the four
+       partitions and read too low.
+     - serious if confirmed
+     - Open. The sign-off command counts a hardened block at its own run's
+       power by default. The row stays open until the top's report shows the
+       partitions' load.
+     - top sign-off ir
+   * - C4
+     - Candidate rotation could land on invalid slots only, score none and
+       report no route while valid paths existed.
+     - serious
+     - Rotation looks only at valid slots.
+     - ``candidates``
+
+Status
+------
+
+None of the runs in the table has been made yet.

@@ -1,0 +1,675 @@
+Clarion-RTR plan
+================
+
+Clarion-RTR is the flowlet path-selection tile of the switch. It is built in
+ASAP7 for a 1.0 GHz core clock and serves four 400G ports, and the switch
+carries 32 of these tiles for 51.2 Tb/s. Each port has its own partition,
+``rtr_part``, which takes one parsed-header descriptor a cycle, keeps the packet
+on its flowlet's path or picks a new one, and returns one decision a cycle.
+The top level, ``rtr_tile``, holds the four copies of the partition, the
+tile's port registers and the shared units: the master congestion table, the
+configuration decoder and its ring, the queue-depth broadcast and the time
+base.
+
+The formats, the decision rule, the registers, the ordering of colliding
+requests and the resets are given in the interface specification and are not
+repeated here.
+
+Names
+-----
+
+These names are used by the sign-off limits, the constraints and the
+testbench, so they do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Name
+   * - Levels
+     - ``rtr_part`` (hardened, placed four times as ``u_part0`` to ``u_part3``,
+       west to east) and ``rtr_tile``
+   * - Clocks
+     - ``clk`` (core, 1.0 ns) and ``tbase_clk`` (time base, 3.2 ns,
+       asynchronous to ``clk``)
+   * - Resets
+     - ``rst_n`` (``clk`` domain) and ``tbase_rst_n`` (``tbase_clk`` domain),
+       both active low, asynchronous at the tile pins and synchronized inside
+   * - Modes
+     - ``func`` and ``shift`` (scan shift, every clock at 10 ns)
+   * - Sizing parameter
+     - ``CANDIDATES`` in ``rtr_pkg``, default 4, legal 2 to 6, never
+       overridden at an instance
+   * - Bench figures
+     - ``FIGURE decisions_per_port_cycle X`` and ``FIGURE latency_cycles N``,
+       printed by the run ``+test=workload``
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Value
+   * - Core clock
+     - ``clk`` at 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV. Hold is also
+       checked at FF (0.77 V, 0 C).
+   * - Time-base clock
+     - ``tbase_clk`` at 312.5 MHz, asynchronous, sampled as a Gray-coded count
+   * - Clock uncertainty
+     - 30 ps setup, 10 ps hold, in both modes
+   * - Port budgets
+     - 400 ps on the descriptor links (inputs and ``descN_ready``), 450 ps on
+       the decision links (outputs and ``decN_ready``), 550 ps on the east-edge
+       inputs and outputs. Ports are driven by ``BUFx4_ASAP7_75t_R`` and load
+       4 fF.
+   * - Crossings
+     - the Gray-coded time base and the reset inputs within one core period
+   * - Modes
+     - ``func`` and 100 MHz scan shift, with full scan and clock gating
+   * - Partition utilization
+     - 50% at base, 56% in the shrunk revision
+   * - Channels
+     - plain channels of the top at most 12 um wide
+   * - Routing layers
+     - M1 to M5 in the partition, M1 to M7 in the top
+   * - Vt mix
+     - SLVT at most 35% of cells
+   * - Static IR drop
+     - at most 3% per rail, 2% in the partition and 1% in the top, counting
+       3 mW per SRAM macro
+   * - Port-register skew
+     - every port register of the tile within 30 ps of their mean clock arrival
+   * - Throughput
+     - 1.0 decision per port per cycle, sustained
+   * - Latency
+     - at most 11 cycles from the south pins to the north pins, without
+       contention
+   * - Cells
+     - planned 20,000 a partition and 12,000 of the top's own, with a sign-off
+       bar of twice that
+
+Partition
+---------
+
+A partition is a pipeline that never stalls. The edges below are counted from
+the edge at which the tile's south port register accepts the descriptor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 27 65
+
+   * - Edge
+     - Stage
+     - Work
+   * - 1
+     - tile south port register
+     - in the spine, a two-entry skid buffer
+   * - 2
+     - partition input register
+     -
+   * - 3
+     - hash and SRAM addresses
+     - CRC fold of the 5-tuple into index (bank 3 bits, row 7 bits) and tag.
+       The flowlet, route and replica reads start.
+   * - 4
+     - read registers
+     - flowlet word after the eight-way bank mux, route words, replica word
+   * - 5
+     - candidate fields
+     - ``CANDIDATES`` slots, the queue depth of each candidate's port from
+       ``qd_depth`` and its congestion byte. SEC-DED check and correction of
+       the flowlet word read from the SRAM.
+   * - 6
+     - scores
+     - hop weight times local plus remote congestion, with the bias of the
+       non-minimal slots
+   * - 7
+     - best candidate
+     - minimum tree, lowest slot wins a tie
+   * - 8
+     - decide and write back
+     - keep or choose the path with the entry read or forwarded, and write the
+       entry back with this descriptor's tag, stamp and slot
+   * - 9
+     - tile north port register
+     - decision from the partition's output FIFO
+
+The tag takes no part in the keep rule. Two active flows that share an index
+share one slot, which keeps both in order, and the mismatch only sets the
+collision flag and its counter.
+
+The flowlet table is a read-modify-write pipeline over eight
+``fakeregfile_128x64`` banks. A descriptor that follows its own flowlet on the
+next cycle must see the entry just written, so stages 4 to 8 forward the
+write-backs that the SRAM read missed (see the forwarding window below). The
+forward from the last write-back into the tag and gap compare of stage 8 closes
+in one cycle, on read data registered after the bank mux. A read of the row
+written in the same cycle returns X in our SRAM model, so any unforwarded use
+of it fails the testbench.
+
+SEC-DED checks and corrects only the word read from the SRAM. A forwarded entry
+carries a forwarded bit, which skips the check and clears the read's error
+flags. An uncorrectable read with no forward counts as an invalid entry, and
+its write-back stores a clean entry.
+
+Every valid/ready hop between registers is sized for its registered-ready round
+trip, so a link runs at one transfer a cycle with ready high and loses nothing
+when ready falls. The sizes are derived below.
+
+A route entry is a table A word and a table B word. Both are written in one
+cycle in which the partition takes no descriptor, because the table is
+single-port. The ring node stages one entry and lowers ``desc_ready`` for
+exactly one cycle to make that bubble at once. The node holds one route write
+at a time and returns a done flit. Under full load each route entry written
+costs one decision slot at that port.
+
+Replica writes use the write port of the two-port macros and take no cycle from
+traffic. When the ring writes the row that stage 3 reads in the same cycle, the
+node merges the written byte into that descriptor's stage-4 replica word.
+
+After reset each partition clears its flowlet, replica and route tables in 256
+cycles with ``desc_ready`` low.
+
+Top units
+---------
+
+- South port registers, a two-entry skid buffer for each descriptor link.
+- North port registers, with a buffer of at least four entries beyond the
+  output register for each decision link.
+- Queue-depth broadcast. ``qd_depth`` is registered at the east edge and
+  re-registered once under each partition, so that no path from a vector
+  register to a partition pin is longer than about 150 um. The west copies lag
+  the east ones by up to four cycles, as the interface specification states.
+- Master congestion table in two ``fakeram7_256x32``, slots 0 to 3 in the first
+  and 4 to 7 in the second, one 32-bit word per group. A notification is one
+  read cycle and one write cycle, with a forward to a following update of the
+  same word, and the new byte goes on the ring to every replica. Each macro
+  takes at most one notification every two cycles, which ``ntf_ready``
+  enforces from a register.
+- Configuration decoder. It parses packets from ``cfg_*``, writes tile
+  registers, sends table and register writes on the ring, returns read data on
+  ``cfg_rsp_*``, and keeps at most one route write outstanding per partition
+  with ``cfg_ready`` low meanwhile.
+- Ring. One flit a cycle from the top through ``u_part3``, ``u_part2``,
+  ``u_part1`` and ``u_part0`` and back, a register in every hop.
+  Configuration writes and congestion updates share it by arbitration at the
+  top.
+- Time base. A 24-bit counter in the ``tbase_clk`` domain, registered in Gray
+  code, synchronized bit by bit into ``clk``, converted to binary and sent
+  along the spine as ``time_now``. A tick is 3.2 ns.
+- Reset synchronizers for both domains, and a pipelined reset tree to the
+  partitions.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Count
+     - Macro
+     - Ports
+     - Size (um)
+   * - flowlet banks
+     - 8 per partition
+     - ``fakeregfile_128x64``
+     - 1R1W
+     - 8.36 x 33.6
+   * - congestion replica
+     - 2 per partition
+     - ``fakeregfile_128x64``
+     - 1R1W
+     - 8.36 x 33.6
+   * - route tables A and B
+     - 2 per partition
+     - ``fakeram_256x64``
+     - 1RW
+     - 16.72 x 42.0
+   * - master congestion
+     - 2 in the top
+     - ``fakeram7_256x32``
+     - 1RW
+     - 8.36 x 42.0
+
+That is 48 macros in the partitions and 2 in the top. Each sits behind a
+wrapper. The project writes its own simulation model of ``fakeregfile_128x64``,
+because the kit's model has other ports. The macros' Liberty views are typical
+only, so the constraints put a 10% derate on them, and every timing figure
+through a macro is an estimate. Their pins are on the west edge on M4, and
+their obstructions reach M4.
+
+Floorplan
+---------
+
+The tile is a wide rectangle. The four partitions stand in a row, all in R0,
+above a spine along the south edge. A north strip holds the decision port
+registers, and an east column holds the shared units and the master table
+beside the east-edge pins. The sizes below are first estimates, to be set from
+the first synthesis.
+
+.. code-block:: text
+
+   y (um)
+    150  +---------------------------------------------------+------+
+         | north strip, decision port registers              |      |
+    140  |  +---------+ +---------+ +---------+ +---------+  |      |
+         |  | u_part0 | | u_part1 | | u_part2 | | u_part3 |  | east |
+         |  |    R0   | |    R0   | |    R0   | |    R0   |  |column|
+         |  |130 x 110| |         | |         | |         |  |      |
+     30  |  +---------+ +---------+ +---------+ +---------+  |      |
+         | spine              [keep-out]                     |      |
+      0  +-----------------------------+---------------------+------+
+                                  clk, rst_n
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - tile
+     - 610 x 150
+     - the shrunk revision is 610 x 138
+   * - partition
+     - 130 x 110
+     - four in a row, all R0, 98 um high in the shrunk revision
+   * - channel
+     - 10 (12 at most)
+     - between partitions and before the east column
+   * - spine
+     - 30 high
+     - south port registers, queue-depth copies, ring and ``time_now`` hops,
+       reset tree
+   * - north strip
+     - 8 high
+     - north port registers and their buffers
+   * - east column
+     - 45 wide
+     - east-edge registers, master table, notification unit, configuration
+       decoder, time base
+   * - monitor keep-out
+     - 20 x 20
+     - in the spine, centred under the channel between ``u_part1`` and
+       ``u_part2``, with a placement blockage and routing blockages on M1 to M5
+   * - M6 band
+     - about 40 high
+     - at the keep-out's x, over the spine and the south edge of ``u_part1``
+       and ``u_part2``, with the top's M6 straps thinned
+
+The chip team places a 20 x 20 um process and voltage monitor in the keep-out.
+It takes no cells and no routing below M6. The queue-depth hop from
+``u_part2``'s copy to ``u_part1``'s must cross it, and only M6 can carry it,
+because M1 to M5 are blocked there and M7 runs north-south. The ring and
+``time_now`` pass beside the keep-out on M4.
+
+Inside a partition the data flows from south to north. A logic band along the
+south edge takes the descriptor, the ring and the 512 queue-depth pins, and
+holds the hash, the candidate multiplexers and the scores. The eight flowlet
+banks stand in the west half in two rows of four, as mirrored pairs that face a
+shared pin channel, with the bank mux and the forwarding logic beside them. The
+route and replica pairs stand in the east half, facing the candidate logic. The
+decision stage and the output FIFO sit near the north edge, under the decision
+pins.
+
+The shrunk revision takes a north strip of 12 um from the partition and the
+same height from the tile. Every macro, and every east and west pin of the
+tile, therefore lies below the shrunk north edge from the base floorplan on,
+and the strip holds standard cells only. The two revisions then share macro
+places and every south, east and west pin, and the north pins keep their
+order. The RTL and netlist stay frozen, so the shrunk partition must be
+equivalent to the base one, and all four placements still use one partition.
+
+Clocking and resets
+-------------------
+
+- ``clk`` enters at the south centre of the tile. The top's tree balances its
+  own registers against the partitions' clock pins, using the insertion delay
+  in the partitions' timing views.
+- The tile's port registers are held within 30 ps of their mean arrival.
+  This is the tighter reading of the kit's bar of 5% or 30 ps.
+- ``tbase_clk`` feeds only the time-base counter and its Gray register in the
+  east column. The Gray bits cross into ``clk`` through two-flop
+  synchronizers. The constraints bound each crossing by the maximum delay of
+  the targets instead of a false path, so that the bits of one count arrive
+  within one ``clk`` cycle of each other.
+- Resets are synchronous inside, because no ASAP7 scan flop has an
+  asynchronous reset. Each reset pin goes through a synchronizer of its own
+  domain, and ``rst_n`` then runs through a pipelined tree to the partitions.
+  Their minimum lengths are given in the interface specification, Resets.
+
+Scan and clock gating
+---------------------
+
+- Full scan. Every flop is a scan flop, and the scan ports stand in the RTL of
+  both levels.
+- A partition has four chains, and the tile has sixteen, each of which passes
+  through one partition chain. The top's own flops are stitched into the same
+  sixteen chains.
+- The chains are stitched by location after the first global placement.
+- Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper
+  ``rtr_clock_gate``, with their test enable on ``scan_en``, so every gate is
+  open in shift.
+- In ``shift`` every clock runs at 10 ns (100 MHz).
+
+Power
+-----
+
+- The partition's grid runs on M1 to M5 and ends on M5 straps, which are its
+  supply pins.
+- The top runs M6 and M7 over the whole tile, joins the partitions' M5 straps
+  by a macro grid, and its supply pins are on M7.
+- The static drop of 3% per rail is shared as 2% in the partition and 1% in
+  the top, counting 3 mW per SRAM macro.
+- Over the keep-out the top's M6 straps are thinned to leave the M6 band to
+  signals.
+
+Derivations
+-----------
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+Utilization counts standard cells with taps, without fill or decap, plus the
+macros, over the core. The cell area is an estimate of 0.15 um2 a cell, which
+assumes one scan flop (``SDFHx1``, 0.36 um2) in four cells and about 0.085 um2
+for the rest. The first synthesis replaces it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Partition (um2)
+     - Top's own (um2)
+   * - flowlet and replica macros, 10 x 8.36 x 33.6
+     - 2,809
+     -
+   * - route macros, 2 x 16.72 x 42.0
+     - 1,404
+     -
+   * - master table, 2 x 8.36 x 42.0
+     -
+     - 702
+   * - cells (estimate: 20,000 and 12,000 at 0.15 um2)
+     - 3,000
+     - 1,800
+   * - total
+     - 7,213
+     - 2,502
+   * - core at 50%
+     - 14,427 (130 x 111)
+     -
+   * - outline
+     - 130 x 110, 50.4%
+     - tile less partitions, 34,300
+   * - shrunk, 12 um less
+     - 130 x 98, 56.6%
+     -
+
+The top is sized by its wiring and pins rather than its cells, so its own
+area is used at under 10%.
+
+The tile is 5 + 4 x 130 + 4 x 10 + 45 = 610 um wide and 30 + 110 + 8 + 2 = 150
+um high, with 5 um at the west edge and 2 um of margin at the north edge.
+
+Pins per edge
+~~~~~~~~~~~~~
+
+Pins on the south and north edges are on the vertical layers M3 (36 nm pitch)
+and M5 (48 nm), and pins on the east and west edges on M4 (48 nm, horizontal).
+The counts are signal pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Length (um)
+     - Pins
+     - Tracks
+     - Tracks per pin
+   * - tile south
+     - 610
+     - 714 (4 x 178, ``clk``, ``rst_n``)
+     - 12,708 on M5
+     - 17.8
+   * - tile north
+     - 610
+     - 392 (4 x 98)
+     - 12,708 on M5
+     - 32.4
+   * - tile east
+     - 138 below the shrunk north edge
+     - 668
+     - 2,875 on M4
+     - 4.3
+   * - tile west
+     - 138
+     - 33 (``scan_en``, 16 in, 16 out)
+     - 2,875 on M4
+     - 87
+   * - partition south
+     - 130
+     - 889
+     - 3,611 on M3, 2,708 on M5
+     - 7.1 on both
+   * - partition north
+     - 130
+     - 98
+     - 2,708 on M5
+     - 27.6
+
+The partition's south edge holds ``desc_*`` (178), ``qd_depth`` (512),
+``time_now`` (24), both ring ports (162), ``part_id`` (2), scan (9), ``clk`` and
+``rst_n``. Spread over M3 and M5 that is a pin every seven tracks. The
+descriptor pins of one port stand under their partition, 178 in 130 um.
+
+The east edge is the tightest. Its 668 pins (``qd_valid`` and ``qd_depth``
+513, ``ntf_*`` 21, ``cfg_*`` 67, ``cfg_rsp_*`` 65, ``tbase_clk`` and
+``tbase_rst_n``) must lie below the shrunk north edge. On M4 alone a pin every
+four tracks fills 128 um of the 138 um, so we spread them over M4 and M6 (64
+nm), which halves that span, and place ``qd_*`` nearest the spine.
+
+Latency
+~~~~~~~
+
+The tile's south port register accepts at edge 1 and the north port register
+is loaded at edge 9 (see the pipeline table). The north link accepts at edge 10
+at the earliest, so the latency is 9 cycles against the limit of 11, and two
+stages are held in reserve for timing closure. The interface specification,
+Throughput and latency, gives the figure that the testbench checks.
+
+Flowlet forwarding window
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Descriptor D reads its flowlet row at edge 3 and writes the entry back at edge
+9 (the write-back register loads at edge 8 and drives the SRAM's write port).
+The read at edge 3 misses every write that reaches the SRAM at or after that
+edge, so a predecessor up to six cycles ahead is missed. The row written at the
+read edge itself reads as X and counts as missed. A registered encoder before
+the write port would make the window seven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Predecessor ahead by
+     - Caught at
+     - Source
+   * - 1 cycle
+     - stage 8
+     - the previous write-back, forwarded into the tag and gap compare
+   * - 2, 3, 4 cycles
+     - stages 7, 6, 5
+     - the write-back of that cycle, when the index matches
+   * - 5 cycles
+     - stage 4
+     - the write-back of that cycle
+   * - 6 cycles
+     - stage 4
+     - the write taken by the SRAM at this descriptor's read edge
+   * - 7 or more
+     - the SRAM read
+     -
+
+Each stage replaces its carried entry, so the latest predecessor wins. With a
+registered encoder, stage 4 also takes the write held in the encoder register.
+
+FIFO and skid depths
+~~~~~~~~~~~~~~~~~~~~
+
+Every ready is driven from a register, so a sender sees a fall of ready one
+cycle late. The buffers are sized from those loops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Buffer
+     - Depth
+     - Reason
+   * - tile south port
+     - 2
+     - ``descN_ready`` is registered and stays high for one cycle after the
+       partition stops, so one more descriptor arrives with the first still
+       held
+   * - partition output FIFO
+     - about 12
+     - seven descriptors in flight from edge 2 to edge 8, which the pipeline
+       cannot hold back, plus the round trip of the registered ``desc_ready``
+       and the tile's skid, so that the FIFO also refills before it runs dry
+       when ``dec_ready`` returns
+   * - tile north port
+     - at least 4 beyond the output register
+     - the loop from a slot freed at the north pins to the next decision is
+       four cycles long, and a two-entry skid gives 0.75 decisions a cycle.
+       The exact count follows from a cycle model of the loop.
+
+The testbench shows 1.0 decisions a cycle with ``decN_ready`` held high, and
+no loss or duplicate with it low for 1, 2, 3 and 10 cycles and at random.
+
+Spine wiring and the M6 band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Wires
+     - Tracks
+   * - spine, 30 um on M2, M4 and M6
+     - 513 queue depth, 162 ring, 24 ``time_now``
+     - 833 + 625 + 468 = 1,926
+   * - the keep-out, 20 um of M6
+     - 513
+     - 312
+   * - the M6 band, 40 um
+     - 513
+     - 625 before straps
+
+The keep-out's own height gives only 312 M6 tracks for 513 wires, which is why
+the band reaches 10 um over the partitions' south edge. Even then the band is
+82% full before straps, so the top's M6 straps are thinned there and the
+top's global route is checked for overflow at the keep-out.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 0.70 V (typical)
+     - At 0.63 V (SS)
+     - SRAM load
+   * - partition, from its M5 straps to its cells
+     - 2%
+     - 14 mV
+     - 12.6 mV
+     - 12 x 3 mW = 36 mW
+   * - top, from its M7 pins to the partitions' straps and its own cells
+     - 1%
+     - 7 mV
+     - 6.3 mV
+     - 2 x 3 mW, and the four partitions' whole load
+   * - tile
+     - 3%
+     - 21 mV
+     - 18.9 mV
+     - 150 mW of SRAM
+
+The two drops add because they are in series. The partition's check feeds its
+grid at its M5 straps as ideal sources, and the top's check ends at those
+straps. A cell in a partition sees the top's drop at the strap plus the
+partition's drop below it. The top's check must therefore carry the current of
+the four partitions as well as its own, or it reads too low. The cell power
+comes from the activity of the ``+test=workload`` run.
+
+Timing across the partition boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition pin but ``qd_depth`` is registered at both ends, so a path
+from a top register to a partition register is one period split between the
+two levels. The partition is closed alone with an input and output delay at
+its pins. The top is timed with the partition's timing views, whose arcs
+carry the inside of the path, and a flat run across the hierarchy checks the
+sum. ``qd_depth`` feeds the candidate multiplexers directly, so it needs a
+short input delay, and its top register is placed under the partition.
+
+The values below are estimates until the constraints fix them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition pins
+     - Input or output delay (estimate)
+     - Left inside the partition
+   * - registered inputs (``desc_*``, ``dec_ready``, ``ring_in_*``,
+       ``time_now``, ``rst_n``)
+     - 600 ps input
+     - 370 ps to the input register
+   * - registered outputs (``desc_ready``, ``dec_valid``, ``dec_data``,
+       ``ring_out_*``)
+     - 600 ps output
+     - 370 ps from the output register
+   * - ``qd_depth``
+     - 200 ps input
+     - 770 ps through the 128-way multiplexer to the stage-5 register
+
+The left-over figures are the period less the delay and the 30 ps setup
+uncertainty.
+
+Changes after the design review
+-------------------------------
+
+The plan was reviewed by reviewers who had only the requirements and the plan.
+Their findings and the fixes are in the Clarion-RTR design review. Three of
+the fixes changed the interface:
+
+- The flowlet entry stores the slot of the chosen path instead of its port and
+  group, and a kept flow takes the port and group from its own route entry at
+  that slot. The freed bits widen the tag to 37 bits, taken from the 64-bit
+  CRC (interface specification, Hash and Flowlet entry).
+- The keep rule takes a gap of at most the threshold, and the specification
+  states the one-unit tolerance of the truncated stamps (interface
+  specification, Decision rule).
+- Candidate rotation looks only at valid slots, so a valid path is never
+  passed over for invalid ones (interface specification, Decision rule).
+
+Checks of our own
+-----------------
+
+The sign-off command does not measure these, so project scripts do:
+
+- partition utilization, channel width and the SLVT share
+- north pin order, and identity of the south, east and west pins between the
+  revisions
+- flat timing across the hierarchy
+- clock-tree skew and insertion delay at the tile's port registers
+- a scan shift simulation through every chain
+- a four-state simulation in which no control output is unknown after reset
+- the cell count against 20,000 a partition and 12,000 in the top
