@@ -136,6 +136,19 @@ Every input but ``qd_depth`` and every output is registered at the partition's
 boundary. ``qd_depth`` feeds the candidate multiplexers directly, so the tile
 drives it from a register placed under the partition.
 
+The two links between the tile and a partition differ because of where their
+ready is registered.
+
+- Descriptor link. ``desc_ready`` is a partition register. A descriptor is
+  transferred at each edge where ``desc_valid`` and ``desc_ready`` are both
+  high, and the tile holds it until then.
+- Decision link. The partition registers ``dec_ready`` at its boundary, so it
+  sees the tile's ready one cycle late. Every cycle with ``dec_valid`` high
+  carries one decision, which the tile always takes. The partition raises
+  ``dec_valid`` at an edge only if ``dec_ready`` was high at the edge before,
+  as seen in its boundary register. The tile lowers ``dec_ready`` early
+  enough to hold the two decisions that can still arrive.
+
 Data formats
 ------------
 
