@@ -1,0 +1,52 @@
+include = "signoff/rtr_tile.limits.toml"
+design = "designs/rtr_tile.json"
+
+[files]
+synth = "build/rtr_tile/1_synth.v"
+def = "build/rtr_tile/6_final.def"
+gds = "build/rtr_tile/6_final.gds"
+
+# PARTITION
+[[macro]]
+name = "rtr_part"
+lef = "build/rtr_part/views/rtr_part.lef"
+gds = "build/rtr_part/6_final.gds"
+lib = { slow = "build/rtr_part/views/rtr_part_ss.lib", typical = "build/rtr_part/views/rtr_part_tt.lib", fast = "build/rtr_part/views/rtr_part_ff.lib" }
+
+# MEMORIES
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rtr_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rtr_tile.shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Flops are swapped for scan flops after the floorplan and chained by location after global placement, so the RTL only ties the scan outputs."
+
+# POWER
+[power]
+mode = "func"
+
+# TARGETS
+[[goal]]
+figure = "placed_cells"
+max = 12000
