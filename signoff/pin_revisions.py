@@ -1,0 +1,54 @@
+import os
+import re
+import sys
+
+
+def statements(text, section):
+    match = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
+    if not match:
+        raise SystemExit(f"no {section} section")
+    return [s.strip() for s in match.group(1).split(";") if s.strip().startswith("-")]
+
+
+def read(path):
+    if not os.path.exists(path):
+        raise SystemExit(f"{path} is missing")
+    with open(path) as file:
+        text = file.read()
+    die = [int(v) for v in re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+    pins = {}
+    for statement in statements(text, "PINS"):
+        name = statement.split()[1]
+        if re.search(r"\+\s*USE\s+(POWER|GROUND)", statement):
+            continue
+        shapes = tuple(re.findall(r"\+\s*LAYER\s+(\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement))
+        places = tuple(re.findall(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", statement))
+        if not places:
+            raise SystemExit(f"{path}: pin {name} is not placed")
+        pins[name] = (shapes, places)
+    return die, pins
+
+
+def side(die, pin):
+    x, y = int(pin[1][0][0]), int(pin[1][0][1])
+    distances = {"west": x - die[0], "south": y - die[1], "east": die[2] - x, "north": die[3] - y}
+    return min(distances, key=distances.get)
+
+
+# South, east and west pins keep their exact shapes and places; north pins keep their order.
+failures = 0
+for base_path, shrunk_path in zip(sys.argv[1::2], sys.argv[2::2]):
+    base_die, base = read(base_path)
+    shrunk_die, shrunk = read(shrunk_path)
+    moved = [name for name, pin in base.items() if side(base_die, pin) != "north" and shrunk.get(name) != pin]
+    added = sorted(set(shrunk) - set(base))
+    base_north = sorted((int(pin[1][0][0]), name) for name, pin in base.items() if side(base_die, pin) == "north")
+    shrunk_north = sorted((int(pin[1][0][0]), name) for name, pin in shrunk.items() if side(shrunk_die, pin) == "north")
+    reordered = [b for (_, b), (_, s) in zip(base_north, shrunk_north) if b != s]
+    if len(base_north) != len(shrunk_north):
+        reordered.append(f"{len(base_north)} north pins against {len(shrunk_north)}")
+    for label, items in (("south, east and west pins moved", moved), ("pins added", added), ("north pins out of order", reordered)):
+        print(f"{'PASS' if not items else 'FAIL'}  {shrunk_path}: {len(items)} {label} {items[:8]}")
+        failures += bool(items)
+print("PIN REVISIONS PASS" if failures == 0 else f"PIN REVISIONS FAIL: {failures}")
+sys.exit(1 if failures else 0)

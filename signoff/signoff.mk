@@ -1,0 +1,58 @@
+# OWN CHECKS
+OWN_CHECKS      = build/signoff_checks
+SHRUNK_PART_DEF ?= build/rtr_part_shrink/6_final.def
+SHRUNK_TILE_DEF ?= build/rtr_tile_shrink/6_final.def
+
+# FLOORPLAN AND SCAN TARGETS
+LEVEL    ?= rtr_part
+DEF      ?= build/$(LEVEL)/3_place.def
+SETTINGS ?= flow/$(LEVEL)/config.mk
+
+.PHONY: floorplan-check
+floorplan-check:
+	LEVEL=$(LEVEL) DEF=$(DEF) SETTINGS=$(SETTINGS) openroad -exit -no_init signoff/floorplan.tcl
+
+.PHONY: floorplan-final
+floorplan-final:
+	$(MAKE) --no-print-directory floorplan-check LEVEL=rtr_part DEF=build/rtr_part/6_final.def
+	$(MAKE) --no-print-directory floorplan-check LEVEL=rtr_tile DEF=build/rtr_tile/6_final.def
+
+# FLAT TIMING
+# Both levels' final netlists with each partition's parasitics under its instance, one corner a session.
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(OWN_CHECKS)
+	@failed=0; for mode in func shift; do for corner in SS FF; do \
+	  MODE=$$mode CORNER=$$corner sta -no_init -exit signoff/flat_timing.tcl \
+	    > $(OWN_CHECKS)/flat-$$mode-$$corner.log 2>&1 || failed=1; \
+	  grep -E "^(PASS|FAIL|FLAT|insertion|Error)" $(OWN_CHECKS)/flat-$$mode-$$corner.log; \
+	done; done; exit $$failed
+
+# GATE-LEVEL SIMULATION
+.PHONY: scan-shift four-state
+scan-shift:
+	tools/netlist_sim.sh scan rtr_part
+	tools/netlist_sim.sh scan rtr_tile
+
+four-state:
+	tools/netlist_sim.sh reset rtr_part
+	tools/netlist_sim.sh reset rtr_tile
+
+# CELLS AND PINS
+.PHONY: slvt-share pin-revisions
+slvt-share:
+	python3 signoff/slvt_share.py build/rtr_part/6_final.def build/rtr_tile/6_final.def
+
+pin-revisions:
+	python3 signoff/pin_revisions.py build/rtr_part/6_final.def $(SHRUNK_PART_DEF) \
+	  build/rtr_tile/6_final.def $(SHRUNK_TILE_DEF)
+
+# Every check runs, and the target fails if any of them did.
+OWN_CHECK_TARGETS = floorplan-final flat-timing scan-shift four-state slvt-share pin-revisions
+
+.PHONY: signoff-checks
+signoff-checks:
+	@failed=""; for target in $(OWN_CHECK_TARGETS); do \
+	  echo "=== $$target"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"

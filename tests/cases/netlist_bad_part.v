@@ -1,0 +1,36 @@
+module rtr_part (clk, rst_n, desc_valid, desc_ready, desc_data, dec_valid, dec_ready, dec_data, qd_depth, time_now,
+  ring_in_valid, ring_in_data, ring_out_valid, ring_out_data, part_id, scan_en, scan_in, scan_out);
+  input clk, rst_n, desc_valid, dec_ready, ring_in_valid, scan_en;
+  input [175:0] desc_data;
+  input [511:0] qd_depth;
+  input [23:0] time_now;
+  input [79:0] ring_in_data;
+  input [1:0] part_id;
+  input [3:0] scan_in;
+  output desc_ready, dec_valid, ring_out_valid;
+  output [95:0] dec_data;
+  output [79:0] ring_out_data;
+  output [3:0] scan_out;
+  wire [11:0] q;
+  SDFHx1_ASAP7_75t_R ff0 (.QN(q[0]), .D(rst_n), .SE(scan_en), .SI(scan_in[0]), .CLK(clk));
+  SDFHx1_ASAP7_75t_R ff1 (.QN(q[1]), .D(rst_n), .SE(scan_en), .SI(q[0]), .CLK(clk));
+  SDFHx1_ASAP7_75t_R ff2 (.QN(q[2]), .D(rst_n), .SE(scan_en), .SI(q[1]), .CLK(clk));
+  assign scan_out[0] = q[2];
+  SDFHx1_ASAP7_75t_R ff3 (.QN(q[3]), .D(desc_valid), .SE(scan_en), .SI(scan_in[1]), .CLK(clk));
+  SDFHx1_ASAP7_75t_R ff4 (.QN(q[4]), .D(desc_valid), .SE(scan_en), .SI(q[3]), .CLK(clk));
+  SDFHx1_ASAP7_75t_R ff5 (.QN(q[5]), .D(q[5]), .SE(scan_en), .SI(q[4]), .CLK(clk));
+  assign scan_out[1] = q[5];
+  SDFHx1_ASAP7_75t_R ff6 (.QN(q[6]), .D(desc_valid), .SE(scan_en), .SI(scan_in[2]), .CLK(clk));
+  SDFHx1_ASAP7_75t_R ff7 (.QN(q[7]), .D(desc_valid), .SE(scan_en), .SI(1'b0), .CLK(clk));
+  SDFHx1_ASAP7_75t_R ff8 (.QN(q[8]), .D(desc_valid), .SE(scan_en), .SI(q[7]), .CLK(clk));
+  assign scan_out[2] = q[8];
+  SDFHx1_ASAP7_75t_R ff9 (.QN(q[9]), .D(desc_valid), .SE(scan_en), .SI(scan_in[3]), .CLK(clk));
+  SDFHx1_ASAP7_75t_R ff10 (.QN(q[10]), .D(desc_valid), .SE(scan_en), .SI(q[9]), .CLK(clk));
+  SDFHx1_ASAP7_75t_R ff11 (.QN(q[11]), .D(desc_valid), .SE(scan_en), .SI(q[10]), .CLK(clk));
+  assign scan_out[3] = q[11];
+  assign desc_ready = q[0];
+  assign dec_valid = q[1];
+  assign ring_out_valid = q[5];
+  assign dec_data = 96'd0;
+  assign ring_out_data = 80'd0;
+endmodule
