@@ -1,0 +1,23 @@
+{
+  "top": "rtr_part",
+  "files": ["rtl/rtr_pkg.sv", "rtl/lib/*.sv", "rtl/part/*.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "rtr_tile_tb",
+    "files": ["rtl/tile/*.sv", "model/rtr_model_pkg.sv", "tb/rtr_tile_tb.sv"],
+    "inc": ["tb", "tests/cases"],
+    "data": [],
+    "instance": "dut.u_part0",
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rtr_model_pkg.sv",
+  "macros": ["fakeregfile_128x64", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/rtr_part/config.mk", "sdc": ["constraints/rtr_part.func.sdc", "constraints/rtr_part.shift.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

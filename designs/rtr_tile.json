@@ -1,0 +1,26 @@
+{
+  "top": "rtr_tile",
+  "files": ["rtl/rtr_pkg.sv", "rtl/lib/*.sv", "rtl/part/*.sv", "rtl/tile/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "tbase_clk", "period_ns": 3.2, "target_ns": 3.2}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "tbase_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "rtr_tile_tb",
+    "files": ["model/rtr_model_pkg.sv", "tb/rtr_tile_tb.sv"],
+    "inc": ["tb", "tests/cases"],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rtr_model_pkg.sv",
+  "macros": ["rtr_part", "fakeregfile_128x64", "fakeram_256x64", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/rtr_tile.func.sdc", "constraints/rtr_tile.shift.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
