@@ -17,7 +17,7 @@
   "model": "model/rtr_model_pkg.sv",
   "macros": ["fakeregfile_128x64", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/rtr_part/config.mk", "sdc": ["constraints/rtr_part.func.sdc", "constraints/rtr_part.shift.sdc"]},
+  "flow": {"config": "flow/rtr_part/config.mk", "sdc": ["constraints/rtr_part.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }

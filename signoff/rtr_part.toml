@@ -24,6 +24,24 @@ sdc = ["constraints/rtr_part.func.sdc"]
 name = "shift"
 sdc = ["constraints/rtr_part.shift.sdc"]
 
+# PORT BUDGETS
+# The plan's budgets across the partition boundary. qd_depth has no input register inside, so its outside
+# share is short; scan_en is held in functional mode and gets the whole shift period.
+[[timing.port]]
+name = "qd_depth*"
+input_ns = [0.0, 0.20]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
