@@ -1,0 +1,910 @@
+  // COMMON TEST STEPS
+  task automatic traffic_on(int percent);
+    for (int p = 0; p < 4; p++) begin
+      generator_on[p]  = 1;
+      offer_percent[p] = percent;
+    end
+  endtask
+
+  task automatic pools_on(logic [7:0] groups [$], int flows, int hot, int hot_share);
+    for (int p = 0; p < 4; p++) begin
+      fill_pool(p, flows, groups);
+      hot_flows[p]   = hot;
+      hot_percent[p] = hot_share;
+    end
+  endtask
+
+  task automatic read_all_counters();
+    cfg_packet packet;
+    for (int p = 0; p < 4; p++)
+      for (int a = int'(PREG_DECISIONS); a <= int'(PREG_NO_ROUTE); a++)
+        packet = cfg_read(p, a);
+    wait_done(packet);
+  endtask
+
+  task automatic set_flowlet(int threshold, int resolution);
+    write_all_parts(int'(PREG_FLOWLET), {44'd0, 4'(resolution), 16'(threshold)});
+  endtask
+
+  task automatic set_score(int min_hops, int other_hops, int bias);
+    write_all_parts(int'(PREG_SCORE), {48'd0, 8'(bias), 1'b0, 3'(other_hops), 1'b0, 3'(min_hops)});
+  endtask
+
+  task automatic set_ewma(int shift);
+    cfg_packet packet;
+    packet = cfg_write(int'(TARGET_TILE), int'(TREG_EWMA), 64'(shift));
+    packet = cfg_read(int'(TARGET_TILE), int'(TREG_EWMA));
+    wait_done(packet);
+  endtask
+
+  // Waits for the decision of the last descriptor queued on a port and returns it.
+  task automatic next_decision(int port, output logic [DEC_WIDTH-1:0] decision);
+    while (desc_queue[port].size() > 0 || delivered[port][0] < accepted_count[port])
+      @(posedge clk);
+    decision = last_decision[port];
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    logic [7:0]  groups [$];
+    int unsigned start_count [4];
+    int unsigned total;
+    real         rate;
+    int          window;
+    start_tile();
+    pick_groups(32, groups);
+    set_flowlet(24, 0);
+    set_score(1, 2, 8);
+    set_ewma(3);
+    program_routes(groups, 90);
+    pools_on(groups, 96, 12, 60);
+    ntf_groups    = groups;
+    reader_groups = groups;
+    traffic_on(100);
+    ntf_generator_on = 1;
+    qd_period        = 6;
+    cfg_reader_on    = 1;
+    wait_cycles(200);
+
+    window = 2000;
+    for (int p = 0; p < 4; p++)
+      start_count[p] = delivered[p][0];
+    wait_cycles(window);
+    total = 0;
+    for (int p = 0; p < 4; p++)
+      total += delivered[p][0] - start_count[p];
+    rate = real'(total) / real'(4 * window);
+    $display("FIGURE decisions_per_port_cycle %.3f", rate);
+    if (total < 4 * window)
+      fail($sformatf("%0d decisions in %0d cycles on four ports with ready held high", total,
+                     window));
+
+    stop_traffic();
+    wait_quiet();
+    $display("FIGURE latency_cycles %0d", latency_max);
+    if (latency_max > 11)
+      fail($sformatf("latency %0d cycles, above 11", latency_max));
+    read_all_counters();
+  endtask
+
+  // FORWARD
+  task automatic test_forward();
+    logic [7:0]             groups [$];
+    logic [TUPLE_WIDTH-1:0] first [4][$];
+    logic [TUPLE_WIDTH-1:0] tuple;
+    logic [TUPLE_WIDTH-1:0] other;
+    logic [TUPLE_WIDTH-1:0] ring [7];
+    logic [7:0]             group;
+    int                     index;
+    start_tile();
+    pick_groups(8, groups);
+    set_flowlet(8, 0);
+    set_score(1, 1, 0);
+    program_routes(groups, 100);
+    qd_period = 3;
+
+    // one index at every distance, fresh then stale
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int p = 0; p < 4; p++)
+        for (int distance = 1; distance <= 8; distance++)
+          for (int repeat_count = 0; repeat_count < 3; repeat_count++) begin
+            if (pass == 0) begin
+              tuple = random_tuple();
+              first[p].push_back(tuple);
+            end else
+              tuple = first[p][(distance - 1) * 3 + repeat_count];
+            group = groups[$urandom_range(groups.size() - 1)];
+            other = tuple_with_index(flow_index({72'd0, tuple}), 10'h3FF);
+            push_desc(p, make_desc(p, tuple, group), 3);
+            push_desc(p, make_desc(p, tuple, group), distance - 1);
+            push_desc(p, make_desc(p, other, group), distance - 1);
+          end
+      wait_quiet();
+      wait_cycles(60);
+    end
+
+    // five, six and seven flows of one index in round-robin
+    for (int flows = 5; flows <= 7; flows++) begin
+      for (int p = 0; p < 4; p++) begin
+        tuple = random_tuple();
+        index = flow_index({72'd0, tuple});
+        ring[0] = tuple;
+        for (int f = 1; f < flows; f++)
+          ring[f] = tuple_with_index(index, 10'h3FF);
+        for (int round = 0; round < 5; round++)
+          for (int f = 0; f < flows; f++)
+            push_desc(p, make_desc(p, ring[f], groups[f % groups.size()]), 0);
+      end
+      wait_quiet();
+      wait_cycles(40);
+    end
+
+    // flows that share a bank or a row
+    for (int p = 0; p < 4; p++)
+      for (int repeat_count = 0; repeat_count < 4; repeat_count++) begin
+        tuple = random_tuple();
+        index = flow_index({72'd0, tuple});
+        ring[0] = tuple;
+        do
+          ring[1] = tuple_with_index(index, 10'h380);
+        while (flow_index({72'd0, ring[1]}) == index);
+        do
+          ring[2] = tuple_with_index(index, 10'h07F);
+        while (flow_index({72'd0, ring[2]}) == index);
+        for (int round = 0; round < 6; round++)
+          for (int f = 0; f < 3; f++)
+            push_desc(p, make_desc(p, ring[f], groups[(f + repeat_count) % groups.size()]),
+                      (round % 2 == 0) ? 0 : 1);
+      end
+    wait_quiet();
+    read_all_counters();
+  endtask
+
+  // REPLICA
+  task automatic test_replica();
+    logic [7:0] groups [$];
+    logic [7:0] hot [$];
+    cfg_packet  packet;
+    start_tile();
+    pick_groups(2, groups);
+    set_flowlet(0, 0);
+    set_score(1, 1, 0);
+    set_ewma(0);
+    program_routes(groups, 100);
+    hot.push_back(groups[0]);
+    random_groups = hot;
+    ntf_groups    = hot;
+    for (int p = 0; p < 4; p++)
+      random_tuples[p] = 1;
+    traffic_on(100);
+    ntf_generator_on = 1;
+    wait_cycles(800);
+
+    // the second group alongside the first
+    random_groups = groups;
+    ntf_groups    = groups;
+    wait_cycles(300);
+    stop_traffic();
+    wait_quiet();
+    packet = cfg_congestion(groups[0]);
+    packet = cfg_congestion(groups[1]);
+    packet = cfg_read(int'(TARGET_TILE), int'(TREG_NTF_COUNT));
+    wait_cfg_idle();
+    if (packet.response != 64'(ntf_accepted))
+      fail($sformatf("NTF_COUNT %0d, the bench counted %0d", packet.response, ntf_accepted));
+    read_all_counters();
+  endtask
+
+  // ECC
+  task automatic test_ecc();
+    logic [7:0]             groups [$];
+    logic [TUPLE_WIDTH-1:0] tuple [4];
+    logic [7:0]             group [4];
+    logic [63:0]            mask [4];
+    int                     field_low [5];
+    int                     field_width [5];
+    int                     singles;
+    int                     doubles;
+    int                     low;
+    int                     width;
+    int                     bit_a;
+    int                     bit_b;
+    int                     spacing;
+    cfg_packet              packet;
+    start_tile();
+    pick_groups(8, groups);
+    program_routes(groups, 100);
+    qd_period = 5;
+
+    // spacings 2 to 5 with the stamp moving
+    for (spacing = 2; spacing <= 5; spacing++) begin
+      for (int p = 0; p < 4; p++)
+        for (int chain = 0; chain < 3; chain++) begin
+          tuple[p] = random_tuple();
+          group[p] = groups[$urandom_range(groups.size() - 1)];
+          push_desc(p, make_desc(p, tuple[p], group[p]), 4);
+          for (int n = 0; n < 12; n++)
+            push_desc(p, make_desc(p, tuple[p], group[p]), spacing - 1);
+        end
+      wait_quiet();
+    end
+
+    // injected errors in each field: slot, stamp, tag, valid, check bits
+    field_low[0] = E_SLOT;   field_width[0] = 3;
+    field_low[1] = E_STAMP;  field_width[1] = STAMP_WIDTH;
+    field_low[2] = E_TAG;    field_width[2] = TAG_WIDTH;
+    field_low[3] = E_VALID;  field_width[3] = 1;
+    field_low[4] = ENTRY_DATA; field_width[4] = ENTRY_WIDTH - ENTRY_DATA;
+    singles = 0;
+    doubles = 0;
+    for (int errors_in = 1; errors_in <= 2; errors_in++)
+      for (int field = 0; field < 5; field++)
+        for (int repeat_count = 0; repeat_count < 2; repeat_count++) begin
+          for (int p = 0; p < 4; p++) begin
+            low   = field_low[field];
+            width = field_width[field];
+            bit_a = low + $urandom_range(width - 1);
+            mask[p] = 64'd1 << bit_a;
+            if (errors_in == 2) begin
+              // a one-bit field takes its second error from the check bits
+              if (width == 1)
+                bit_b = ENTRY_DATA + $urandom_range(ENTRY_WIDTH - ENTRY_DATA - 1);
+              else
+                do
+                  bit_b = low + $urandom_range(width - 1);
+                while (bit_b == bit_a);
+              mask[p] = mask[p] | (64'd1 << bit_b);
+            end
+            packet = cfg_write(p, int'(PREG_INJECT), mask[p]);
+            packet = cfg_read(p, int'(PREG_INJECT));
+          end
+          wait_cfg_idle();
+          for (int p = 0; p < 4; p++) begin
+            tuple[p] = random_tuple();
+            group[p] = groups[$urandom_range(groups.size() - 1)];
+            push_desc(p, make_desc(p, tuple[p], group[p]), 0);
+          end
+          wait_quiet();
+          for (int p = 0; p < 4; p++)
+            packet = cfg_read(p, int'(PREG_INJECT));
+          wait_cfg_idle();
+          spacing = 2 + (field + repeat_count) % 4;
+          for (int p = 0; p < 4; p++) begin
+            push_desc(p, make_desc(p, tuple[p], group[p]), 0);
+            push_desc(p, make_desc(p, tuple[p], group[p]), spacing - 1);
+            push_desc(p, make_desc(p, tuple[p], group[p]), 16);
+          end
+          wait_quiet();
+          if (errors_in == 1)
+            singles++;
+          else
+            doubles++;
+        end
+    for (int p = 0; p < 4; p++) begin
+      expect_counter(p, int'(PREG_CORRECTED), singles);
+      expect_counter(p, int'(PREG_UNCORRECT), doubles);
+    end
+    read_all_counters();
+  endtask
+
+  // COLLIDE
+  task automatic test_collide();
+    logic [7:0]             groups [$];
+    logic [TUPLE_WIDTH-1:0] flow_a [4];
+    logic [TUPLE_WIDTH-1:0] flow_b [4];
+    logic [63:0]            word_a [2];
+    logic [63:0]            word_b [2];
+    int unsigned            news [4];
+    int unsigned            collisions [4];
+    cfg_packet              packet;
+    start_tile();
+    pick_groups(2, groups);
+    set_score(1, 2, 200);
+    qd_period = 4;
+    qd_max_depth = 15;
+
+    // two groups whose minimal paths leave on different ports
+    for (int g = 0; g < 2; g++)
+      make_route(groups[g], 100, word_a[g], word_b[g]);
+    if (word_b[0][6:0] == word_b[1][6:0])
+      word_b[1][6:0] = word_b[0][6:0] + 7'd1;
+    for (int p = 0; p < 4; p++)
+      for (int g = 0; g < 2; g++)
+        packet = cfg_route(p, groups[g], word_a[g], word_b[g]);
+    wait_cfg_idle();
+
+    for (int p = 0; p < 4; p++) begin
+      flow_a[p] = random_tuple();
+      flow_b[p] = tuple_with_index(flow_index({72'd0, flow_a[p]}), 10'h3FF);
+      news[p] = 0;
+      collisions[p] = 0;
+    end
+
+    // interleaved every cycle, then every third cycle
+    for (int p = 0; p < 4; p++) begin
+      for (int n = 0; n < 20; n++) begin
+        push_desc(p, make_desc(p, flow_a[p], groups[0]), 0);
+        push_desc(p, make_desc(p, flow_b[p], groups[1]), 0);
+      end
+      for (int n = 0; n < 10; n++) begin
+        push_desc(p, make_desc(p, flow_a[p], groups[0]), 2);
+        push_desc(p, make_desc(p, flow_b[p], groups[1]), 2);
+      end
+      news[p] += 1;
+      collisions[p] += 59;
+    end
+    wait_quiet();
+    for (int p = 0; p < 4; p++) begin
+      expect_counter(p, int'(PREG_NEW), news[p]);
+      expect_counter(p, int'(PREG_COLLIDE), collisions[p]);
+    end
+
+    // the second group loses the shared slot: its flow takes a new path
+    word_b[1][7] = 0;
+    for (int p = 0; p < 4; p++)
+      packet = cfg_route(p, groups[1], word_a[1], word_b[1]);
+    wait_cfg_idle();
+    for (int p = 0; p < 4; p++)
+      for (int n = 0; n < 10; n++) begin
+        push_desc(p, make_desc(p, flow_a[p], groups[0]), 0);
+        push_desc(p, make_desc(p, flow_b[p], groups[1]), 1);
+      end
+    wait_quiet();
+
+    // a third flow of another group on the same index
+    for (int p = 0; p < 4; p++)
+      for (int n = 0; n < 8; n++) begin
+        push_desc(p, make_desc(p, flow_a[p], groups[0]), 0);
+        push_desc(p, make_desc(p, tuple_with_index(flow_index({72'd0, flow_a[p]}), 10'h3FF),
+                               groups[n % 2]), 0);
+      end
+    wait_quiet();
+    read_all_counters();
+  endtask
+
+  // BACKPRESSURE
+  task automatic test_backpressure();
+    logic [7:0]  groups [$];
+    int unsigned start_count [4];
+    int          lengths [4];
+    start_tile();
+    pick_groups(16, groups);
+    program_routes(groups, 90);
+    set_score(1, 2, 4);
+    pools_on(groups, 64, 8, 50);
+    traffic_on(100);
+    qd_period = 8;
+    ntf_groups = groups;
+    ntf_generator_on = 1;
+    wait_cycles(50);
+
+    // ready low for 1, 2, 3 and 10 cycles
+    lengths[0] = 1;
+    lengths[1] = 2;
+    lengths[2] = 3;
+    lengths[3] = 10;
+    for (int l = 0; l < 4; l++)
+      for (int n = 0; n < 12; n++) begin
+        for (int p = 0; p < 4; p++)
+          ready_hold[p] = lengths[(l + p) % 4];
+        wait_cycles(lengths[l] + 3 + $urandom_range(6));
+      end
+
+    // at random
+    for (int p = 0; p < 4; p++)
+      ready_low_percent[p] = 20 + 15 * p;
+    wait_cycles(400);
+    for (int p = 0; p < 4; p++)
+      ready_low_percent[p] = 0;
+
+    // held low until the south ports stop
+    for (int p = 0; p < 4; p++) begin
+      start_count[p] = accepted_count[p];
+      ready_hold[p] = 80;
+    end
+    wait_cycles(82);
+    for (int p = 0; p < 4; p++)
+      if (accepted_count[p] - start_count[p] > 40)
+        fail($sformatf("port %0d took %0d descriptors while its decisions were held for 80 cycles",
+                       p, accepted_count[p] - start_count[p]));
+    wait_cycles(40);
+
+    // route writes under full traffic and random backpressure
+    for (int p = 0; p < 4; p++)
+      ready_low_percent[p] = 25;
+    program_routes(groups, 80);
+    for (int p = 0; p < 4; p++)
+      ready_low_percent[p] = 0;
+    wait_cycles(50);
+    stop_traffic();
+    wait_quiet();
+    read_all_counters();
+  endtask
+
+  // ROUTE
+  task automatic test_route();
+    logic [7:0]  groups [$];
+    logic [7:0]  all_groups [$];
+    logic [63:0] word_a;
+    logic [63:0] word_b;
+    cfg_packet   packet;
+    cfg_packet   last;
+    longint      start_cycle;
+    longint      end_cycle;
+    int unsigned start_count [4];
+    int unsigned missed;
+    start_tile();
+    pick_groups(24, groups);
+    program_routes(groups, 90);
+    pick_groups(48, all_groups);
+    foreach (groups[i])
+      all_groups.push_back(groups[i]);
+    pools_on(all_groups, 96, 0, 0);
+    traffic_on(100);
+    qd_period = 10;
+    wait_cycles(40);
+
+    // every entry of every partition, back to back
+    start_cycle = cycle;
+    for (int p = 0; p < 4; p++)
+      start_count[p] = accepted_count[p];
+    for (int g = 0; g < GROUPS; g++)
+      for (int p = 0; p < 4; p++) begin
+        make_route(8'(g), 85, word_a, word_b);
+        last = cfg_route(p, 8'(g), word_a, word_b);
+      end
+    wait_done(last);
+    wait_cycles(30);
+    end_cycle = cycle;
+    for (int p = 0; p < 4; p++) begin
+      missed = int'(end_cycle - start_cycle) - (accepted_count[p] - start_count[p]);
+      $display("route reload: port %0d lost %0d decision slots to %0d route writes in %0d cycles",
+               p, missed, GROUPS, end_cycle - start_cycle);
+      if (missed > GROUPS)
+        fail($sformatf("port %0d lost %0d slots to %0d route writes", p, missed, GROUPS));
+    end
+    stop_traffic();
+    wait_quiet();
+    read_all_counters();
+  endtask
+
+  // NOTIFY
+  task automatic test_notify();
+    logic [7:0] groups [$];
+    logic [7:0] group;
+    int         slot;
+    cfg_packet  packet;
+    int unsigned start_count;
+    start_tile();
+    pick_groups(12, groups);
+    program_routes(groups, 100);
+    set_score(1, 1, 0);
+
+    // the average over a sweep of shifts and samples
+    for (int shift = 0; shift < 8; shift++) begin
+      set_ewma(shift);
+      group = groups[shift];
+      slot  = shift;
+      for (int n = 0; n < 48; n++) begin
+        push_ntf(group, slot, 8'd100, 0);
+        if (n % 6 == 5) begin
+          wait_quiet();
+          packet = cfg_congestion(group);
+          wait_done(packet);
+        end
+      end
+      wait_quiet();
+      packet = cfg_congestion(group);
+      wait_done(packet);
+      if (shift <= 4 && packet.response[8*slot +: 8] != 8'd100)
+        fail($sformatf("shift %0d: a steady sample of 100 gives %0d", shift,
+                       packet.response[8*slot +: 8]));
+      push_ntf(group, slot, 8'd7, 0);
+      wait_quiet();
+      packet = cfg_congestion(group);
+      wait_done(packet);
+      if (packet.response[8*slot +: 8] >= 8'd100)
+        fail($sformatf("shift %0d: a sample of 7 leaves the average at %0d", shift,
+                       packet.response[8*slot +: 8]));
+      for (int n = 0; n < 12; n++)
+        push_ntf(group, slot, 8'($urandom), $urandom_range(2));
+      wait_quiet();
+      packet = cfg_congestion(group);
+      wait_done(packet);
+    end
+
+    // back to back: rows of one macro, one word, one byte, and the other macro
+    set_ewma(1);
+    start_count = ntf_accepted;
+    for (int n = 0; n < 32; n++)
+      push_ntf(groups[n % 8], n % 4, 8'($urandom), 0);
+    for (int n = 0; n < 16; n++)
+      push_ntf(groups[8], n % 4, 8'($urandom), 0);
+    for (int n = 0; n < 16; n++)
+      push_ntf(groups[9], 2, 8'($urandom), 0);
+    for (int n = 0; n < 16; n++)
+      push_ntf(groups[10], 4 + n % 4, 8'($urandom), 0);
+    for (int n = 0; n < 16; n++)
+      push_ntf(groups[11], (n % 2 == 0) ? 1 : 5, 8'($urandom), 0);
+    wait_quiet();
+    if (ntf_accepted - start_count != 96)
+      fail($sformatf("%0d of 96 notifications accepted", ntf_accepted - start_count));
+    foreach (groups[i])
+      packet = cfg_congestion(groups[i]);
+    packet = cfg_read(int'(TARGET_TILE), int'(TREG_NTF_COUNT));
+    wait_cfg_idle();
+    if (packet.response != 64'(ntf_accepted))
+      fail($sformatf("NTF_COUNT %0d, the bench counted %0d", packet.response, ntf_accepted));
+
+    // reads during updates, and descriptors that use the replicas
+    random_groups = groups;
+    ntf_groups    = groups;
+    reader_groups = groups;
+    for (int p = 0; p < 4; p++)
+      random_tuples[p] = 1;
+    traffic_on(70);
+    ntf_generator_on = 1;
+    cfg_reader_on    = 1;
+    wait_cycles(500);
+    stop_traffic();
+    wait_quiet();
+    foreach (groups[i])
+      packet = cfg_congestion(groups[i]);
+    wait_cfg_idle();
+    read_all_counters();
+  endtask
+
+  // TBASE
+  task automatic test_tbase();
+    logic [7:0]             groups [$];
+    logic [TUPLE_WIDTH-1:0] tuple [4];
+    logic [7:0]             group [4];
+    logic [DEC_WIDTH-1:0]   decision;
+    start_tile();
+    pick_groups(12, groups);
+    set_flowlet(40, 0);
+    program_routes(groups, 100);
+    pools_on(groups, 24, 6, 70);
+    traffic_on(80);
+    qd_period = 12;
+    cfg_reader_on = 1;
+    reader_groups = groups;
+    wait_cycles(100);
+
+    // minimum resets in each phase of tbase_clk against clk
+    for (int phase = 0; phase < 10; phase++) begin
+      while (tbase_ticks % 5 != phase % 5)
+        @(posedge tbase_clk);
+      tbase_reset(4, 0.1 + 0.08 * phase);
+      wait_cycles(120);
+    end
+
+    // a flowlet whose gap spans a reset keeps its path
+    stop_traffic();
+    wait_quiet();
+    for (int n = 0; n < 4; n++) begin
+      for (int p = 0; p < 4; p++) begin
+        tuple[p] = random_tuple();
+        group[p] = groups[$urandom_range(groups.size() - 1)];
+        push_desc(p, make_desc(p, tuple[p], group[p]), 0);
+      end
+      wait_cycles(4 + 3 * n);
+      tbase_reset(4 + 4 * n, 0.5);
+      for (int p = 0; p < 4; p++)
+        push_desc(p, make_desc(p, tuple[p], group[p]), 3 * n);
+      for (int p = 0; p < 4; p++) begin
+        next_decision(p, decision);
+        if (decision[O_FLAGS + F_NEW])
+          fail($sformatf("port %0d: a flowlet across a time-base reset took a new path", p));
+      end
+      wait_quiet();
+    end
+
+    // a long reset in mid-traffic
+    traffic_on(100);
+    cfg_reader_on = 1;
+    wait_cycles(50);
+    tbase_reset(40, 0.7);
+    wait_cycles(200);
+    stop_traffic();
+    wait_quiet();
+    read_all_counters();
+  endtask
+
+  // WRAP AND THRESHOLD
+  task automatic test_wrap();
+    logic [7:0]             groups [$];
+    logic [TUPLE_WIDTH-1:0] tuple [4];
+    logic [7:0]             group [4];
+    logic [DEC_WIDTH-1:0]   decision;
+    int                     thresholds [3];
+    int                     resolutions [3];
+    int                     unit;
+    int                     gap;
+    longint                 start_ticks;
+    start_tile();
+    pick_groups(8, groups);
+    program_routes(groups, 100);
+    thresholds[0] = 30;  resolutions[0] = 0;
+    thresholds[1] = 20;  resolutions[1] = 2;
+    thresholds[2] = 10;  resolutions[2] = 3;
+
+    // just under and just over the threshold, in stamp units
+    for (int t = 0; t < 3; t++) begin
+      set_flowlet(thresholds[t], resolutions[t]);
+      unit = 1 << resolutions[t];
+      for (int trial = 0; trial < 4; trial++) begin
+        gap = (trial % 2 == 0) ? thresholds[t] * unit - 4 : (thresholds[t] + 1) * unit + 3;
+        for (int p = 0; p < 4; p++) begin
+          tuple[p] = random_tuple();
+          group[p] = groups[$urandom_range(groups.size() - 1)];
+          push_desc(p, make_desc(p, tuple[p], group[p]), 0);
+        end
+        wait_quiet();
+        start_ticks = tick_at[last_accept_cycle[0] % RING_DEPTH];
+        for (int p = 1; p < 4; p++)
+          if (tick_at[last_accept_cycle[p] % RING_DEPTH] > start_ticks)
+            start_ticks = tick_at[last_accept_cycle[p] % RING_DEPTH];
+        while (tbase_ticks < start_ticks + gap)
+          @(posedge clk);
+        for (int p = 0; p < 4; p++)
+          push_desc(p, make_desc(p, tuple[p], group[p]), 0);
+        for (int p = 0; p < 4; p++) begin
+          next_decision(p, decision);
+          if (decision[O_FLAGS + F_NEW] != (trial % 2))
+            fail($sformatf("port %0d: gap of %0d ticks against threshold %0d units of %0d gives new flag %0d",
+                           p, gap, thresholds[t], unit, decision[O_FLAGS + F_NEW]));
+        end
+      end
+    end
+
+    // 2^16 + 10 ticks reads as 10, with a faster time base to keep the run short
+    set_flowlet(64, 0);
+    tbase_period_ns = 1.13;
+    wait_cycles(20);
+    for (int p = 0; p < 4; p++) begin
+      tuple[p] = random_tuple();
+      group[p] = groups[$urandom_range(groups.size() - 1)];
+      push_desc(p, make_desc(p, tuple[p], group[p]), 0);
+    end
+    wait_quiet();
+    start_ticks = tick_at[last_accept_cycle[3] % RING_DEPTH];
+    watchdog_cycle = cycle + 150000;
+    while (tbase_ticks < start_ticks + 65536 + 10)
+      @(posedge clk);
+    for (int p = 0; p < 4; p++)
+      push_desc(p, make_desc(p, tuple[p], group[p]), 0);
+    for (int p = 0; p < 4; p++) begin
+      next_decision(p, decision);
+      if (decision[O_FLAGS + F_NEW])
+        fail($sformatf("port %0d: a gap of 2^16 + 10 ticks took a new path", p));
+    end
+    tbase_period_ns = 3.2;
+    wait_quiet();
+    read_all_counters();
+  endtask
+
+  // RESET
+  task automatic restart_traffic(logic [7:0] groups [$]);
+    wait_reset_over();
+    // every link had a transfer waiting in the first cycle of ready
+    for (int i = 0; i < 6; i++)
+      if (!offered_at_rise[i])
+        fail($sformatf("link %0d had nothing offered when its ready rose at edge %0d", i,
+                       ready_rise[i]));
+    size_model();
+    qd_pending.push_back(random_depths(15));
+    program_routes(groups, 100);
+  endtask
+
+  task automatic test_reset();
+    logic [7:0] groups [$];
+    cfg_packet  packet;
+    start_tile();
+    pick_groups(3, groups);
+    program_routes(groups, 100);
+    pools_on(groups, 16, 4, 60);
+    traffic_on(100);
+    qd_period = 10;
+    ntf_groups = groups;
+    ntf_generator_on = 1;
+    reader_groups = groups;
+    cfg_reader_on = 1;
+    wait_cycles(60);
+
+    // rst_n alone, at its minimum and longer, in each cycle against tbase_clk
+    for (int offset = 0; offset < 5; offset++) begin
+      @(posedge tbase_clk);
+      wait_cycles(offset);
+      core_reset(offset == 4 ? 11 : 4);
+      restart_traffic(groups);
+      wait_cycles(60);
+    end
+
+    // tbase_rst_n alone, in mid-traffic
+    for (int phase = 0; phase < 5; phase++) begin
+      while (tbase_ticks % 5 != phase)
+        @(posedge tbase_clk);
+      tbase_reset(4, 0.2 * phase + 0.05);
+      wait_cycles(80);
+    end
+
+    // both at their minimum, together and overlapping in either order
+    for (int offset = 0; offset < 4; offset++) begin
+      @(posedge tbase_clk);
+      wait_cycles(offset);
+      fork
+        core_reset(4);
+        begin
+          #(period_ns * offset);
+          tbase_reset(4, 0.3);
+        end
+      join
+      restart_traffic(groups);
+      wait_cycles(40);
+    end
+    fork
+      tbase_reset(4, 0.6);
+      begin
+        wait_cycles(6);
+        core_reset(4);
+      end
+    join
+    restart_traffic(groups);
+
+    // a second reset during the clear
+    core_reset(4);
+    wait_cycles(100);
+    core_reset(4);
+    restart_traffic(groups);
+    wait_cycles(60);
+    stop_traffic();
+    wait_quiet();
+    read_all_counters();
+    packet = cfg_read(int'(TARGET_TILE), int'(TREG_CFG_ERR));
+    wait_done(packet);
+  endtask
+
+  // CANDIDATES AND REGISTERS
+  task automatic test_candidates();
+    logic [7:0]             groups [$];
+    logic [TUPLE_WIDTH-1:0] tuple;
+    logic [TUPLE_WIDTH-1:0] by_rotation [7][$];
+    logic [63:0]            word_a;
+    logic [63:0]            word_b;
+    logic [63:0]            flits [$];
+    bit                     lasts [$];
+    cfg_packet              packet;
+    cfg_packet              errors_read;
+    int                     found;
+    int                     sent_routed [4];
+    int                     sent_none [4];
+    start_tile();
+
+    // reset values, unused numbers and read-only registers
+    for (int p = 0; p < 4; p++) begin
+      for (int a = 0; a < 4; a++)
+        packet = cfg_read(p, a);
+      packet = cfg_read(p, 8'h05);
+      packet = cfg_read(p, 8'h20);
+      packet = cfg_read(p, 8'hFF);
+    end
+    for (int a = 0; a < 6; a++)
+      packet = cfg_read(int'(TARGET_TILE), a);
+    packet = cfg_read(int'(TARGET_TILE), 8'h80);
+    packet = cfg_write(int'(TARGET_TILE), int'(TREG_ID), 64'h1234);
+    packet = cfg_write(int'(TARGET_TILE), int'(TREG_NTF_COUNT), 64'h55);
+    packet = cfg_write(0, int'(PREG_STATUS), 64'hFFFF);
+    packet = cfg_write(1, int'(PREG_DECISIONS), 64'h77);
+    packet = cfg_write(2, 8'h30, 64'h77);
+    packet = cfg_write(3, int'(PREG_FLOWLET), 64'h000C_0020);
+    packet = cfg_write(2, int'(PREG_SCORE), 64'hFFFF_FFFF_FFFF_FFFF);
+    packet = cfg_read(int'(TARGET_TILE), int'(TREG_ID));
+    packet = cfg_read(int'(TARGET_TILE), int'(TREG_NTF_COUNT));
+    for (int p = 0; p < 4; p++)
+      for (int a = 0; a < 4; a++)
+        packet = cfg_read(p, a);
+    packet = cfg_read(1, int'(PREG_DECISIONS));
+    wait_cfg_idle();
+
+    // malformed packets are dropped and counted
+    flits = '{header(0, 0, 1)};
+    lasts = '{1};
+    packet = cfg_bad(flits, lasts);
+    flits = '{header(9, 1, 0), 64'h1};
+    lasts = '{0, 1};
+    packet = cfg_bad(flits, lasts);
+    flits = '{header(int'(OP_REG_RD), 6, 0)};
+    lasts = '{1};
+    packet = cfg_bad(flits, lasts);
+    flits = '{header(int'(OP_REG_WR), 0, int'(PREG_SCORE))};
+    lasts = '{1};
+    packet = cfg_bad(flits, lasts);
+    flits = '{header(int'(OP_REG_RD), 1, int'(PREG_FLOWLET)), 64'h5};
+    lasts = '{0, 1};
+    packet = cfg_bad(flits, lasts);
+    flits = '{header(int'(OP_REG_WR), 2, int'(PREG_FLOWLET)), 64'h10, 64'h20};
+    lasts = '{0, 0, 1};
+    packet = cfg_bad(flits, lasts);
+    errors_read = cfg_read(int'(TARGET_TILE), int'(TREG_CFG_ERR));
+    for (int p = 0; p < 4; p++)
+      for (int a = 0; a < 2; a++)
+        packet = cfg_read(p, a);
+    wait_done(packet);
+    if (errors_read.response != 64'd6)
+      fail($sformatf("CFG_ERR reads %0d after six malformed packets", errors_read.response));
+
+    // slot 0 and slots 4 to 7 invalid, 1 to 3 valid, for every rotation
+    set_flowlet(0, 0);
+    set_score(1, 1, 0);
+    set_ewma(0);
+    pick_groups(6, groups);
+    for (int g = 0; g < 6; g++) begin
+      make_route(groups[g], 100, word_a, word_b);
+      if (g < 3)
+        for (int s = 0; s < SLOTS; s++)
+          word_b[8*s+7] = (s >= 1 && s <= 3);
+      if (g == 3)
+        for (int s = 0; s < SLOTS; s++)
+          word_b[8*s+7] = 0;
+      for (int p = 0; p < 4; p++)
+        packet = cfg_route(p, groups[g], word_a, word_b);
+    end
+    wait_cfg_idle();
+    found = 0;
+    while (found < 7 * 3) begin
+      tuple = random_tuple();
+      if (by_rotation[rotation_of(tuple)].size() < 3) begin
+        by_rotation[rotation_of(tuple)].push_back(tuple);
+        found++;
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      sent_routed[p] = 0;
+      sent_none[p] = 0;
+      for (int r = 0; r < 7; r++)
+        for (int n = 0; n < 3; n++) begin
+          push_desc(p, make_desc(p, by_rotation[r][n], groups[n]), $urandom_range(1));
+          sent_routed[p]++;
+        end
+      for (int n = 0; n < 5; n++) begin
+        push_desc(p, make_desc(p, random_tuple(), groups[3]), 0);
+        sent_none[p]++;
+      end
+    end
+    wait_quiet();
+    for (int p = 0; p < 4; p++)
+      expect_counter(p, int'(PREG_NO_ROUTE), sent_none[p]);
+
+    // congestion that rewards a slot outside the rotation window
+    for (int g = 4; g < 6; g++)
+      for (int s = 0; s < SLOTS; s++)
+        push_ntf(groups[g], s, 8'(240 - 30 * s), 0);
+    wait_quiet();
+    wait_cycles(20);
+    for (int p = 0; p < 4; p++)
+      for (int r = 0; r < 7; r++)
+        for (int n = 0; n < 3; n++)
+          push_desc(p, make_desc(p, by_rotation[r][n], groups[4 + n % 2]), 0);
+    wait_quiet();
+    read_all_counters();
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload":     test_workload();
+      "forward":      test_forward();
+      "replica":      test_replica();
+      "ecc":          test_ecc();
+      "collide":      test_collide();
+      "backpressure": test_backpressure();
+      "route":        test_route();
+      "notify":       test_notify();
+      "tbase":        test_tbase();
+      "wrap":         test_wrap();
+      "reset":        test_reset();
+      "candidates":   test_candidates();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  endtask
