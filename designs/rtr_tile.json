@@ -14,7 +14,20 @@
     "inc": ["tb", "tests/cases"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=forward",
+      "+test=replica",
+      "+test=ecc",
+      "+test=collide",
+      "+test=backpressure",
+      "+test=route",
+      "+test=notify",
+      "+test=tbase",
+      "+test=wrap",
+      "+test=reset",
+      "+test=candidates"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rtr_model_pkg.sv",

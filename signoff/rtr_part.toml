@@ -62,3 +62,11 @@ max = 52.0
 [[goal]]
 figure = "placed_cells"
 max = 20000
+
+# FAULTS
+[[fault]]
+name = "routing_layer"
+patch = "tests/faults/routing_layer.patch"
+command = "make floorplan-check LEVEL=rtr_part DEF=build/rtr_part/3_place.def"
+says = "FAIL  routing/setting"
+needs = ["build/rtr_part/3_place.def"]

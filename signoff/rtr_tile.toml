@@ -42,6 +42,31 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Flops are swapped for scan flops after the floorplan and chained by location after global placement, so the RTL only ties the scan outputs."
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "tbase_rst_n"]
+modes = ["func"]
+reason = "Both resets are asynchronous at the pins. Each enters a two-flop synchronizer of its own domain, and the logic behind it is reset synchronously."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "tbase_rst_n"]
+modes = ["shift"]
+reason = "In shift the synchronizer flops take their scan inputs and the tester holds both reset pins inactive."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_time_base.gray*"]
+modes = ["func"]
+reason = "Gray-coded time-base count. One bit changes at each tbase_clk edge, every bit has its own two-flop synchronizer into clk, and a maximum delay of one core period keeps the bits of one count within a cycle of each other."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_time_base.u_tbase_reset_sync.*"]
+modes = ["func"]
+reason = "The synchronized time-base reset enters clk through a synchronizer of its own, so that the clk side holds time_now while it is asserted."
+
 # POWER
 [power]
 mode = "func"
