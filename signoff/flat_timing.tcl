@@ -1,7 +1,13 @@
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set part_out build/signoff/rtr_part
-set tile_out build/signoff/rtr_tile
+proc input {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set part_netlist [input PART_NETLIST build/signoff/rtr_part/layout/final.v]
+set tile_netlist [input TILE_NETLIST build/signoff/rtr_tile/layout/final.v]
+set part_spef [input PART_SPEF build/signoff/rtr_part/parasitics/$corner.spef]
+set tile_spef [input TILE_SPEF build/signoff/rtr_tile/parasitics/$corner.spef]
+set sdc [input SDC constraints/rtr_tile.$mode.sdc]
 set failures 0
 
 proc check {name ok detail} {
@@ -23,17 +29,17 @@ foreach macro {fakeregfile_128x64 fakeram_256x64 fakeram7_256x32} {
 }
 
 # NETLISTS AND PARASITICS
-read_verilog $part_out/layout/final.v
-read_verilog $tile_out/layout/final.v
+read_verilog $part_netlist
+read_verilog $tile_netlist
 link_design rtr_tile
-read_spef $tile_out/parasitics/$corner.spef
+read_spef $tile_spef
 foreach index {0 1 2 3} {
-  read_spef -path u_part$index $part_out/parasitics/$corner.spef
+  read_spef -path u_part$index $part_spef
 }
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-read_sdc constraints/rtr_tile.$mode.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # SLACK

@@ -1,0 +1,4 @@
+# A period that the partition's inner path cannot meet.
+create_clock -name clk -period 20 [get_ports clk]
+set_input_delay 0 -clock clk [get_ports d]
+set_output_delay 0 -clock clk [get_ports q*]
