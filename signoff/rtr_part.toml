@@ -50,6 +50,7 @@ stage = "layout"
 reason = "Flops are swapped for scan flops after the floorplan and chained by location after global placement, so the RTL only ties the scan outputs."
 
 # POWER
+# The supplies are fed at the block's own M5 straps, where the plan places the level's supply pins.
 [power]
 mode = "func"
 

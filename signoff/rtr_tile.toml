@@ -68,6 +68,7 @@ modes = ["func"]
 reason = "The synchronized time-base reset enters clk through a synchronizer of its own, so that the clk side holds time_now while it is asserted."
 
 # POWER
+# The supplies are fed at the block's own M7 pins, where the plan places the level's supply pins.
 [power]
 mode = "func"
 
