@@ -1,0 +1,155 @@
+Clarion-RTR verification
+========================
+
+The tile is verified by one self-checking testbench, ``rtr_tile_tb``, which
+instantiates ``rtr_tile`` once as ``dut`` with every port of the interface
+specification (``scan_en`` and ``scan_in`` held at 0). It checks the tile
+against a reference model written from the interface specification alone, the
+package ``rtr_model_pkg``. The bench reaches nothing inside the design, uses no
+DPI and writes no file, so the same source runs on the RTL and on the netlists,
+in Verilator and in the four-state simulator.
+
+Reference model
+---------------
+
+The model holds, for each partition, the flowlet table, both route words of
+every group, the congestion replica, the registers and the decision counters,
+and for the tile the master congestion table with its average, the queue-depth
+loads and the notifications in the order accepted. It evaluates the decision
+rule one descriptor at a time, in each port's order, when the decision reaches
+the north pins.
+
+Where the specification leaves an order free, the model tries every outcome it
+allows and follows the one that the design took:
+
+- a route write, between the acceptance of its header and the edge after
+  ``cfg_ready`` returns, gives the old or the new entry, never a mix.
+- the queue-depth vector in force at the edge before acceptance, or one loaded
+  up to four edges after it.
+- any prefix of the notifications to the descriptor's group accepted in the 15
+  cycles before acceptance.
+- the stamp within one tick of the time-base count at acceptance, so a gap
+  near the threshold may be kept or not. A gap across a reset of either clock
+  is only bounded above, because it reads shorter than the time elapsed.
+- an injected entry read within seven cycles of its write may be forwarded
+  clean or read from the table.
+- a congestion read returns any prefix of the updates to its word accepted
+  from 8 cycles before its header up to the response.
+- counters read under traffic lie between the decisions delivered before the
+  header and those accepted before the response.
+
+The model's hash is checked at the start of every run against vectors made by
+an independent script (``tests/cases/gen_hash_vectors.py``).
+
+Bench
+-----
+
+Inputs change at the falling edge of ``clk``, and every transfer is resolved
+from what was driven and what the outputs were before the rising edge, so no
+output is sampled at an edge. Each link has its own scoreboard.
+
+- Each port's descriptors and decisions are checked for order, loss and
+  duplicates, and every field of the decision is compared, the flowlet index
+  and the flags included. The latency is measured for each one.
+- ``ntf_ready`` must be low in the cycle after each accepted notification.
+- Read responses must come in order, and each is checked against the model.
+  Route writes are tracked to the edge at which ``cfg_ready`` returns.
+
+Nothing is judged before ``rst_n`` has acted. From the fourth edge after
+``rst_n`` falls every ready must be low, and it must stay low until the clear
+is over, 256 cycles or more after the reset ends. Decisions and responses seen
+in the first three edges after the fall must still be correct ones, and none
+may follow until new traffic arrives. The bench never relies on X: valid and
+ready must be exactly 0 or 1 outside reset, and a decision or response with
+unknown bits fails.
+
+``clk`` runs at ``+period_ns`` (1.0 ns by default). ``tbase_clk`` runs at
+3.2 ns with a random phase that keeps its edges off both edges of ``clk``. A
+watchdog ends a run that stops making progress. Every run ends with
+``BENCH PASS`` or ``BENCH FAIL``, and each mismatch raises ``$error``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Run
+     - Review
+     - What it covers
+   * - ``workload``
+     - R5
+     - All four ports at one descriptor a cycle with ``decN_ready`` high, 32
+       groups, hot and cold flows, notifications at the highest rate, a new
+       queue-depth vector every few cycles and configuration reads throughout.
+       Prints ``FIGURE decisions_per_port_cycle`` over a window of 2,000 cycles
+       and ``FIGURE latency_cycles``, and fails below 1.0 or above 11. Its
+       activity gives the power figure.
+   * - ``forward``
+     - R1
+     - Two packets of one index at every distance from 1 to 8 cycles, on fresh
+       and stale entries, 5, 6 and 7 flows of one index in round-robin, and
+       flows that share a bank or a row.
+   * - ``replica``
+     - R2
+     - Descriptors to one group on every port in every cycle while
+       notifications to that group arrive at the highest accepted rate, with
+       the average shift at 0 so that each update moves the choice.
+   * - ``ecc``
+     - R3
+     - Flowlet spacings 2 to 5 while the stamp changes, then one and two
+       errors injected through INJECT in the slot, stamp, tag, valid and check
+       bits, the decision that follows, the forward after it and the counters.
+   * - ``collide``
+     - R4, C1
+     - Two flows of different groups on one index, interleaved every cycle
+       and every third cycle: one path while both are active, each on its own
+       group's port, with the collision flag and counter. Then the shared slot
+       is made invalid for one group.
+   * - ``backpressure``
+     - R5, R6
+     - ``decN_ready`` low for 1, 2, 3 and 10 cycles, at random, and long
+       enough to stop the south ports, then route writes under full traffic.
+   * - ``route``
+     - R7
+     - All 256 route entries of every partition rewritten under full load on
+       all four ports. Each port may lose at most one decision slot for each
+       entry written to its partition.
+   * - ``notify``
+     - R8, R11
+     - The average against the model over every shift (a steady sample of 100
+       is reached, a sample of 7 moves it), back-to-back notifications to rows
+       of one macro, to one word, to one byte and to both macros, reads during
+       updates, and descriptors that use the replicas.
+   * - ``tbase``
+     - R9, R14
+     - ``tbase_rst_n`` at four periods in each phase of ``tbase_clk`` against
+       ``clk`` under traffic, flowlets whose gap spans a reset, a long reset,
+       and ``TIME`` read throughout, which must never go backwards.
+   * - ``wrap``
+     - R10, C2
+     - Gaps just under the threshold times the unit (kept) and just over the
+       threshold plus one unit (new) at resolutions 0, 2 and 3, and a gap of
+       2^16 + 10 ticks (kept), with ``tbase_clk`` at 1.13 ns for that part.
+   * - ``reset``
+     -
+     - ``rst_n`` alone at four cycles in each cycle of the time-base transfer
+       and at eleven, ``tbase_rst_n`` alone, both together and overlapping,
+       and a second reset during the clear, all in mid-traffic, with every
+       link offered a transfer in the first cycle its ready is high.
+   * - ``candidates``
+     - C4
+     - Slot 0 and slots 4 to 7 invalid with 1 to 3 valid for every rotation,
+       no valid slot, and congestion that rewards a slot outside the rotation
+       window, with the model sized from STATUS. Also register reset values,
+       read-only and unused numbers, the resolution limit and six malformed
+       packets counted in CFG_ERR.
+
+Known limits
+------------
+
+- The model follows the design's choice where outcomes are free, so two
+  choices that give the same decision fields are not told apart.
+- Register writes to a partition are made only while it is idle and are read
+  back before traffic resumes, so their own window is not exercised.
