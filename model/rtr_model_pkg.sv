@@ -5,7 +5,8 @@ package rtr_model_pkg;
 
   // TYPES
   typedef struct packed {
-    longint ticks;                        // time-base edges since the start of the run
+    longint ticks_low;                    // time-base edges since the start, at acceptance
+    longint ticks_high;                   // later where the descriptor may have waited
     int     epoch;                        // advances at every reset of either domain
     bit     stable;                       // time_now follows the count at a fixed offset
   } time_mark_t;
@@ -95,7 +96,6 @@ package rtr_model_pkg;
   function automatic void gap_outcomes(time_mark_t written, time_mark_t now, int threshold,
                                        int resolution, output bit keep_possible,
                                        output bit new_possible);
-    longint elapsed;
     longint low;
     longint high;
     longint unit;
@@ -103,14 +103,11 @@ package rtr_model_pkg;
     longint gap_high;
     longint position;
     longint segment_end;
-    elapsed = now.ticks - written.ticks;
-    if (written.epoch == now.epoch && written.stable && now.stable) begin
-      low  = elapsed - 2;
-      high = elapsed + 2;
-    end else begin
-      low  = 0;
-      high = elapsed + 2;
-    end
+    if (written.epoch == now.epoch && written.stable && now.stable)
+      low = now.ticks_low - written.ticks_high - 2;
+    else
+      low = 0;
+    high = now.ticks_high - written.ticks_low + 2;
     if (low < 0)
       low = 0;
     if (high < 0)

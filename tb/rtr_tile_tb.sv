@@ -119,7 +119,6 @@ module rtr_tile_tb;
     bit          done;
     logic [63:0] response;
     int unsigned delivered_low [6];       // target port's decision and flag counts at the header
-    int unsigned accepted_low;
 
     function new(int kind, int target, int address);
       this.kind    = kind;
@@ -156,7 +155,6 @@ module rtr_tile_tb;
   bit            running;
 
   desc_item_t    desc_queue [4][$];
-  int            desc_idle [4];
   bit            generator_on [4];
   int            offer_percent [4];
   flow_t         flow_pool [4][$];
@@ -169,6 +167,7 @@ module rtr_tile_tb;
   int unsigned   accepted_count [4];
   int unsigned   delivered [4][6];        // decisions, then the five flags
   longint        last_accept_cycle [4];
+  longint        last_south_stall [4];
   logic [DEC_WIDTH-1:0] last_decision [4];
   int            latency_max;
   int            ready_hold [4];
@@ -202,7 +201,6 @@ module rtr_tile_tb;
   bit            reported_in_reset [4];
   longint        disturb_start [$];
   longint        disturb_end [$];
-  longint        tbase_fall_cycle;
 
   // time register checks
   bit            time_seen;
@@ -242,9 +240,10 @@ module rtr_tile_tb;
   endfunction
 
   // TIME MARKS
-  function automatic time_mark_t mark_of(longint at_cycle, longint ticks);
+  function automatic time_mark_t mark_of(longint at_cycle, longint ticks, longint ticks_late);
     time_mark_t mark;
-    mark.ticks  = ticks;
+    mark.ticks_low  = ticks;
+    mark.ticks_high = ticks_late;
     mark.epoch  = 0;
     mark.stable = 1;
     foreach (disturb_start[i])
@@ -438,8 +437,8 @@ module rtr_tile_tb;
       step = longint'(value[23:0]) - longint'(time_last);
       if (step < 0)
         fail($sformatf("time_now went backwards from %0d to %0d", time_last, value[23:0]));
-      if (mark_of(time_last_header, 0).stable && mark_of(at_cycle, 0).stable &&
-          mark_of(time_last_header, 0).epoch == mark_of(at_cycle, 0).epoch) begin
+      if (mark_of(time_last_header, 0, 0).stable && mark_of(at_cycle, 0, 0).stable &&
+          mark_of(time_last_header, 0, 0).epoch == mark_of(at_cycle, 0, 0).epoch) begin
         low  = packet.header_ticks - time_last_response_ticks - 2;
         high = tick_at[at_cycle % RING_DEPTH] - time_last_header_ticks + 2;
         if (step < low || step > high)
@@ -594,7 +593,10 @@ module rtr_tile_tb;
                            decision_text(seen_dec_data[p])));
         end else begin
           acc = expected[p].pop_front();
-          acc.mark = mark_of(acc.cycle, acc.mark.ticks);
+          // a descriptor held behind a stalled partition takes its stamp later
+          acc.mark = mark_of(acc.cycle, acc.mark.ticks_low,
+                             (last_south_stall[p] >= acc.cycle - 2) ? tick_at[k % RING_DEPTH]
+                                                                   : acc.mark.ticks_low);
           if ($isunknown(seen_dec_data[p]))
             fail($sformatf("port %0d decision has unknown bits: %h", p, seen_dec_data[p]));
           else if (!model.check_decision(p, acc, seen_dec_data[p], wanted))
@@ -618,11 +620,15 @@ module rtr_tile_tb;
 
     // south links
     for (int p = 0; p < 4; p++)
+      if (seen_desc_ready[p] !== 1'b1)
+        last_south_stall[p] = k;
+    for (int p = 0; p < 4; p++)
       if (drv_desc_valid[p] && seen_desc_ready[p] === 1'b1) begin
         if (!in_reset) begin
           acc.data       = desc_queue[p][0].data;
           acc.cycle      = k;
-          acc.mark.ticks = tick_at[k % RING_DEPTH];
+          acc.mark.ticks_low  = tick_at[k % RING_DEPTH];
+          acc.mark.ticks_high = acc.mark.ticks_low;
           acc.mark.epoch = 0;
           acc.mark.stable = 1;
           expected[p].push_back(acc);
@@ -668,7 +674,6 @@ module rtr_tile_tb;
           if (packet.target < 4) begin
             for (int i = 0; i < 6; i++)
               packet.delivered_low[i] = delivered[packet.target][i];
-            packet.accepted_low = accepted_count[packet.target];
           end
           if (packet.kind == PK_ROUTE)
             model.parts[packet.target].route_header(packet.address, k, packet.word_a,
@@ -1093,7 +1098,6 @@ module rtr_tile_tb;
     ntf_generator_on = 0;
     cfg_reader_on  = 0;
     for (int p = 0; p < 4; p++) begin
-      desc_idle[p]         = 0;
       generator_on[p]      = 0;
       offer_percent[p]     = 100;
       hot_flows[p]         = 0;
@@ -1110,6 +1114,7 @@ module rtr_tile_tb;
       dec_ready[p]         = 0;
       accepted_count[p]    = 0;
       last_accept_cycle[p] = 0;
+      last_south_stall[p]  = 0;
       for (int i = 0; i < 6; i++)
         delivered[p][i] = 0;
     end
