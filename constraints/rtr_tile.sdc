@@ -1,0 +1,80 @@
+source /opt/signoff/sdc.tcl
+
+if {![info exists constraint_mode]} {
+    set constraint_mode flow
+}
+
+# CLOCKS
+# In shift mode the tester drives both clock pins at 100 MHz in one phase, so they are timed together.
+if {$constraint_mode eq "shift"} {
+    create_clock -name clk -period 10000 [get_ports clk]
+    create_clock -name tbase_clk -period 10000 [get_ports tbase_clk]
+} else {
+    create_clock -name clk -period 1000 [get_ports clk]
+    create_clock -name tbase_clk -period 3200 [get_ports tbase_clk]
+}
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The master table's view is characterized at the typical corner only, so its own delays get twice the derate.
+set memories [get_lib_cells */fakeram7_256x32]
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late 1.10 -cell_delay $memories
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+set outside [at_mean_arrival clk]
+
+# SOUTH: DESCRIPTOR LINKS
+set_input_delay {*}$outside -max 400 [get_ports {desc*_valid desc*_data*}]
+set_input_delay {*}$outside -min 0 [get_ports {desc*_valid desc*_data*}]
+set_output_delay {*}$outside -max 400 [get_ports desc*_ready]
+set_output_delay {*}$outside -min 0 [get_ports desc*_ready]
+
+# NORTH: DECISION LINKS
+set_output_delay {*}$outside -max 450 [get_ports {dec*_valid dec*_data*}]
+set_output_delay {*}$outside -min 0 [get_ports {dec*_valid dec*_data*}]
+set_input_delay {*}$outside -max 450 [get_ports dec*_ready]
+set_input_delay {*}$outside -min 0 [get_ports dec*_ready]
+
+# EAST: QUEUE DEPTH, NOTIFICATIONS AND CONFIGURATION
+set east_inputs [get_ports {qd_valid qd_depth* ntf_valid ntf_data* cfg_valid cfg_data* cfg_last}]
+set east_outputs [get_ports {ntf_ready cfg_ready cfg_rsp_valid cfg_rsp_data*}]
+set_input_delay {*}$outside -max 550 $east_inputs
+set_input_delay {*}$outside -min 0 $east_inputs
+set_output_delay {*}$outside -max 550 $east_outputs
+set_output_delay {*}$outside -min 0 $east_outputs
+
+# WEST: SCAN
+# scan_en fans out to every scan flop and clock gate of the tile and its partitions, so it gets nearly the whole
+# period for its buffer tree. The chains are static in functional mode and take half a period each side.
+set_input_delay {*}$outside -max 0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max 500 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# ASYNCHRONOUS RESETS
+# Both resets are asynchronous at the pins and enter through synchronizers. Setup is bounded by one core period
+# so that the assertion reaches every first stage within a cycle, and hold has no meaning for them. The zero
+# input delays only give the paths a start, without which the timer counts the first stages as unconstrained.
+set resets [get_ports {rst_n tbase_rst_n}]
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock tbase_clk [get_ports tbase_rst_n]
+set_max_delay 1000 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# TIME BASE CROSSING
+# The Gray-coded count crosses from tbase_clk into the clk synchronizers. One core period bounds the skew between
+# its bits, well inside the 3200 ps in which only one bit changes, and hold has no meaning across the crossing.
+if {$constraint_mode ne "shift"} {
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks tbase_clk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks tbase_clk] -to [get_clocks clk]
+}
