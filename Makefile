@@ -1,0 +1,107 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+# BUILD SETTINGS
+BUILD   ?= build
+PART    ?= rtr_part
+TILE    ?= rtr_tile
+THREADS ?= $(or $(NUM_CORES),8)
+
+PART_DIR := $(BUILD)/$(PART)
+TILE_DIR := $(BUILD)/$(TILE)
+
+# RTL
+RTL_COMMON := rtl/rtr_pkg.sv $(sort $(wildcard rtl/lib/*.sv))
+PART_RTL   := $(RTL_COMMON) $(sort $(wildcard rtl/part/*.sv))
+TILE_RTL   := $(RTL_COMMON) $(sort $(wildcard rtl/tile/*.sv))
+
+# CONSTRAINTS
+# The flow reads LEVEL.sdc, in which scan_en is free so that shift paths are repaired too. Sign-off reads the
+# mode files, and the partition's timing views are written from its views file.
+PART_SDC       := constraints/$(PART).sdc
+PART_FUNC_SDC  := constraints/$(PART).func.sdc
+PART_SHIFT_SDC := constraints/$(PART).shift.sdc
+PART_VIEWS_SDC := constraints/$(PART).views.sdc
+TILE_SDC       := constraints/$(TILE).sdc
+TILE_FUNC_SDC  := constraints/$(TILE).func.sdc
+TILE_SHIFT_SDC := constraints/$(TILE).shift.sdc
+SDC_HELPER_DIR := /opt/signoff
+
+# KIT
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
+LIB_DIR      := $(PART_DIR)/lib
+
+VTS         := RVT LVT SLVT
+CELL_GROUPS := INVBUF_@_nldm_220122 SIMPLE_@_nldm_211120 AO_@_nldm_211120 OA_@_nldm_211120 SEQ_@_nldm_220123
+cell_libs    = $(foreach vt,$(VTS),$(foreach group,$(CELL_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst @,$(vt)_$(1),$(group)).lib))
+LIBS_SS     := $(call cell_libs,SS)
+LIBS_TT     := $(call cell_libs,TT)
+LIBS_FF     := $(call cell_libs,FF)
+
+PART_MACROS     := fakeregfile_128x64 fakeram_256x64
+TILE_MACROS     := fakeram7_256x32
+PART_MACRO_LIBS := $(PART_MACROS:%=$(LIB_DIR)/%.lib)
+TILE_MACRO_LIBS := $(TILE_MACROS:%=$(LIB_DIR)/%.lib)
+
+TECH_LEF        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS       := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+PART_MACRO_LEFS := $(PART_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+TILE_MACRO_LEFS := $(TILE_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+
+# Flops without a scan twin, and latches, could not be swapped for scan flops after the floorplan. The small
+# xp and x1p cells are barred as the platform bars them for layout.
+DONT_USE_CELLS := DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* DHL* DLL* *xp*_ASAP7* *x1p*_ASAP7*
+
+# The specification's Vt mix
+SLVT_LIMIT_PCT := 35
+
+# PARTITION VIEWS
+PART_VIEW_DIR  := $(PART_DIR)/views
+PART_VIEW_LEF  := $(PART_VIEW_DIR)/$(PART).lef
+PART_VIEW_SS   := $(PART_VIEW_DIR)/$(PART)_ss.lib
+PART_VIEW_TT   := $(PART_VIEW_DIR)/$(PART)_tt.lib
+PART_VIEW_FF   := $(PART_VIEW_DIR)/$(PART)_ff.lib
+
+# STAGES BY CONTENT
+# $(call stage,OUTPUT,INPUTS,SETTINGS,COMMANDS) runs COMMANDS unless OUTPUT exists and OUTPUT.inputs holds the
+# same sums of INPUTS and the same SETTINGS, so a stage is redone when the content of its inputs changes, not
+# their dates. The sums are written only once COMMANDS succeed.
+define stage
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) && echo 'settings: $(strip $(3))'; } > $(1).inputs.new
+	@if [ -f $(1) ] && cmp -s $(1).inputs.new $(1).inputs; then \
+	    echo "$(1) is up to date"; \
+	    rm -f $(1).inputs.new; \
+	else \
+	    rm -f $(1).inputs && ( $(4) ) && mv $(1).inputs.new $(1).inputs; \
+	fi
+endef
+
+# RUN-TIME LIBRARIES
+# Uncompressed copies of the kit's views, outside the repository.
+.PHONY: libs
+libs: $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) $(PART_MACRO_LIBS) $(TILE_MACRO_LIBS) ## uncompressed run-time copies of the kit's Liberty files
+
+$(LIB_DIR)/%.lib:
+	@mkdir -p $(dir $@)
+	zcat -f $(firstword $(wildcard $(KIT_LIB_DIR)/$*.lib.gz $(KIT_LIB_DIR)/$*.lib)) > $@.partial
+	mv $@.partial $@
+
+# TOOLS, LAYOUT AND SIGN-OFF
+include tools/tools.mk
+-include $(wildcard flow/*.mk) signoff/signoff.mk
+
+# The sign-off make include defines signoff-part, signoff-tile and signoff-checks.
+.PHONY: signoff
+signoff: ## both levels from the RTL through sign-off, partition first, then the project's own checks
+	$(MAKE) signoff-part
+	$(MAKE) signoff-tile
+	$(MAKE) signoff-checks
+
+# HELP
+.PHONY: help
+help: ## this list
+	@echo "Targets (variables: BUILD=$(BUILD) PART=$(PART) TILE=$(TILE) THREADS=$(THREADS)):"
+	@grep -h -E '^[a-zA-Z0-9_.-]+:.*## ' $(MAKEFILE_LIST) | sed -E 's/^([^:]+):.*## (.*)/  \1\t\2/' | expand -t 24
