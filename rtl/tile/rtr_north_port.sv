@@ -16,19 +16,20 @@ module rtr_north_port
   output logic [DEC_WIDTH-1:0] out_data
 );
 
-  // A decision moves at an edge where in_valid and in_ready are both high, and
-  // in_ready is a register, so one more decision can arrive after the edge at
-  // which the buffer decides to stop. Two entries carry one decision a cycle;
-  // the other two hold a short stop of out_ready before the partition stalls.
+  // The partition registers in_ready and loads its output register from that
+  // copy, so two decisions can still arrive after in_ready falls, and every
+  // cycle with in_valid high is a decision taken. The output register and four
+  // entries hold all that may be in flight while in_ready stays high at one
+  // decision a cycle.
   localparam int DEPTH = 4;
 
   logic [DEC_WIDTH-1:0] entry [DEPTH];
   logic [1:0]           write_pointer;
   logic [1:0]           read_pointer;
   logic [2:0]           count;
+  logic                 ready_delayed;             // in_ready of the previous cycle
 
   logic                 hold;
-  logic                 arrival;
   logic                 load_out;
   logic                 take_entry;
   logic                 bypass;
@@ -43,10 +44,9 @@ module rtr_north_port
   assign hold = reset || reset_early;
 
   // OUTPUT REGISTER
-  assign arrival    = in_valid && in_ready;
   assign load_out   = !out_valid || out_ready;
   assign take_entry = load_out && (count != 3'd0);
-  assign bypass     = load_out && (count == 3'd0) && arrival;
+  assign bypass     = load_out && (count == 3'd0) && in_valid;
   assign out_enable = take_entry || bypass;
 
   rtr_clock_gate u_out_gate (
@@ -72,11 +72,11 @@ module rtr_north_port
   end
 
   // BUFFER
-  assign write = arrival && !bypass;
+  assign write = in_valid && !bypass;
 
   // Both outcomes of the count are formed ahead of out_ready.
-  assign count_on_load = (count == 3'd0) ? 3'd0 : count - 3'd1 + 3'(arrival);
-  assign count_on_hold = count + 3'(arrival);
+  assign count_on_load = (count == 3'd0) ? 3'd0 : count - 3'd1 + 3'(in_valid);
+  assign count_on_hold = count + 3'(in_valid);
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     rtr_clock_gate u_entry_gate (
@@ -113,12 +113,13 @@ module rtr_north_port
   end
 
   // READY TO THE PARTITION
-  // Count the decisions held after this edge as if none left at the pins; one
-  // more fits while that count is at most DEPTH.
-  assign committed = 4'(out_valid) + 4'(count) + 4'(arrival);
+  // Count every decision held or still able to arrive, as if none left at the
+  // pins; one more fits while that count is at most DEPTH.
+  assign committed = 4'(out_valid) + 4'(count) + 4'(in_valid) + 4'(ready_delayed) + 4'(in_ready);
 
   always_ff @(posedge clk) begin
-    in_ready <= !hold && (committed <= 4'(DEPTH));
+    in_ready      <= !hold && (committed <= 4'(DEPTH));
+    ready_delayed <= !hold && in_ready;
   end
 
   // CHECKS
