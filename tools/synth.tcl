@@ -39,6 +39,9 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 # builds no estimate of the tree.
 set_clock_latency 0 [all_clocks]
 
+# Synthesis times paths 5% later than the layout does, which leaves room for what placement and routing lose.
+set_timing_derate -late 1.10
+
 # SYNTHESIS
 synthesize -stages $reports/stages
 write_netlist $out
