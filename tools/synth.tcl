@@ -16,7 +16,11 @@ set_dont_use $::env(SYNTH_DONT_USE)
 set_layout_estimate -figures [list leak_price $::env(SYNTH_SLVT_PRICE)]
 
 # DESIGN
-read_rtl -top $top {*}[lmap module $::env(SYNTH_BLACKBOXES) {list -blackbox $module}] {*}$::env(SYNTH_RTL)
+set boxes {}
+foreach module $::env(SYNTH_BLACKBOXES) {
+    lappend boxes -blackbox $module
+}
+read_rtl -top $top {*}$boxes {*}$::env(SYNTH_RTL)
 if {$::env(SYNTH_RESETS) ne ""} {
     set_reset_inputs $::env(SYNTH_RESETS)
 }
