@@ -3,11 +3,12 @@ Clarion-RTR integration notes
 
 Clarion-RTR is one hardened tile, ``rtr_tile``, which contains four placements
 of the hardened partition ``rtr_part``. It is delivered in two revisions with
-the same RTL and netlist. The base revision is 610 x 150 um and goes to the
-stepping already in floorplan. The shrunk revision is 610 x 138 um, gives a
-12 um strip along its north edge to the queue-manager tile, and goes to the
-next stepping. The tile is placed in R0 and uses M1 to M7. Outline figures are
-estimates until the first floorplan from synthesis results is built.
+the same RTL and netlist. The base revision is about 574 x 155 um and goes to
+the stepping already in floorplan. The shrunk revision is 11.88 um lower,
+gives that strip along its north edge to the queue-manager tile, and goes to
+the next stepping. The tile is placed in R0 and uses M1 to M7. The outline
+follows from the partition's size, so these figures are estimates until the
+partition's first layout.
 
 Pins
 ----
@@ -25,27 +26,30 @@ budget, given in the plan, Targets.
      - Layer
      - Notes
    * - south
-     - ``desc0_*`` to ``desc3_*`` (178 pins each), under their partitions
-       west to east
-     - M3 and M5
+     - ``desc0_*`` to ``desc3_*`` (178 pins each), each right under its
+       partition's pins, west to east
+     - M5
      - identical in both revisions
    * - south, centre
-     - ``clk``, ``rst_n``
+     - ``clk`` at the centre, ``rst_n`` 2 um east of it
      - M5
      - identical in both revisions
    * - north
-     - ``dec0_*`` to ``dec3_*`` (98 pins each), over their partitions
-     - M3 and M5
-     - order kept in the shrunk revision, 12 um lower
+     - ``dec0_*`` to ``dec3_*`` (98 pins each), each right over its
+       partition's pins
+     - M5
+     - order kept in the shrunk revision, 11.88 um lower
    * - east
      - ``qd_valid``, ``qd_depth[511:0]``, ``ntf_*``, ``cfg_*``, ``cfg_rsp_*``,
-       ``tbase_clk``, ``tbase_rst_n`` (668 pins)
-     - M4 and M6
-     - below the shrunk north edge, identical in both revisions
-   * - west
-     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+       ``tbase_clk``, ``tbase_rst_n`` (668 pins), at an even step from the
+       south, ``qd_*`` lowest
      - M4
      - below the shrunk north edge, identical in both revisions
+   * - west
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``, in the lowest
+       72 um
+     - M4
+     - identical in both revisions
 
 The widths and the meaning of every port are in the interface specification,
 Tile ports. The pin coordinates are written by the floorplan scripts into the

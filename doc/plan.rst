@@ -178,8 +178,8 @@ Top units
 ---------
 
 - South port registers, a two-entry skid buffer for each descriptor link.
-- North port registers, with a buffer of at least four entries beyond the
-  output register for each decision link.
+- North port registers, with a buffer of four entries behind the output
+  register for each decision link.
 - Queue-depth broadcast. ``qd_depth`` is registered at the east edge and
   re-registered once under each partition, so that no path from a vector
   register to a partition pin is longer than about 150 um. The west copies lag
@@ -249,19 +249,18 @@ Floorplan
 The tile is a wide rectangle. The four partitions stand in a row, all in R0,
 above a spine along the south edge. A north strip holds the decision port
 registers, and an east column holds the shared units and the master table
-beside the east-edge pins. The sizes below are first estimates, to be set from
-the first synthesis.
+beside the east-edge pins.
 
 .. code-block:: text
 
    y (um)
-    150  +---------------------------------------------------+------+
+    155  +---------------------------------------------------+------+
          | north strip, decision port registers              |      |
-    140  |  +---------+ +---------+ +---------+ +---------+  |      |
+    147  |  +---------+ +---------+ +---------+ +---------+  |      |
          |  | u_part0 | | u_part1 | | u_part2 | | u_part3 |  | east |
          |  |    R0   | |    R0   | |    R0   | |    R0   |  |column|
-         |  |130 x 110| |         | |         | |         |  |      |
-     30  |  +---------+ +---------+ +---------+ +---------+  |      |
+         |  |         | |         | |         | |         |  |      |
+     32  |  +---------+ +---------+ +---------+ +---------+  |      |
          | spine              [keep-out]                     |      |
       0  +-----------------------------+---------------------+------+
                                   clk, rst_n
@@ -273,17 +272,15 @@ the first synthesis.
    * - Region
      - Size (um)
      - Contents
-   * - tile
-     - 610 x 150
-     - the shrunk revision is 610 x 138
    * - partition
-     - 130 x 110
-     - four in a row, all R0, 98 um high in the shrunk revision
+     - about 121 x 114.5
+     - four in a row, all R0, 102.6 um high in the shrunk revision
    * - channel
      - 10 (12 at most)
-     - between partitions and before the east column
+     - between partitions and before the east column, with 5 um at the west
+       edge
    * - spine
-     - 30 high
+     - 32.4 high
      - south port registers, queue-depth copies, ring and ``time_now`` hops,
        reset tree
    * - north strip
@@ -295,35 +292,50 @@ the first synthesis.
        decoder, time base
    * - monitor keep-out
      - 20 x 20
-     - in the spine, centred under the channel between ``u_part1`` and
-       ``u_part2``, with a placement blockage and routing blockages on M1 to M5
+     - centred in the spine's height and under the channel between
+       ``u_part1`` and ``u_part2``, with a placement blockage, cut rows and
+       routing blockages on M1 to M5
    * - M6 band
-     - about 40 high
-     - at the keep-out's x, over the spine and the south edge of ``u_part1``
-       and ``u_part2``, with the top's M6 straps thinned
+     - 40 x 40
+     - from the south edge up, 10 um either side of the keep-out, with one M6
+       strap pair in four
+   * - tile
+     - about 574 x 155
+     - 11.88 um lower in the shrunk revision
+
+The partition's height is fixed by the shrink, and its width follows from the
+cell area (see Area and utilization). The tile's sizes follow from the
+partition's, so the figures above are estimates until the partition's first
+layout. Blocks are placed on a step of 0.432 um in x and 2.16 um in y, so that
+the partitions' pins and rows line up with the tile's tracks and rows.
 
 The chip team places a 20 x 20 um process and voltage monitor in the keep-out.
 It takes no cells and no routing below M6. The queue-depth hop from
 ``u_part2``'s copy to ``u_part1``'s must cross it, and only M6 can carry it,
-because M1 to M5 are blocked there and M7 runs north-south. The ring and
-``time_now`` pass beside the keep-out on M4.
+because M1 to M5 are blocked there, the partitions use M1 to M5 on either side
+and M7 runs north-south. The spine is 32.4 um high so that a strip of about
+6 um remains on M4 north and south of the keep-out for the ring and
+``time_now``.
 
-Inside a partition the data flows from south to north. A logic band along the
-south edge takes the descriptor, the ring and the 512 queue-depth pins, and
-holds the hash, the candidate multiplexers and the scores. The eight flowlet
-banks stand in the west half in two rows of four, as mirrored pairs that face a
-shared pin channel, with the bank mux and the forwarding logic beside them. The
-route and replica pairs stand in the east half, facing the candidate logic. The
-decision stage and the output FIFO sit near the north edge, under the decision
-pins.
+Inside a partition the data flows from south to north. A logic band of about
+20 um along the south edge takes the descriptor, the ring and the 512
+queue-depth pins, and holds the hash, the candidate multiplexers and the
+scores. The eight flowlet banks stand in the west half in two rows of four,
+as mirrored pairs (MY and R0) that face a shared pin channel of 16.2 um, which
+holds the bank mux and the forwarding logic. The route pair stands in the
+east half on the logic band, and the replica pair above it, each as a mirrored
+pair with its R0 macro against the east edge. The decision stage and the
+output FIFO sit near the north edge, under the decision pins.
 
-The shrunk revision takes a north strip of 12 um from the partition and the
-same height from the tile. Every macro, and every east and west pin of the
-tile, therefore lies below the shrunk north edge from the base floorplan on,
-and the strip holds standard cells only. The two revisions then share macro
-places and every south, east and west pin, and the north pins keep their
-order. The RTL and netlist stay frozen, so the shrunk partition must be
-equivalent to the base one, and all four placements still use one partition.
+The shrunk revision takes 44 rows (11.88 um) from the north of the partition
+and the same height from the tile. Every macro, and every east and west pin of the tile,
+therefore lies below the shrunk north edge from the base floorplan on, and the
+strip holds standard cells only. The highest macro ends about 98 um above the
+core's south edge, under the shrunk core height of 100.4 um. The two revisions
+then share macro places and every south, east and west pin, and the north pins
+keep their order. The RTL and netlist stay frozen, so the shrunk partition
+must be equivalent to the base one, and all four placements still use one
+partition.
 
 Clocking and resets
 -------------------
@@ -348,10 +360,15 @@ Scan and clock gating
 
 - Full scan. Every flop is a scan flop, and the scan ports stand in the RTL of
   both levels.
-- A partition has four chains, and the tile has sixteen, each of which passes
-  through one partition chain. The top's own flops are stitched into the same
-  sixteen chains.
-- The chains are stitched by location after the first global placement.
+- A partition has four chains, and the tile has sixteen. Tile chain k runs
+  from ``scan_in[k]`` through a segment of the top's own flops near partition
+  k/4 into that partition's chain k mod 4, and from its ``scan_out`` to
+  ``scan_out[k]``.
+- The chains are stitched by location after the first global placement, in
+  serpentine order.
+- The time-base flops open chain 15, behind a lockup latch on their own clock.
+- Flops are swapped for their scan twins after the floorplan, so synthesis
+  keeps plain flops (``DFFHQNx1`` becomes ``SDFHx1``).
 - Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper
   ``rtr_clock_gate``, with their test enable on ``scan_en``, so every gate is
   open in shift.
@@ -376,9 +393,15 @@ Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
 
 Utilization counts standard cells with taps, without fill or decap, plus the
-macros, over the core. The cell area is an estimate of 0.15 um2 a cell, which
-assumes one scan flop (``SDFHx1``, 0.36 um2) in four cells and about 0.085 um2
-for the rest. The first synthesis replaces it.
+macros, over the core. The core height of the partition is fixed by the
+shrink. With 416 rows (112.32 um) and 44 rows taken away, utilization rises by
+416/372 from 50% to 55.9%, which is the 56% of the targets. The width follows
+from the cell area after the flops are swapped for scan flops, grown by 15% for
+taps, clock tree, repair and hold buffers, plus the macros, at 50%.
+
+The cell figures below come from the first synthesis of the partition. They
+are estimates until the partition's first layout, and the top's are the
+planned figures until its own synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -395,34 +418,42 @@ for the rest. The first synthesis replaces it.
    * - master table, 2 x 8.36 x 42.0
      -
      - 702
-   * - cells (estimate: 20,000 and 12,000 at 0.15 um2)
-     - 3,000
-     - 1,800
+   * - standard cells, first synthesis (11,445 cells, 3,483 flops)
+     - 1,867
+     -
+   * - scan flops instead of plain flops, 3,483 x 0.073
+     - 254
+     -
+   * - growth of 15%
+     - 318
+     -
    * - total
-     - 7,213
-     - 2,502
-   * - core at 50%
-     - 14,427 (130 x 111)
+     - 6,652
      -
-   * - outline
-     - 130 x 110, 50.4%
-     - tile less partitions, 34,300
-   * - shrunk, 12 um less
-     - 130 x 98, 56.6%
+   * - core at 50%, 112.32 um high
+     - 13,304, so 118.8 um wide
+     -
+   * - shrunk core, 100.44 um high
+     - 55.9%
      -
 
-The top is sized by its wiring and pins rather than its cells, so its own
-area is used at under 10%.
+The macros alone need 65.8 um of width for the flowlet pairs (two pairs of
+8.36 + 16.2 + 8.36 um) and 49.6 um for the route pair, 115.5 um in all, which
+the 118.8 um core just holds. A partition with a 1.08 um margin is therefore
+about 121 x 114.5 um, and the tile is 5 + 4 x (121 + 10) + 45, about 574 um
+wide, and 32.4 + 114.5 + 8, about 155 um high.
 
-The tile is 5 + 4 x 130 + 4 x 10 + 45 = 610 um wide and 30 + 110 + 8 + 2 = 150
-um high, with 5 um at the west edge and 2 um of margin at the north edge.
+The top is sized by its wiring and its pins rather than by its cells. Its own
+logic (planned 12,000 cells, about 1,800 um2 at 0.15 um2 a cell, and 702 um2
+of macros) fills under 10% of the tile outside the partitions.
 
 Pins per edge
 ~~~~~~~~~~~~~
 
 Pins on the south and north edges are on the vertical layers M3 (36 nm pitch)
 and M5 (48 nm), and pins on the east and west edges on M4 (48 nm, horizontal).
-The counts are signal pins.
+The counts are signal pins, and the lengths are those of the shrunk revision
+where they differ.
 
 .. list-table::
    :header-rows: 1
@@ -433,46 +464,53 @@ The counts are signal pins.
      - Tracks
      - Tracks per pin
    * - tile south
-     - 610
+     - 574
      - 714 (4 x 178, ``clk``, ``rst_n``)
-     - 12,708 on M5
-     - 17.8
+     - 11,958 on M5
+     - 16.7
    * - tile north
-     - 610
+     - 574
      - 392 (4 x 98)
-     - 12,708 on M5
-     - 32.4
-   * - tile east
-     - 138 below the shrunk north edge
+     - 11,958 on M5
+     - 30.5
+   * - tile east, below the shrunk north edge less 4 um
+     - 138
      - 668
      - 2,875 on M4
      - 4.3
    * - tile west
-     - 138
+     - 72
      - 33 (``scan_en``, 16 in, 16 out)
-     - 2,875 on M4
-     - 87
+     - 1,500 on M4
+     - 45
    * - partition south
-     - 130
-     - 889
-     - 3,611 on M3, 2,708 on M5
-     - 7.1 on both
+     - 121
+     - 880
+     - 3,361 on M3, 2,521 on M5
+     - 6.7 on both
    * - partition north
-     - 130
+     - 121
      - 98
-     - 2,708 on M5
-     - 27.6
+     - 2,521 on M5
+     - 25.7
+   * - partition west, beside the logic band
+     - 16.25
+     - 9 (``scan_en``, 4 in, 4 out)
+     - 338 on M4
+     - 38
 
-The partition's south edge holds ``desc_*`` (178), ``qd_depth`` (512),
-``time_now`` (24), both ring ports (162), ``part_id`` (2), scan (9), ``clk`` and
-``rst_n``. Spread over M3 and M5 that is a pin every seven tracks. The
-descriptor pins of one port stand under their partition, 178 in 130 um.
+The partition's south edge holds, west to east, ``ring_out_*`` (81),
+``desc_*`` (178), ``time_now``, ``part_id`` and ``rst_n`` (27), ``qd_depth``
+(512) around ``clk``, and ``ring_in_*`` (81). Spread over M3 and M5 that is a
+pin every seven tracks. The descriptor pins of the tile stand right under the
+partition's, so that each south port register sits on a straight line between
+them, and the decision pins likewise over the partition's.
 
 The east edge is the tightest. Its 668 pins (``qd_valid`` and ``qd_depth``
 513, ``ntf_*`` 21, ``cfg_*`` 67, ``cfg_rsp_*`` 65, ``tbase_clk`` and
-``tbase_rst_n``) must lie below the shrunk north edge. On M4 alone a pin every
-four tracks fills 128 um of the 138 um, so we spread them over M4 and M6 (64
-nm), which halves that span, and place ``qd_*`` nearest the spine.
+``tbase_rst_n``) stand on M4 at an even step of about 0.206 um, a little over
+four tracks, from 1 um above the south edge to 4 um below the shrunk north
+edge, with ``qd_*`` lowest, nearest the spine.
 
 Latency
 ~~~~~~~
@@ -480,18 +518,20 @@ Latency
 The tile's south port register accepts at edge 1 and the north port register
 is loaded at edge 9 (see the pipeline table). The north link accepts at edge 10
 at the earliest, so the latency is 9 cycles against the limit of 11, and two
-stages are held in reserve for timing closure. The interface specification,
-Throughput and latency, gives the figure that the testbench checks.
+stages are held in reserve for timing closure. Inside the partition the
+descriptor is taken into the input register at edge 2 and its decision is
+taken by the tile at edge 9, seven cycles later.
 
 Flowlet forwarding window
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Descriptor D reads its flowlet row at edge 3 and writes the entry back at edge
-9 (the write-back register loads at edge 8 and drives the SRAM's write port).
-The read at edge 3 misses every write that reaches the SRAM at or after that
-edge, so a predecessor up to six cycles ahead is missed. The row written at the
-read edge itself reads as X and counts as missed. A registered encoder before
-the write port would make the window seven.
+9. The write-back register loads at edge 8 and drives the SRAM's write port
+through the SEC-DED encoder, which is not registered. The read at edge 3
+misses every write that reaches the SRAM at or after that edge, so a
+predecessor up to six cycles ahead is missed. The row written at the read edge
+itself reads as X and counts as missed. A registered encoder would make the
+window seven.
 
 .. list-table::
    :header-rows: 1
@@ -501,28 +541,32 @@ the write port would make the window seven.
      - Source
    * - 1 cycle
      - stage 8
-     - the previous write-back, forwarded into the tag and gap compare
+     - the write-back register, selected without a new compare
    * - 2, 3, 4 cycles
      - stages 7, 6, 5
-     - the write-back of that cycle, when the index matches
+     - the write-back register, when the index matches
    * - 5 cycles
      - stage 4
-     - the write-back of that cycle
+     - the write-back register
    * - 6 cycles
      - stage 4
-     - the write taken by the SRAM at this descriptor's read edge
+     - a copy of the write that the SRAM took at this descriptor's read edge
    * - 7 or more
      - the SRAM read
      -
 
-Each stage replaces its carried entry, so the latest predecessor wins. With a
-registered encoder, stage 4 also takes the write held in the encoder register.
+Each stage replaces its carried entry, so the latest predecessor wins. The
+forward of stage 8 closes in one cycle because stage 7 computes both outcomes
+ahead: the gap and tag compares of the carried entry, and those against the
+descriptor one ahead, whose stamp and tag are already known. Stage 8 only
+selects by the index match that stage 7 registered.
 
 FIFO and skid depths
 ~~~~~~~~~~~~~~~~~~~~
 
-Every ready is driven from a register, so a sender sees a fall of ready one
-cycle late. The buffers are sized from those loops.
+Every ready is driven from a register, so a sender sees a fall of ready at
+least one cycle late. The buffers are sized from those loops, and each keeps
+its ready high only while everything that can still arrive fits.
 
 .. list-table::
    :header-rows: 1
@@ -533,26 +577,34 @@ cycle late. The buffers are sized from those loops.
      - Reason
    * - tile south port
      - 2
-     - ``descN_ready`` is registered and stays high for one cycle after the
-       partition stops, so one more descriptor arrives with the first still
-       held
+     - ``desc_ready`` is a partition register, so it is still high for one
+       edge after the partition stops, and a second descriptor arrives with
+       the first still held.
    * - partition output FIFO
-     - about 12
-     - seven descriptors in flight from edge 2 to edge 8, which the pipeline
-       cannot hold back, plus the round trip of the registered ``desc_ready``
-       and the tile's skid, so that the FIFO also refills before it runs dry
-       when ``dec_ready`` returns
+     - 8, behind the output register
+     - The pipeline cannot hold back the six descriptors in stage registers 2
+       to 7. One more can transfer at the next edge, and one after it because
+       ``desc_ready`` is a register. With the FIFO empty and the pipeline full
+       that is eight, so eight entries carry one decision a cycle and fewer
+       cannot.
    * - tile north port
-     - at least 4 beyond the output register
-     - the loop from a slot freed at the north pins to the next decision is
-       four cycles long, and a two-entry skid gives 0.75 decisions a cycle.
-       The exact count follows from a cycle model of the loop.
+     - 4, behind the output register
+     - The partition registers ``dec_ready`` at its boundary and sends only
+       where that copy was high, and the tile's ``dec_ready`` is itself a
+       register, so two decisions can still arrive after the tile lowers it.
+       Counting the output register, the decision arriving and the two that
+       may follow, four entries carry one decision a cycle.
 
-The testbench shows 1.0 decisions a cycle with ``decN_ready`` held high, and
-no loss or duplicate with it low for 1, 2, 3 and 10 cycles and at random.
+The interface specification, Partition ports, states the push with a
+one-cycle lag on the decision link. The testbench shows 1.0 decisions a cycle
+with ``decN_ready`` held high, and no loss or duplicate with it low for 1, 2, 3
+and 10 cycles and at random.
 
 Spine wiring and the M6 band
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An M6 strap pair of the top is 0.672 um wide and takes about 12 of the 67
+tracks in its 4.32 um pitch.
 
 .. list-table::
    :header-rows: 1
@@ -560,20 +612,27 @@ Spine wiring and the M6 band
    * - Crossing
      - Wires
      - Tracks
-   * - spine, 30 um on M2, M4 and M6
+   * - spine, 32.4 um on M2, M4 and M6
      - 513 queue depth, 162 ring, 24 ``time_now``
-     - 833 + 625 + 468 = 1,926
-   * - the keep-out, 20 um of M6
+     - 900 + 675 + 506 before straps
+   * - beside the keep-out, two strips of about 6.2 um on M4
+     - 162 ring, 24 ``time_now``
+     - 258
+   * - the keep-out itself, 20 um of M6
      - 513
      - 312
-   * - the M6 band, 40 um
+   * - the M6 band, 40 um with all ten strap pairs
      - 513
-     - 625 before straps
+     - 625 less 120, so 505
+   * - the M6 band, 40 um with three strap pairs
+     - 513
+     - 625 less 36, so 589
 
 The keep-out's own height gives only 312 M6 tracks for 513 wires, which is why
-the band reaches 10 um over the partitions' south edge. Even then the band is
-82% full before straps, so the top's M6 straps are thinned there and the
-top's global route is checked for overflow at the keep-out.
+the band reaches about 8 um over the partitions' south edge. With every strap
+pair the band would still be short of tracks, so only one pair in four is
+built over it and the band is 87% used. The top's global route is checked for overflow at the
+keep-out.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -620,28 +679,33 @@ carry the inside of the path, and a flat run across the hierarchy checks the
 sum. ``qd_depth`` feeds the candidate multiplexers directly, so it needs a
 short input delay, and its top register is placed under the partition.
 
-The values below are estimates until the constraints fix them.
+The constraints of the partition use these values, counted from the mean
+arrival of the clock at the registers.
 
 .. list-table::
    :header-rows: 1
 
    * - Partition pins
-     - Input or output delay (estimate)
+     - Delay outside
      - Left inside the partition
    * - registered inputs (``desc_*``, ``dec_ready``, ``ring_in_*``,
-       ``time_now``, ``rst_n``)
-     - 600 ps input
+       ``time_now``, ``part_id``, ``rst_n``, ``scan_in``)
+     - 600 ps
      - 370 ps to the input register
    * - registered outputs (``desc_ready``, ``dec_valid``, ``dec_data``,
-       ``ring_out_*``)
-     - 600 ps output
+       ``ring_out_*``, ``scan_out``)
+     - 600 ps
      - 370 ps from the output register
    * - ``qd_depth``
-     - 200 ps input
+     - 200 ps
      - 770 ps through the 128-way multiplexer to the stage-5 register
+   * - ``scan_en``
+     - 0 ps
+     - the whole period for its buffer tree to every scan flop and clock gate
 
 The left-over figures are the period less the delay and the 30 ps setup
-uncertainty.
+uncertainty. The top has the other 600 ps for a register, up to about 150 um
+of wire and the clock skew between the levels.
 
 Changes after the design review
 -------------------------------
