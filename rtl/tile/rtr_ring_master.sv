@@ -144,6 +144,10 @@ module rtr_ring_master
                                  !(return_valid && !response_valid && !done_valid
                                    && return_type != FLIT_CONG))
     else $error("ring master: flit of type %0d came back untaken", return_type);
+  route_pair: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+                               ring_out_valid && ring_out_data[R_TYPE +: 3] == FLIT_ROUTE_A
+                               |=> ring_out_valid && ring_out_data[R_TYPE +: 3] == FLIT_ROUTE_B)
+    else $error("ring master: route word A not followed by word B in the next slot");
   queue_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
                                    !(update_valid && !grant_update && queue_count == 2'(QUEUE_DEPTH)))
     else $error("ring master: congestion update queue overflow");
