@@ -60,10 +60,10 @@ set_input_delay {*}$outside -max 600 [get_ports {time_now* part_id* rst_n}]
 set_input_delay {*}$outside -min 0 [get_ports {time_now* part_id* rst_n}]
 
 # SCAN
-# scan_en fans out to every scan flop and clock gate, so it gets nearly the whole period for its buffer tree.
+# scan_en fans out to every scan flop and clock gate, so it keeps more than half the period for its buffer tree.
 set_input_delay {*}$outside -max 600 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_input_delay {*}$outside -max 0 [get_ports scan_en]
+set_input_delay {*}$outside -max 400 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_output_delay {*}$outside -max 600 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

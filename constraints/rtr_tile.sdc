@@ -52,13 +52,13 @@ set_output_delay {*}$outside -max 550 $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
 
 # WEST: SCAN
-# scan_en fans out to every scan flop and clock gate of the tile and its partitions, so it gets nearly the whole
-# period for its buffer tree. The chains are static in functional mode and take half a period each side.
+# The scan pins sit on the west edge and the chains cross the whole tile to the partitions, whose scan pins take
+# 600 ps outside. So the tile's scan pins get small budgets, and scan_en none, for its tree to every scan flop.
 set_input_delay {*}$outside -max 0 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_input_delay {*}$outside -max 500 [get_ports scan_in*]
+set_input_delay {*}$outside -max 200 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+set_output_delay {*}$outside -max 200 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # ASYNCHRONOUS RESETS
