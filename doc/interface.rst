@@ -196,7 +196,7 @@ Decision (96 bits)
    * - 55
      - path class: 0 minimal, 1 through an intermediate group
    * - 63:56
-     - group: the intermediate group, or the destination group on a minimal path
+     - group: byte ``s`` of route word A for the slot sent, or the destination group with no route
    * - 77:64
      - length, copied
    * - 79:78
@@ -353,7 +353,8 @@ descriptor at a time in the order of the port's descriptors.
    threshold, and slot ``e.slot`` of this descriptor's route entry is valid.
    The port and group are then those of that slot. Otherwise take the best
    candidate and set the new-flowlet flag. With no candidate set the no-route
-   flag, and send egress port 0, class minimal and the destination group.
+   flag as well, and send egress port 0, class minimal and the destination
+   group.
 8. Set the tag-collision flag where the entry is valid, the gap is at most
    the threshold and the stored tag differs from ``t``. The tag takes no other
    part in the rule.
@@ -368,7 +369,8 @@ flowlet idle for 2^16 units or more may read a short gap and keep its path,
 which never reorders packets.
 
 An entry read from the table is checked and corrected. A single error sets the
-corrected flag and the corrected entry is used. A double error sets the
+corrected flag and the corrected entry is used, a flipped check bit
+included. A double error sets the
 uncorrectable flag, and the entry counts as invalid. An entry written by a
 descriptor that is still in the pipeline is used as written, and its flags are
 clear. The write-back always stores a clean entry.
@@ -394,9 +396,10 @@ descriptor accepted earlier may see either vector. The four partitions take
 their copies at different times, up to four cycles apart, so the order is free
 for descriptors within that window.
 
-``time_now`` follows the ``tbase_clk`` count through a synchronizer, so the
-stamp of a descriptor can differ by one tick from the count at its
-acceptance.
+``time_now`` follows the ``tbase_clk`` count through a synchronizer. The stamp
+is taken when the descriptor enters the partition, so it can differ by one tick
+from the count at its acceptance at the south pins, and a descriptor held in
+the south buffer behind a stopped partition takes a later stamp.
 
 Congestion notifications
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -544,7 +547,7 @@ Partition registers (target 0 to 3)
      - INJECT
      - read, write
      - 0
-     - 63:0 mask XORed into the next flowlet entry written back, then cleared
+     - 63:0 mask XORed into the next flowlet entry written to the table, then cleared; a descriptor that takes that entry by forwarding sees it clean
    * - 0x03
      - STATUS
      - read
@@ -581,7 +584,8 @@ Partition registers (target 0 to 3)
      - 0
      - 31:0 decisions with the no-route flag
 
-Writes to read-only or unused numbers are ignored.
+Writes to read-only or unused numbers are ignored. Bits outside the listed
+fields read 0.
 
 Where requests meet
 -------------------
@@ -617,7 +621,8 @@ are dropped. The time-base counter keeps running. After the reset ends each
 partition clears its flowlet, route and replica tables and the tile clears the
 master table, which takes 256 cycles. ``descN_ready``, ``ntf_ready`` and
 ``cfg_ready`` are low from at most three cycles after ``rst_n`` falls until
-the clear is over. A transfer accepted after ``rst_n`` falls is dropped.
+the clear is over. A transfer accepted after ``rst_n`` falls is dropped. The
+queue-depth vector reads 0 after the reset until the first ``qd_valid``.
 ``decN_valid`` and ``cfg_rsp_valid`` are low from at most three cycles after
 ``rst_n`` falls until new traffic arrives. The minimum length of ``rst_n`` is
 four ``clk`` cycles.
@@ -625,7 +630,8 @@ four ``clk`` cycles.
 ``tbase_rst_n`` resets the time-base counter to 0 and nothing else. The core
 keeps working. ``time_now`` holds its last value while the synchronized
 time-base reset is asserted and for at least 12 cycles after it, then counts on
-from that value, so it never goes backwards. A gap that spans a time-base
+from that value, so it never goes backwards. It steps again at most 32
+cycles after ``tbase_rst_n`` rises. A gap that spans a time-base
 reset reads shorter than it was, which can only keep a path. The minimum
 length of ``tbase_rst_n`` is four ``tbase_clk`` periods. Both resets may be
 asserted together, in any order.
