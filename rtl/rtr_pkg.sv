@@ -2,7 +2,7 @@
 package rtr_pkg;
 
   // SIZING
-  localparam int CANDIDATES   = 4;      // slots scored per descriptor, legal 2 to 6
+  localparam int CANDIDATES   = 6;      // slots scored per descriptor, legal 2 to 6
   localparam int PORTS        = 128;    // egress ports of the switch
   localparam int QD_BITS      = 4;      // queue depth of one egress port
   localparam int QD_WIDTH     = PORTS * QD_BITS;
