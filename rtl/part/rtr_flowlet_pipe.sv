@@ -250,13 +250,13 @@ module rtr_flowlet_pipe
   end
 
   // ASSERTIONS
-  entry_known: assert property (@(posedge clk) disable iff (reset)
+  entry_known: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     ahead_valid |-> !$isunknown({entry_valid, entry_slot, gap_ok, tag_differs, slot_ok}));
 
-  forward_clean: assert property (@(posedge clk) disable iff (reset)
+  forward_clean: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     ahead_valid && forwarded |-> !corrected && !uncorrectable);
 
-  forward_known: assert property (@(posedge clk) disable iff (reset)
+  forward_known: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     ahead_valid && ahead7 |-> !$isunknown(write_entry));
 
 endmodule

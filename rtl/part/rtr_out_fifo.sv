@@ -1,17 +1,17 @@
-// Decision FIFO with the output register at the partition boundary and an empty bypass.
+// Decision FIFO behind the output register, which sends one decision a cycle while allowed.
 module rtr_out_fifo #(
   parameter int DEPTH = 8,
   parameter int WIDTH = 96
 ) (
-  input  logic                       clk,
-  input  logic                       reset,
-  input  logic                       scan_en,
-  input  logic                       push_valid,
-  input  logic [WIDTH-1:0]           push_data,
-  output logic                       out_valid,
-  output logic [WIDTH-1:0]           out_data,
-  input  logic                       out_ready,
-  output logic [$clog2(DEPTH+2)-1:0] occupancy    // FIFO entries and output register
+  input  logic                     clk,
+  input  logic                     reset,
+  input  logic                     scan_en,
+  input  logic                     push_valid,
+  input  logic [WIDTH-1:0]         push_data,
+  input  logic                     send_allowed,   // the tile can take a decision at the next edge
+  output logic                     out_valid,
+  output logic [WIDTH-1:0]         out_data,
+  output logic [$clog2(DEPTH+1)-1:0] count
 );
 
   localparam int POINTER = $clog2(DEPTH);
@@ -20,22 +20,21 @@ module rtr_out_fifo #(
   logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic [POINTER-1:0]          read_pointer;
   logic [POINTER-1:0]          write_pointer;
-  logic [COUNT-1:0]            count;
 
-  logic pop;
-  logic out_free;
+  logic empty;
   logic from_fifo;
   logic bypass;
   logic fifo_push;
-  logic out_load;
+  logic send;
 
   // CONTROL
-  assign pop       = out_valid && out_ready;
-  assign out_free  = !out_valid || pop;
-  assign from_fifo = out_free && count != '0;
-  assign bypass    = out_free && count == '0 && push_valid;
+  // Every cycle of out_valid is a decision taken, so the output register is
+  // loaded afresh at each edge and never holds.
+  assign empty     = count == '0;
+  assign from_fifo = send_allowed && !empty;
+  assign bypass    = send_allowed && empty && push_valid;
   assign fifo_push = push_valid && !bypass;
-  assign out_load  = from_fifo || bypass;
+  assign send      = from_fifo || bypass;
 
   function automatic logic [POINTER-1:0] next_pointer(logic [POINTER-1:0] pointer);
     return pointer == POINTER'(DEPTH - 1) ? '0 : pointer + 1'b1;
@@ -49,7 +48,7 @@ module rtr_out_fifo #(
       count         <= '0;
     end
     else begin
-      out_valid <= out_load || (out_valid && !pop);
+      out_valid <= send;
       if (from_fifo)
         read_pointer <= next_pointer(read_pointer);
       if (fifo_push)
@@ -57,8 +56,6 @@ module rtr_out_fifo #(
       count <= count + COUNT'(fifo_push) - COUNT'(from_fifo);
     end
   end
-
-  assign occupancy = ($clog2(DEPTH+2))'(count) + ($clog2(DEPTH+2))'(out_valid);
 
   // ENTRIES
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
@@ -83,7 +80,7 @@ module rtr_out_fifo #(
 
   rtr_clock_gate u_out_gate (
     .clk     (clk),
-    .enable  (out_load),
+    .enable  (send),
     .scan_en (scan_en),
     .gclk    (out_clock)
   );
@@ -92,7 +89,7 @@ module rtr_out_fifo #(
     out_data <= from_fifo ? entry[read_pointer] : push_data;
 
   // ASSERTIONS
-  no_overflow: assert property (@(posedge clk) disable iff (reset)
+  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     fifo_push |-> count != COUNT'(DEPTH));
 
 endmodule

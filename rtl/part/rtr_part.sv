@@ -30,22 +30,23 @@ module rtr_part
   output logic [PART_CHAINS-1:0] scan_out
 );
 
-  // desc_ready counts the descriptors in flight exactly, so eight entries
-  // beside the output register are enough: six in stages 2 to 7 and two more
-  // accepted while a low ready takes effect.
+  // desc_ready counts the descriptors in flight exactly, so eight entries are
+  // enough: six in stages 2 to 7 and two more accepted while a low ready
+  // takes effect. The output register drains every cycle and holds none.
   localparam int FIFO_DEPTH = 8;
-  localparam int CAPACITY   = FIFO_DEPTH + 1;
 
   // BOUNDARY INPUTS
   logic                  rst_n_q;
   logic                  reset;
   logic [TIME_WIDTH-1:0] time_q;
   logic [1:0]            part_id_q;
+  logic                  dec_ready_q;
 
   always_ff @(posedge clk) begin
-    rst_n_q   <= rst_n;
-    time_q    <= time_now;
-    part_id_q <= part_id;
+    rst_n_q     <= rst_n;
+    time_q      <= time_now;
+    part_id_q   <= part_id;
+    dec_ready_q <= dec_ready;
   end
 
   assign reset = !rst_n_q;
@@ -305,21 +306,21 @@ module rtr_part
   end
 
   // OUTPUT FIFO
-  logic [$clog2(FIFO_DEPTH+2)-1:0] occupancy;
+  logic [$clog2(FIFO_DEPTH+1)-1:0] stored;
 
   rtr_out_fifo #(
     .DEPTH (FIFO_DEPTH),
     .WIDTH (DEC_WIDTH)
   ) u_out_fifo (
-    .clk        (clk),
-    .reset      (reset),
-    .scan_en    (scan_en),
-    .push_valid (valid[7]),
-    .push_data  (decision8),
-    .out_valid  (dec_valid),
-    .out_data   (dec_data),
-    .out_ready  (dec_ready),
-    .occupancy  (occupancy)
+    .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .push_valid   (valid[7]),
+    .push_data    (decision8),
+    .send_allowed (dec_ready_q),
+    .out_valid    (dec_valid),
+    .out_data     (dec_data),
+    .count        (stored)
   );
 
   // DESCRIPTOR READY
@@ -327,12 +328,12 @@ module rtr_part
   logic       room;
 
   always_comb begin
-    committed = 5'(occupancy) + 5'(desc_ready_q) + 5'd1;
+    committed = 5'(stored) + 5'(desc_ready_q) + 5'd1;
     for (int s = 2; s <= 7; s++)
       committed = committed + 5'(valid[s]);
   end
 
-  assign room = committed <= 5'(CAPACITY);
+  assign room = committed <= 5'(FIFO_DEPTH);
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -361,12 +362,12 @@ module rtr_part
     .bias           (bias),
     .inject_mask    (inject_mask),
     .inject_used    (inject_used),
-    .decision_sent  (dec_valid && dec_ready),
+    .decision_sent  (dec_valid),
     .decision_flags (dec_data[O_FLAGS +: 6])
   );
 
   // ASSERTIONS
-  route_port_free: assert property (@(posedge clk) disable iff (reset)
+  route_port_free: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(valid[2] && (route_write || clear_busy)));
 
   // SCAN

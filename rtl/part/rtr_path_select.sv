@@ -151,18 +151,15 @@ module rtr_path_select
   logic [63:0]                  route_b5;
   logic [CANDIDATES-1:0]        cand_valid5;
   logic [CANDIDATES-1:0][2:0]   cand_slot5;
-  logic [CANDIDATES-1:0][3:0]   queue_depth5;
-  logic [CANDIDATES-1:0][7:0]   congestion5;
+  logic [CANDIDATES-1:0][8:0]   load5;
 
   always_ff @(posedge clk) begin
     route_a5    <= route_a4;
     route_b5    <= route_b4;
     cand_valid5 <= cand_valid4;
     cand_slot5  <= cand_slot4;
-    for (int c = 0; c < CANDIDATES; c++) begin
-      queue_depth5[c] <= qd_depth[QD_BITS * cand_port4[c] +: QD_BITS];
-      congestion5[c]  <= replica4[8 * cand_slot4[c] +: 8];
-    end
+    for (int c = 0; c < CANDIDATES; c++)
+      load5[c] <= 9'(qd_depth[QD_BITS * cand_port4[c] +: QD_BITS]) + 9'(replica4[8 * cand_slot4[c] +: 8]);
   end
 
   // STAGE 6
@@ -175,11 +172,10 @@ module rtr_path_select
 
   for (genvar c = 0; c < CANDIDATES; c++) begin : g_score
     rtr_score u_score (
-      .hops        (c == 0 ? min_hops : other_hops),
-      .queue_depth (queue_depth5[c]),
-      .congestion  (congestion5[c]),
-      .bias        (c == 0 ? 8'd0 : bias),
-      .score       (score5[c])
+      .hops  (c == 0 ? min_hops : other_hops),
+      .load  (load5[c]),
+      .bias  (c == 0 ? 8'd0 : bias),
+      .score (score5[c])
     );
   end
 

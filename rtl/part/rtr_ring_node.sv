@@ -69,7 +69,7 @@ module rtr_ring_node
   assign replica_write  = congestion;
   assign replica_group  = flit[R_ADDR +: 8];
   assign replica_slot   = flit[R_SLOT +: 3];
-  assign replica_byte   = flit[R_DATA +: 8];
+  assign replica_byte   = flit[R_DATA + 8 * replica_slot +: 8];
 
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
@@ -126,7 +126,7 @@ module rtr_ring_node
   assign route_bubble = take_route_b;
 
   // ASSERTIONS
-  staged_entry_kept: assert property (@(posedge clk) disable iff (reset)
+  staged_entry_kept: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     pending && !route_write |-> !(take_route_a || take_route_b));
 
 endmodule
