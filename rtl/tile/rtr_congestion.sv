@@ -246,7 +246,22 @@ module rtr_congestion
 
   // CHECKS
 `ifndef SYNTHESIS
-  one_access: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(lookup_valid && write_valid))
+  // Checks start in the cycle after the first reset edge, since the state
+  // before it is arbitrary.
+  logic reset_seen;
+  logic checks_armed;
+
+  initial begin
+    reset_seen   = 1'b0;
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_seen   <= reset_seen || reset === 1'b1;
+    checks_armed <= reset_seen;
+  end
+
+  one_access: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) !(lookup_valid && write_valid))
     else $error("congestion table: read and write of two notifications at one edge");
 `endif
 

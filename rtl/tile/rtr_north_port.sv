@@ -124,7 +124,22 @@ module rtr_north_port
 
   // CHECKS
 `ifndef SYNTHESIS
-  buffer_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write && count == 3'(DEPTH)))
+  // Checks start in the cycle after the first reset edge, since the state
+  // before it is arbitrary.
+  logic reset_seen;
+  logic checks_armed;
+
+  initial begin
+    reset_seen   = 1'b0;
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_seen   <= reset_seen || reset === 1'b1;
+    checks_armed <= reset_seen;
+  end
+
+  buffer_overflow: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) !(write && count == 3'(DEPTH)))
     else $error("north port: decision written into a full buffer");
 `endif
 

@@ -139,16 +139,31 @@ module rtr_ring_master
 
   // CHECKS
 `ifndef SYNTHESIS
+  // Checks start in the cycle after the first reset edge, since the state
+  // before it is arbitrary.
+  logic reset_seen;
+  logic checks_armed;
+
+  initial begin
+    reset_seen   = 1'b0;
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_seen   <= reset_seen || reset === 1'b1;
+    checks_armed <= reset_seen;
+  end
+
   // A register, route or read flit that comes back was taken by no partition.
-  return_taken: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  return_taken: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0)
                                  !(return_valid && !response_valid && !done_valid
                                    && return_type != FLIT_CONG))
     else $error("ring master: flit of type %0d came back untaken", return_type);
-  route_pair: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  route_pair: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0)
                                ring_out_valid && ring_out_data[R_TYPE +: 3] == FLIT_ROUTE_A
                                |=> ring_out_valid && ring_out_data[R_TYPE +: 3] == FLIT_ROUTE_B)
     else $error("ring master: route word A not followed by word B in the next slot");
-  queue_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  queue_overflow: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0)
                                    !(update_valid && !grant_update && queue_count == 2'(QUEUE_DEPTH)))
     else $error("ring master: congestion update queue overflow");
 `endif

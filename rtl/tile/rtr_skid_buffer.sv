@@ -102,7 +102,22 @@ module rtr_skid_buffer #(
 
   // CHECKS
 `ifndef SYNTHESIS
-  spare_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && spare_valid))
+  // Checks start in the cycle after the first reset edge, since the state
+  // before it is arbitrary.
+  logic reset_seen;
+  logic checks_armed;
+
+  initial begin
+    reset_seen   = 1'b0;
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_seen   <= reset_seen || reset === 1'b1;
+    checks_armed <= reset_seen;
+  end
+
+  spare_overflow: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) !(push && spare_valid))
     else $error("skid buffer: input taken with both entries full");
 `endif
 
