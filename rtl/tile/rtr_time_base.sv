@@ -11,7 +11,7 @@ module rtr_time_base
 
   // Hold cycles after the synchronized time-base reset ends; the Gray register's
   // jump to 0 is through the synchronizers well before that.
-  localparam logic [3:0] HOLD_CYCLES = 4'd15;
+  localparam logic [3:0] HOLD_CYCLES = 4'd12;
 
   logic                  tbase_synced_n;
   logic                  tbase_reset;
