@@ -1,0 +1,72 @@
+source [file dirname [info script]]/setup.tcl
+read_stage 3_place
+set block [ord::get_db_block]
+
+# MEMORY CLOCK PINS
+# The tree builder would give the memories a tree of their own, clocked well before the
+# registers that they talk to; they are taken off and hung on the register tree afterwards.
+set memories [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_256x32"} continue
+  set inst
+}]
+foreach memory $memories {
+  [$memory findITerm clk] disconnect
+}
+
+# TREE
+# The partitions' clock pins are sinks with the insertion delay of their timing views, and the
+# port registers are held within 30 ps of their mean arrival, so the tree is built to CTS_MAX_SKEW.
+set_cts_config -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF)
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+
+# The memory joins the leaf net of the register whose data pin is nearest to its own pins.
+foreach memory $memories {
+  lassign [$memory getLocation] memory_x memory_y
+  set best ""
+  set best_distance 1e12
+  foreach iterm [[[$memory findITerm addr_in\[0\]] getNet] getITerms] {
+    set driver [$iterm getInst]
+    set clock_pin [$driver findITerm CLK]
+    if {$clock_pin eq "NULL" || ![$iterm isOutputSignal]} continue
+    set best [$clock_pin getNet]
+  }
+  if {$best eq ""} {
+    foreach inst [$block getInsts] {
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $memory_x) + abs($y - $memory_y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [$clock_pin getNet]
+      }
+    }
+  }
+  [$memory findITerm clk] connect $best
+  puts "[$memory getName] clocked from [$best getName]"
+}
+
+# TIMING REPAIR
+# Port budgets count from the mean arrival of the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(TILE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_design_area
+
+write_db $build/4_cts.odb

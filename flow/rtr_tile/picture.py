@@ -1,0 +1,41 @@
+import os
+import pya
+
+platform = os.environ["PLATFORM_DIR"]
+
+options = pya.LoadLayoutOptions()
+lefdef = options.lefdef_config
+lefdef.read_lef_with_def = False
+lefdef.lef_files = [
+    f"{platform}/lef/asap7_tech_1x_201209.lef",
+    *[f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")],
+    f"{platform}/lef/fakeram7_256x32.lef",
+    f"{os.environ['PART_VIEWS']}/rtr_part.lef",
+]
+lefdef.produce_cell_outlines = True
+lefdef.cell_outline_layer = "OUTLINE"
+
+view = pya.LayoutView()
+view.load_layout(os.environ["PICTURE_DEF"], options, True)
+view.max_hier()
+
+# Outlines of cells and blocks, with the supply straps of M5 to M7 over them.
+shown = ("OUTLINE", "M5", "M6", "M7", "BLOCKAGE")
+layout = view.cellview(0).layout()
+colours = {"OUTLINE": 0x808080, "M5": 0x2060c0, "M6": 0xc04040, "M7": 0x40a040, "BLOCKAGE": 0xe0a000}
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    name = info.name or ""
+    base = name.split(".")[0]
+    if base not in shown:
+        continue
+    properties = pya.LayerPropertiesNode()
+    properties.source_layer_index = index
+    properties.fill_color = colours[base]
+    properties.frame_color = colours[base]
+    properties.dither_pattern = 1 if base == "OUTLINE" else 0
+    view.insert_layer(view.end_layers(), properties)
+
+view.set_config("background-color", "#ffffff")
+view.zoom_fit()
+view.save_image(os.environ["PICTURE"], 1600, 420)
