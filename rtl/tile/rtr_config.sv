@@ -55,6 +55,13 @@ module rtr_config
   logic        consume;
   logic        accept;
 
+  logic        pin_header;                         // the next flit at the pins starts a packet
+  logic [3:0]  pin_op;                             // opcode of the packet at the pins
+  logic        push;
+  logic        reply_flit;
+  logic        outstanding;
+  logic        outstanding_next;
+
   logic [3:0]  head_op;
   logic [2:0]  head_target;
   logic [7:0]  head_address;
@@ -288,13 +295,42 @@ module rtr_config
     end
   end
 
-  // cfg_ready falls while a read or a route write is outstanding, so every
-  // response and done flit returns before the next packet is decoded.
-  assign accept = enable
-               && state_next != ST_WAIT_RESPONSE
-               && state_next != ST_WAIT_DONE
-               && state_next != ST_CONG_READ
-               && state_next != ST_CONG_RESPONSE;
+  // OUTSTANDING READ OR ROUTE WRITE
+  // The packets are followed at the pins, so cfg_ready falls in the cycle after
+  // the last flit of a read or route write, and rises once the decoder has
+  // drained the buffer and is back at a header.
+  assign push = cfg_valid && cfg_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pin_header <= 1'b1;
+    end
+    else if (push) begin
+      pin_header <= cfg_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push && pin_header) begin
+      pin_op <= cfg_data[C_OP +: 4];
+    end
+  end
+
+  assign reply_flit = push && cfg_last
+                   && (pin_header ? (cfg_data[C_OP +: 4] == OP_REG_RD || cfg_data[C_OP +: 4] == OP_CONG_RD)
+                                  : (pin_op == OP_ROUTE_WR));
+  assign outstanding_next = reply_flit || (outstanding && !(state == ST_HEADER && !head_valid));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      outstanding <= 1'b0;
+    end
+    else begin
+      outstanding <= outstanding_next;
+    end
+  end
+
+  assign accept = enable && !outstanding_next;
 
   // PACKET REGISTERS
   always_ff @(posedge clk) begin
