@@ -35,6 +35,36 @@ sdc = ["constraints/rtr_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/rtr_tile.shift.sdc"]
 
+# PORT BUDGETS
+# The specification gives budgets in functional mode only. Scan crosses the whole tile to the partitions, so its
+# pins get short ones, and in shift every other port keeps its functional budget.
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.20]
+output_ns = [0.0, 0.20]
+
+[[timing.port]]
+name = "desc*"
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "dec*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
