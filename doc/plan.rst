@@ -39,8 +39,8 @@ testbench, so they do not change.
    * - Modes
      - ``func`` and ``shift`` (scan shift, every clock at 10 ns)
    * - Sizing parameter
-     - ``CANDIDATES`` in ``rtr_pkg``, default 4, legal 2 to 6, never
-       overridden at an instance
+     - ``CANDIDATES`` in ``rtr_pkg``, legal 2 to 6, planned 4 and set to 6
+       (see Area and utilization), never overridden at an instance
    * - Bench figures
      - ``FIGURE decisions_per_port_cycle X`` and ``FIGURE latency_cycles N``,
        printed by the run ``+test=workload``
@@ -89,8 +89,8 @@ Targets
      - at most 11 cycles from the south pins to the north pins, without
        contention
    * - Cells
-     - planned 20,000 a partition and 12,000 of the top's own, with a sign-off
-       bar of twice that
+     - at most 40,000 a partition and 24,000 of the top's own, twice the
+       planned 20,000 and 12,000
 
 Partition
 ---------
@@ -110,7 +110,7 @@ the edge at which the tile's south port register accepts the descriptor.
      - in the spine, a two-entry skid buffer
    * - 2
      - partition input register
-     -
+     - the stamp is taken from the registered ``time_now``
    * - 3
      - hash and SRAM addresses
      - CRC fold of the 5-tuple into index (bank 3 bits, row 7 bits) and tag.
@@ -120,13 +120,12 @@ the edge at which the tile's south port register accepts the descriptor.
      - flowlet word after the eight-way bank mux, route words, replica word
    * - 5
      - candidate fields
-     - ``CANDIDATES`` slots, the queue depth of each candidate's port from
-       ``qd_depth`` and its congestion byte. SEC-DED check and correction of
+     - ``CANDIDATES`` slots, each with the queue depth of its port from
+       ``qd_depth`` plus its congestion byte. SEC-DED check and correction of
        the flowlet word read from the SRAM.
    * - 6
      - scores
-     - hop weight times local plus remote congestion, with the bias of the
-       non-minimal slots
+     - hop weight times that sum, with the bias of the non-minimal slots
    * - 7
      - best candidate
      - minimum tree, lowest slot wins a tie
@@ -136,7 +135,8 @@ the edge at which the tile's south port register accepts the descriptor.
        entry back with this descriptor's tag, stamp and slot
    * - 9
      - tile north port register
-     - decision from the partition's output FIFO
+     - decision from the partition's output register, behind an eight-entry
+       FIFO
 
 The tag takes no part in the keep rule. Two active flows that share an index
 share one slot, which keeps both in order, and the mismatch only sets the
@@ -273,7 +273,7 @@ beside the east-edge pins.
      - Size (um)
      - Contents
    * - partition
-     - about 121 x 114.5
+     - about 125 x 114.5
      - four in a row, all R0, 102.6 um high in the shrunk revision
    * - channel
      - 10 (12 at most)
@@ -300,7 +300,7 @@ beside the east-edge pins.
      - from the south edge up, 10 um either side of the keep-out, with one M6
        strap pair in four
    * - tile
-     - about 574 x 155
+     - about 593 x 155
      - 11.88 um lower in the shrunk revision
 
 The partition's height is fixed by the shrink, and its width follows from the
@@ -399,9 +399,8 @@ shrink. With 416 rows (112.32 um) and 44 rows taken away, utilization rises by
 from the cell area after the flops are swapped for scan flops, grown by 15% for
 taps, clock tree, repair and hold buffers, plus the macros, at 50%.
 
-The cell figures below come from the first synthesis of the partition. They
-are estimates until the partition's first layout, and the top's are the
-planned figures until its own synthesis.
+The cell figures below come from the synthesis at commit fe2096a, with six
+candidates. They are estimates until the partition's first layout.
 
 .. list-table::
    :header-rows: 1
@@ -418,20 +417,20 @@ planned figures until its own synthesis.
    * - master table, 2 x 8.36 x 42.0
      -
      - 702
-   * - standard cells, first synthesis (11,445 cells, 3,483 flops)
-     - 1,867
-     -
-   * - scan flops instead of plain flops, 3,483 x 0.073
-     - 254
+   * - standard cells after synthesis
+     - 2,040 (12,772 cells, 3,551 flops)
+     - 2,684 (16,147 cells, 6,852 flops)
+   * - scan flops instead of plain flops, 3,551 x 0.073
+     - 259
      -
    * - growth of 15%
-     - 318
+     - 345
      -
    * - total
-     - 6,652
+     - 6,857
      -
    * - core at 50%, 112.32 um high
-     - 13,304, so 118.8 um wide
+     - 13,714, so 123.1 um wide
      -
    * - shrunk core, 100.44 um high
      - 55.9%
@@ -439,13 +438,23 @@ planned figures until its own synthesis.
 
 The macros alone need 65.8 um of width for the flowlet pairs (two pairs of
 8.36 + 16.2 + 8.36 um) and 49.6 um for the route pair, 115.5 um in all, which
-the 118.8 um core just holds. A partition with a 1.08 um margin is therefore
-about 121 x 114.5 um, and the tile is 5 + 4 x (121 + 10) + 45, about 574 um
-wide, and 32.4 + 114.5 + 8, about 155 um high.
+the 123.1 um core holds. A partition with a 1.08 um margin is therefore about
+125.3 x 114.5 um. The tile is 5 + 4 x (125.3 + 10) + 45, about 593 um wide
+after the placement step, and 32.4 + 114.5 + 8, about 155 um high.
 
-The top is sized by its wiring and its pins rather than by its cells. Its own
-logic (planned 12,000 cells, about 1,800 um2 at 0.15 um2 a cell, and 702 um2
-of macros) fills under 10% of the tile outside the partitions.
+The partition was planned at about 20,000 cells, which was high. With the
+planned four candidates its first synthesis gave 11,445 cells. It now scores
+six candidates, the most that the requirements accept, and comes to 12,772.
+The top's own logic is 16,147 cells against the planned 12,000, most of them
+registers that the architecture needs:
+
+- the east queue-depth register and its four copies, 5 x 512 = 2,560 flops
+- the north buffers and output registers, 4 x 5 x 96 = 1,920 flops
+- the south skid buffers, 4 x 2 x 176 = 1,408 flops
+- the rest of the top, about 950 flops
+
+The top is sized by its wiring and its pins rather than by its cells, and its
+own logic fills under 10% of the tile outside the partitions.
 
 Pins per edge
 ~~~~~~~~~~~~~
@@ -464,15 +473,15 @@ where they differ.
      - Tracks
      - Tracks per pin
    * - tile south
-     - 574
+     - 593
      - 714 (4 x 178, ``clk``, ``rst_n``)
-     - 11,958 on M5
-     - 16.7
+     - 12,354 on M5
+     - 17.3
    * - tile north
-     - 574
+     - 593
      - 392 (4 x 98)
-     - 11,958 on M5
-     - 30.5
+     - 12,354 on M5
+     - 31.5
    * - tile east, below the shrunk north edge less 4 um
      - 138
      - 668
@@ -484,15 +493,15 @@ where they differ.
      - 1,500 on M4
      - 45
    * - partition south
-     - 121
+     - 125
      - 880
-     - 3,361 on M3, 2,521 on M5
-     - 6.7 on both
+     - 3,472 on M3, 2,604 on M5
+     - 6.9 on both
    * - partition north
-     - 121
+     - 125
      - 98
-     - 2,521 on M5
-     - 25.7
+     - 2,604 on M5
+     - 26.6
    * - partition west, beside the logic band
      - 16.25
      - 9 (``scan_en``, 4 in, 4 out)
@@ -736,4 +745,5 @@ The sign-off command does not measure these, so project scripts do:
 - clock-tree skew and insertion delay at the tile's port registers
 - a scan shift simulation through every chain
 - a four-state simulation in which no control output is unknown after reset
-- the cell count against 20,000 a partition and 12,000 in the top
+- the cell count against the planned 20,000 a partition and 12,000 in the
+  top, which the top's registers exceed (see Area and utilization)
