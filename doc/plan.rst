@@ -709,8 +709,8 @@ arrival of the clock at the registers.
      - 200 ps
      - 770 ps through the 128-way multiplexer to the stage-5 register
    * - ``scan_en``
-     - 0 ps
-     - the whole period for its buffer tree to every scan flop and clock gate
+     - 400 ps
+     - 570 ps for its buffer tree to every scan flop and clock gate
 
 The left-over figures are the period less the delay and the 30 ps setup
 uncertainty. The top has the other 600 ps for a register, up to about 150 um
