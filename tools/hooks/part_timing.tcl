@@ -1,0 +1,5 @@
+# Estimates foretell the extraction of the platform's rules.
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Repairs and reports aim at the sign-off timer's reading of the block.
+set_signoff_aim
