@@ -237,8 +237,8 @@ Memories
      - 8.36 x 42.0
 
 That is 48 macros in the partitions and 2 in the top. Each sits behind a
-wrapper. The project writes its own simulation model of ``fakeregfile_128x64``,
-because the kit's model has other ports. The macros' Liberty views are typical
+wrapper. The project writes its own simulation models of the three macros,
+because the kit's models have other ports. The macros' Liberty views are typical
 only, so the constraints put a 10% derate on them, and every timing figure
 through a macro is an estimate. Their pins are on the west edge on M4, and
 their obstructions reach M4.
@@ -328,9 +328,9 @@ pair with its R0 macro against the east edge. The decision stage and the
 output FIFO sit near the north edge, under the decision pins.
 
 The shrunk revision takes 44 rows (11.88 um) from the north of the partition
-and the same height from the tile. Every macro, and every east and west pin of the tile,
-therefore lies below the shrunk north edge from the base floorplan on, and the
-strip holds standard cells only. The highest macro ends about 98 um above the
+and the same height from the tile. Every macro, and every east and west pin of
+the tile, therefore lies below the shrunk north edge from the base floorplan
+on, and the strip holds standard cells only. The highest macro ends about 98 um above the
 core's south edge, under the shrunk core height of 100.4 um. The two revisions
 then share macro places and every south, east and west pin, and the north pins
 keep their order. The RTL and netlist stay frozen, so the shrunk partition
@@ -343,8 +343,9 @@ Clocking and resets
 - ``clk`` enters at the south centre of the tile. The top's tree balances its
   own registers against the partitions' clock pins, using the insertion delay
   in the partitions' timing views.
-- The tile's port registers are held within 30 ps of their mean arrival.
-  This is the tighter reading of the kit's bar of 5% or 30 ps.
+- The tile's port registers are held to the skew of the targets, around
+  their mean arrival. That is the tighter reading of the kit's bar, which can
+  also be read as 5% of the period.
 - ``tbase_clk`` feeds only the time-base counter and its Gray register in the
   east column. The Gray bits cross into ``clk`` through two-flop
   synchronizers. The constraints bound each crossing by the maximum delay of
@@ -381,8 +382,8 @@ Power
   supply pins.
 - The top runs M6 and M7 over the whole tile, joins the partitions' M5 straps
   by a macro grid, and its supply pins are on M7.
-- The static drop of 3% per rail is shared as 2% in the partition and 1% in
-  the top, counting 3 mW per SRAM macro.
+- The static-drop target is shared between the two levels, as derived under
+  Static IR drop.
 - Over the keep-out the top's M6 straps are thinned to leave the M6 band to
   signals.
 
@@ -640,8 +641,8 @@ tracks in its 4.32 um pitch.
 The keep-out's own height gives only 312 M6 tracks for 513 wires, which is why
 the band reaches about 8 um over the partitions' south edge. With every strap
 pair the band would still be short of tracks, so only one pair in four is
-built over it and the band is 87% used. The top's global route is checked for overflow at the
-keep-out.
+built over it and the band is 87% used. The top's global route is checked for
+overflow at the keep-out.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -720,8 +721,9 @@ Changes after the design review
 -------------------------------
 
 The plan was reviewed by reviewers who had only the requirements and the plan.
-Their findings and the fixes are in the Clarion-RTR design review. Three of
-the fixes changed the interface:
+Their findings and the fixes are in the Clarion-RTR design review, together
+with four cases found later by reading the plan. Three of the fixes changed
+the interface:
 
 - The flowlet entry stores the slot of the chosen path instead of its port and
   group, and a kept flow takes the port and group from its own route entry at
