@@ -35,7 +35,8 @@ by what they check.
      - serious
      - The ring node compares the rows and merges the written byte into the
        stage-4 replica word.
-     - ``replica``, with one group read every cycle while updates to it arrive every cycle
+     - ``replica``, with one group read every cycle while updates to it
+       arrive every cycle
    * - R3
      - A forwarded entry replaced the read data but kept the read's check
        bits, so the check flagged a false error or flipped a good bit.
@@ -52,7 +53,8 @@ by what they check.
      - serious
      - The keep rule uses only the valid bit and the gap. A tag mismatch sets
        the collision flag and its counter.
-     - ``collide``, in which two interleaved flows keep one path while both are active
+     - ``collide``, in which two interleaved flows keep one path while both
+       are active
    * - R5
      - The two-entry north skid closes a four-cycle loop with three entries,
        so ready held high gives 0.75 decisions a cycle, and a fall of ready can
@@ -87,8 +89,8 @@ by what they check.
      - serious
      - Each macro takes at most one notification every two cycles, enforced
        by ``ntf_ready``, and the interface specification states the rate.
-     - ``notify``, with back-to-back notifications to different rows of one macro
-       and to one word
+     - ``notify``, with back-to-back notifications to different rows of one
+       macro and to one word
    * - R9
      - After ``tbase_rst_n`` the count restarts near 0. A flowlet last seen at
        0x5678 reads a gap of 43,416 ticks 50 ns later and takes a new path

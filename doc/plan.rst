@@ -330,12 +330,12 @@ output FIFO sit near the north edge, under the decision pins.
 The shrunk revision takes 44 rows (11.88 um) from the north of the partition
 and the same height from the tile. Every macro, and every east and west pin of
 the tile, therefore lies below the shrunk north edge from the base floorplan
-on, and the strip holds standard cells only. The highest macro ends about 98 um above the
-core's south edge, under the shrunk core height of 100.4 um. The two revisions
-then share macro places and every south, east and west pin, and the north pins
-keep their order. The RTL and netlist stay frozen, so the shrunk partition
-must be equivalent to the base one, and all four placements still use one
-partition.
+on, and the strip holds standard cells only. The highest macro ends about 98 um
+above the core's south edge, under the shrunk core height of 100.4 um. The two
+revisions then share macro places and every south, east and west pin, and the
+north pins keep their order. The RTL and netlist stay frozen, so the shrunk
+partition must be equivalent to the base one, and all four placements still use
+one partition.
 
 Clocking and resets
 -------------------
