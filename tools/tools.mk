@@ -18,7 +18,7 @@ synthesis = mkdir -p $(dir $(2))synth && \
 	SYNTH_SLVT_PRICE=$(SYNTH_SLVT_PRICE) SYNTH_SLVT_LIMIT=$(SLVT_LIMIT_PCT) THREADS=$(THREADS) \
 	$(SYNTHESIS) tools/synth.tcl 2>&1 | tee $(dir $(2))synth/synth.log
 
-SYNTH_SETTINGS = $(SYNTHESIS_VERSION) threads $(THREADS) dont_use $(DONT_USE_CELLS) slvt $(SYNTH_SLVT_PRICE) $(SLVT_LIMIT_PCT)
+SYNTH_SETTINGS = $(SYNTHESIS_VERSION) dont_use $(DONT_USE_CELLS) slvt $(SYNTH_SLVT_PRICE) $(SLVT_LIMIT_PCT)
 
 .PHONY: synth-part
 synth-part: $(LIBS_SS) $(PART_MACRO_LIBS) ## synthesize the partition into $(BUILD)/$(PART)/1_synth.v
@@ -64,7 +64,7 @@ EQCHECK_WALL_S  := 3600
 eqcheck-part: synth-part ## prove the partition netlist (EQCHECK_NETLIST) equal to its RTL
 	$(call stage,$(EQCHECK_DIR)/report.json,\
 	    $(EQCHECK_NETLIST) $(PART_RTL) $(LIBS_SS) $(PART_MACRO_LIBS) tools/eqcheck_job.tcl tools/remove_port.tcl,\
-	    $(SYNTHESIS_VERSION) $(EQUIVALENCE_VERSION) wall $(EQCHECK_WALL_S) threads $(THREADS),\
+	    $(SYNTHESIS_VERSION) $(EQUIVALENCE_VERSION) wall $(EQCHECK_WALL_S),\
 	    rm -rf $(EQCHECK_DIR)/inputs $(EQCHECK_DIR)/job.yaml $(EQCHECK_DIR)/report.json $(EQCHECK_DIR)/eqcheck.log && \
 	    mkdir -p $(EQCHECK_DIR)/inputs && \
 	    $(SYNTHESIS) ref --top $(PART) $(LIBS_SS:%=--lib %) $(PART_MACRO_LIBS:%=--lib %) --remove-port scan_out \
