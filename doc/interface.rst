@@ -396,6 +396,12 @@ descriptor accepted earlier may see either vector. The four partitions take
 their copies at different times, up to four cycles apart, so the order is free
 for descriptors within that window.
 
+The vector, the congestion bytes and the stamp are all taken when the
+descriptor enters the partition. A descriptor held in the south buffer behind a
+stopped partition therefore enters late and can use any vector or congestion
+byte loaded up to the edge at which its decision is accepted at the north
+pins.
+
 ``time_now`` follows the ``tbase_clk`` count through a synchronizer. The stamp
 is taken when the descriptor enters the partition, so it can differ by one tick
 from the count at its acceptance at the south pins, and a descriptor held in
