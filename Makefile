@@ -29,6 +29,7 @@ TILE_SHIFT_SDC := constraints/$(TILE).shift.sdc
 SDC_HELPER_DIR := /opt/signoff
 
 # KIT
+FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
 LIB_DIR      := $(PART_DIR)/lib
