@@ -1,5 +1,8 @@
 source /opt/signoff/sdc.tcl
 
+# MODE
+# The sign-off modes and the timing views set constraint_mode and then source this file. The flow reads it
+# alone, with functional clocks and scan_en free.
 if {![info exists constraint_mode]} {
     set constraint_mode flow
 }
