@@ -81,3 +81,11 @@ if {$constraint_mode ne "shift"} {
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks tbase_clk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks tbase_clk] -to [get_clocks clk]
 }
+
+# No function crosses from clk into tbase_clk. The only such paths end at the scan pins of the time-base flops
+# (scan_en and the chain that reaches them), which hold still outside shift mode. They get the same bound, and no
+# hold check.
+if {$constraint_mode ne "shift"} {
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tbase_clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks tbase_clk]
+}
