@@ -21,6 +21,7 @@ foreach net {VDD VSS} {
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
 report_stage 6_final
+report_key_paths 6_final
 tee -file $reports/6_final_clock.rpt -quiet {report_clock_skew}
 tee -append -file $reports/6_final_clock.rpt -quiet {report_clock_latency}
 

@@ -126,6 +126,21 @@ set replica_y [expr {$south_band + $route_height + $::env(MACRO_GAP)}]
 place_in_core [lindex $replicas 0] [expr {$corridor - $bank_width}] $replica_y MY
 place_in_core [lindex $replicas 1] [expr {$corridor + $channel}] $replica_y R0
 
+# The M5 tracks just inside a macro's pin edge stay free of wire. Through them the router reached the
+# pins of the west-facing banks with M4 stubs over the macro, which cross its own supply bars.
+set m5 [[$db getTech] findLayer M5]
+foreach inst [concat $banks $routes $replicas] {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set inner [expr {[$box xMax] - 250}]
+    set outer [expr {[$box xMax] - 30}]
+  } else {
+    set inner [expr {[$box xMin] + 30}]
+    set outer [expr {[$box xMin] + 250}]
+  }
+  odb::dbObstruction_create $block $m5 [expr {min($inner, $outer)}] [$box yMin] [expr {max($inner, $outer)}] [$box yMax]
+}
+
 # Every macro lies below the shrunk north edge, so both revisions share the macro places.
 set shrunk_top [expr {($core_rows - $::env(SHRINK_ROWS)) * $row_height + $margin}]
 foreach inst [concat $banks $routes $replicas] {

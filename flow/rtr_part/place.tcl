@@ -29,6 +29,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_stage 3_place
+report_key_paths 3_place
 write_db $results/3_place.odb
 write_def $results/3_place.def
 write_verilog $results/3_place.v

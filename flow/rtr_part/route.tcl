@@ -22,6 +22,7 @@ global_route -end_incremental
 check_placement -verbose
 estimate_parasitics -global_routing
 report_stage 5_2_grt_repair
+report_key_paths 5_2_grt_repair
 write_db $results/5_1_grt.odb
 
 # DETAILED ROUTE
