@@ -54,7 +54,7 @@ read_sdc $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_hold
 detailed_placement
 check_placement
 
@@ -62,6 +62,7 @@ check_placement
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
+report_port_registers
 report_worst_slack -max
 report_tns
 report_worst_slack -min

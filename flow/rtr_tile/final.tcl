@@ -18,6 +18,7 @@ report_tns
 report_worst_slack -min
 report_clock_skew
 report_clock_latency
+report_port_registers
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -37,5 +37,6 @@ for index in layout.layer_indexes():
     view.insert_layer(view.end_layers(), properties)
 
 view.set_config("background-color", "#ffffff")
+view.set_config("text-visible", "false")
 view.zoom_fit()
 view.save_image(os.environ["PICTURE"], 1600, 420)

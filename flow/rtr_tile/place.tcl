@@ -7,7 +7,20 @@ set block [ord::get_db_block]
 global_placement -density $::env(PLACE_DENSITY)
 
 source [file dirname [info script]]/scan.tcl
-buffer_ports -inputs -outputs
+
+# PORT BUFFERS
+# Inputs count from the mean clock arrival with no hold margin, while every register sees the
+# tree's derate, so each input gets a hold buffer as its port buffer. The east inputs have the
+# tightest budget, and theirs go back to plain buffers.
+unset_dont_use $::env(PORT_HOLD_BUFFER)
+buffer_ports -inputs -buffer_cell $::env(PORT_HOLD_BUFFER)
+set_dont_use $::env(PORT_HOLD_BUFFER)
+buffer_ports -outputs
+foreach port [get_ports {qd_* ntf_* cfg_*} -filter "direction == input"] {
+  foreach pin [get_pins -of_objects [get_nets -of_objects $port]] {
+    replace_cell [get_cells -of_objects $pin] $::env(PORT_BUFFER)
+  }
+}
 
 # QUEUE-DEPTH COPIES
 # qd_depth enters a partition unregistered, so each copy register is set in the spine right
@@ -20,19 +33,19 @@ foreach part [lsort -dictionary [lmap inst [$block getInsts] {
   set pins [lsort -integer -index 0 [lmap iterm [$part getITerms] {
     if {![string match qd_depth* [[$iterm getMTerm] getName]]} continue
     set box [$iterm getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [[$iterm getNet] getFirstOutput]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [source_instance [$iterm getNet]]
   }]]
   set span [expr {[lindex $pins end 0] - [lindex $pins 0 0]}]
   set width 0
   foreach pin $pins {
-    incr width [[[[lindex $pin 1] getInst] getMaster] getWidth]
+    incr width [[[lindex $pin 1] getMaster] getWidth]
   }
   set rows [expr {$width / max($span, 1) + 2}]
   set top [expr {[lindex [$part getLocation] 1] - 2 * $row_height}]
   set next_x [lrepeat $rows 0]
   set index 0
   foreach pin $pins {
-    set inst [[lindex $pin 1] getInst]
+    set inst [lindex $pin 1]
     set row [expr {$index % $rows}]
     set x [expr {max([lindex $pin 0] - [[$inst getMaster] getWidth] / 2, [lindex $next_x $row])}]
     set x [expr {$x / 54 * 54}]

@@ -48,3 +48,50 @@ proc read_stage {name} {
 
 # Small cells of the kit are barred for pin access, as in synthesis.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
+
+# Late clock arrival at the registers on port paths: their spread about the mean, which the
+# specification holds to 30 ps at every corner. Scan and reset ports are left out.
+proc report_port_registers {} {
+  set inputs {}
+  set outputs {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set name [get_name $port]
+    if {[string match scan_* $name] || [string match *rst_n $name]} continue
+    if {[get_property $port direction] eq "input"} { lappend inputs $name } else { lappend outputs $name }
+  }
+  set ends [concat [get_fanout -from [get_ports $inputs] -endpoints_only] \
+                   [get_fanin -to [get_ports $outputs] -startpoints_only]]
+  set clock_pins [lsort -unique [lmap pin $ends {
+    set inst [$pin instance]
+    if {$inst eq "" || [get_property $inst is_macro]} continue
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {$clock_pin eq "" || ![get_property $clock_pin is_register_clock]} continue
+    get_full_name $clock_pin
+  }]]
+  set arrivals [lmap pin $clock_pins { get_property [get_pins $pin] arrival_max_rise }]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set early [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}]
+  set late [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
+  puts [format "port registers: %d, late arrival mean %.1f ps, from %+.1f to %+.1f ps about it" \
+    [llength $arrivals] $mean $early $late]
+}
+
+# Hold repair alone may use the kit's hold buffers, which are small cells: every input of the
+# tile needs hold delay, and these give it with fewer cells than plain buffers.
+proc repair_hold {} {
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  set_dont_use $::env(HOLD_CELLS)
+}
+
+# The cell that drives a net, looked for behind buffers and inverters.
+proc source_instance {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return NULL }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return $inst }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
