@@ -65,27 +65,27 @@ set_output_delay {*}$outside -max 200 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # ASYNCHRONOUS RESETS
-# Both resets are asynchronous at the pins and enter through synchronizers. Setup is bounded by one core period
-# so that the assertion reaches every first stage within a cycle, and hold has no meaning for them. The zero
-# input delays only give the paths a start, without which the timer counts the first stages as unconstrained.
+# The zero input delays only give the reset paths a start, without which the timer counts the first stages of
+# the synchronizers as unconstrained.
 set resets [get_ports {rst_n tbase_rst_n}]
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock tbase_clk [get_ports tbase_rst_n]
+
+# Both resets are asynchronous at the pins and enter through synchronizers. Setup is bounded by one core period
+# so that the assertion reaches every first stage within a cycle, and hold has no meaning for them.
 set_max_delay 1000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
-# TIME BASE CROSSING
-# The Gray-coded count crosses from tbase_clk into the clk synchronizers. One core period bounds the skew between
-# its bits, well inside the 3200 ps in which only one bit changes, and hold has no meaning across the crossing.
+# TIME BASE CROSSINGS
 if {$constraint_mode ne "shift"} {
+    # The Gray-coded count crosses from tbase_clk into the clk synchronizers. One core period bounds the skew
+    # between its bits, well inside the 3200 ps in which only one bit changes, and hold has no meaning here.
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks tbase_clk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks tbase_clk] -to [get_clocks clk]
-}
 
-# No function crosses from clk into tbase_clk. The only such paths end at the scan pins of the time-base flops
-# (scan_en and the chain that reaches them), which hold still outside shift mode. They get the same bound, and no
-# hold check.
-if {$constraint_mode ne "shift"} {
+    # No function crosses from clk into tbase_clk. The only such paths end at the scan pins of the time-base
+    # flops (scan_en and the chain that reaches them), which hold still outside shift mode. They get the same
+    # bound, and no hold check.
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tbase_clk]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks tbase_clk]
 }
