@@ -13,9 +13,11 @@ foreach line [split $sdc_log \n] {
 }
 
 # UNCONSTRAINED ENDPOINTS
-tee -variable setup_log {set constrained [check_setup -verbose -unconstrained_endpoints]}
+set summary "check_setup failed"
+set constrained [tee -variable setup_log {check_setup -verbose -unconstrained_endpoints}]
 if {!$constrained} {
-  lappend failures "unconstrained endpoints: [lindex [split [string trim $setup_log] \n] 0]"
+  regexp -line {^.*unconstrained endpoints.*$} $setup_log summary
+  lappend failures "unconstrained endpoints: $summary"
 }
 
 # MACROS

@@ -17,14 +17,17 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+# DATABASE, DEF AND NETLIST
+# Written ahead of extraction, which drops the router's patches.
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog $results/6_final.v
+
 # PARASITICS AND TIMING
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
+read_spef $results/6_final.spef
 report_stage 6_final
 report_key_paths 6_final
 tee -file $reports/6_final_clock.rpt -quiet {report_clock_skew}
 tee -append -file $reports/6_final_clock.rpt -quiet {report_clock_latency}
-
-write_db $results/6_final.odb
-write_def $results/6_final.def
-write_verilog $results/6_final.v

@@ -114,17 +114,18 @@ foreach bank $banks index {0 1 2 3 4 5 6 7} {
   }
 }
 
-# Route pair on the south of the east half, replica pair above it. Each pair is mirrored about one
-# pin channel, and both channels line up into one corridor from the south band to the north.
-set routes [macros_matching $block $::env(ROUTE_MACROS) 2]
+# Replica pair on the south of the east half, route pair above it. Each pair is mirrored about one
+# pin channel, and both channels line up into one corridor from the south band to the north. The
+# replica byte joins the queue depth in the south band's adders, late in the cycle of stage 5.
 set corridor [expr {$core_width - $route_width - $channel}]
-place_in_core [lindex $routes 0] [expr {$corridor - $route_width}] $south_band MY
-place_in_core [lindex $routes 1] [expr {$corridor + $channel}] $south_band R0
-
 set replicas [macros_matching $block $::env(REPLICA_MACROS) 2]
-set replica_y [expr {$south_band + $route_height + $::env(MACRO_GAP)}]
-place_in_core [lindex $replicas 0] [expr {$corridor - $bank_width}] $replica_y MY
-place_in_core [lindex $replicas 1] [expr {$corridor + $channel}] $replica_y R0
+place_in_core [lindex $replicas 0] [expr {$corridor - $bank_width}] $south_band MY
+place_in_core [lindex $replicas 1] [expr {$corridor + $channel}] $south_band R0
+
+set routes [macros_matching $block $::env(ROUTE_MACROS) 2]
+set route_y [expr {$south_band + $bank_height + $::env(MACRO_GAP)}]
+place_in_core [lindex $routes 0] [expr {$corridor - $route_width}] $route_y MY
+place_in_core [lindex $routes 1] [expr {$corridor + $channel}] $route_y R0
 
 # The M5 tracks just inside a macro's pin edge stay free of wire. Through them the router reached the
 # pins of the west-facing banks with M4 stubs over the macro, which cross its own supply bars.
