@@ -1,0 +1,134 @@
+Layout runs of rtr_part
+=======================
+
+Each run below went through the partition's layout flow (``flow/flow.mk``) from a synthesized netlist. WNS
+and TNS are setup at SS, hold is the worst hold slack at FF, both from the flow's own timing (estimated
+wires up to global routing, the router's extraction after it). Overflow counts the gcell edges over their
+adjusted capacity at the first global route. Area is cells with taps plus macros, and utilization that area
+over the core. The records hold the paths, the diagnosis and the fix of the runs that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Change
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Util.
+   * - 00
+     - stand-in, 8,015 cells
+     - dry run of the scripts
+     - clock tree
+     - -2.9
+     - -5.7
+     - -7.0
+     - not run
+     - not run
+     - 6,331
+     - 43%
+   * - 01
+     - first, about 12,000 cells
+     - first floorplan
+     - detailed route
+     - -203.8
+     - -1,671.5
+     - -3.0
+     - 318
+     - 971
+     - not kept
+     - not kept
+   * - 02
+     - 11,433 cells
+     - bank rows 8.64 um apart, east corridor
+     - detailed route
+     - -25.9
+     - -160.6
+     - +1.3
+     - 158
+     - 610
+     - 6,876
+     - 51%
+   * - 03
+     - 12,772 cells
+     - pin channels moved 0.216 um
+     - detailed route
+     - -28.6
+     - -423.8
+     - -4.2
+     - 148
+     - 681
+     - 7,058
+     - 51%
+   * - 04
+     - 12,772 cells
+     - pin edges on the 48 nm grid, routability-driven placement
+     - detailed route
+     - +2.8
+     - 0
+     - +0.7
+     - 68
+     - 88
+     - 7,053
+     - 51%
+   * - 05
+     - 12,772 cells
+     - halos 2.16 and 1.08 um
+     - detailed route
+     - +1.6
+     - 0
+     - +4.0
+     - 153
+     - 78
+     - 7,103
+     - 51%
+   * - 06
+     - 12,772 cells
+     - M5 keep-out inside the SRAM pin edges
+     - GDS and views
+     - +5.2
+     - 0
+     - +8.3
+     - 29
+     - 0
+     - 7,102
+     - 51%
+   * - 07
+     - 12,800 cells
+     - route pair south (floorplan of run 06)
+     - placement
+     - -42.7
+     - -450.1
+     - -43.3
+     - not run
+     - not run
+     - 6,805
+     - 49%
+   * - 08
+     - 12,800 cells
+     - replica pair south
+     - placement
+     - -20.2
+     - -39.1
+     - -38.7
+     - not run
+     - not run
+     - 6,795
+     - 49%
+
+Runs 01 to 05 stopped at detailed routing: their figures are those after repair on global routes, with the
+router's violations at the end. Run 06 ran to the end: the figures are from the final extraction. Hold at
+placement is before the clock tree and its repair.
+
+Records:
+
+- ``00_dry_run.rst``: the SRAMs' clock buffers and the hold margin.
+- ``01_first_route.rst``: runs 01 and 02, the routing channel between the bank rows.
+- ``02_pin_access.rst``: runs 03 to 06, the pins of the west-facing SRAMs.
+- ``03_replica_south.rst``: runs 07 and 08, the queue-depth pull.
+- ``04_ci_gate.rst``: the gate's checks, each seen to fail on a bad input.
