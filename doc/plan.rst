@@ -320,22 +320,36 @@ and M7 runs north-south. The spine is 32.4 um high so that a strip of about
 Inside a partition the data flows from south to north. A logic band of about
 20 um along the south edge takes the descriptor, the ring and the 512
 queue-depth pins, and holds the hash, the candidate multiplexers and the
-scores. The eight flowlet banks stand in the west half in two rows of four,
-as mirrored pairs (MY and R0) that face a shared pin channel of 16.2 um, which
-holds the bank mux and the forwarding logic. The route pair stands in the
-east half on the logic band, and the replica pair above it, each as a mirrored
-pair with its R0 macro against the east edge. The decision stage and the
-output FIFO sit near the north edge, under the decision pins.
+scores.
+
+- The eight flowlet banks stand in the west half in two rows of four, as
+  mirrored pairs (MY and R0) that face a shared pin channel of 14.04 um, which
+  holds the bank mux and the forwarding logic. The rows stand 8.64 um apart,
+  because nothing below M6 runs east-west over a macro and the read data needs
+  that channel (layout runs 01 and 02).
+- The replica pair stands in the east half on the logic band, next to the
+  candidate multiplexers, and the route pair above it. Both pairs face one pin
+  corridor, with their R0 macros against the east edge. The route words go
+  through a register before the candidate fields and afford the longer way,
+  while the replica's congestion byte is added to the queue depth in stage 5
+  (runs 07 and 08).
+- A middle channel of 10.8 um separates the two halves. With the macro rows
+  and channels the core is at least 119.8 um wide, whatever the cell area.
+- Every SRAM pin edge lies on the 48 nm grid of M4 and M5, and a thin M5
+  routing obstruction inside it makes the router reach each pin from its
+  channel (runs 03 to 06).
+- The decision stage and the output FIFO sit near the north edge, under the
+  decision pins.
 
 The shrunk revision takes 44 rows (11.88 um) from the north of the partition
 and the same height from the tile. Every macro, and every east and west pin of
 the tile, therefore lies below the shrunk north edge from the base floorplan
 on, and the strip holds standard cells only. The highest macro ends about 98 um
-above the core's south edge, under the shrunk core height of 100.4 um. The two
-revisions then share macro places and every south, east and west pin, and the
-north pins keep their order. The RTL and netlist stay frozen, so the shrunk
-partition must be equivalent to the base one, and all four placements still use
-one partition.
+above the core's south edge (the route pair), under the shrunk core height of
+100.4 um. The two revisions then share macro places and every south, east and
+west pin, and the north pins keep their order. The RTL and netlist stay frozen,
+so the shrunk partition must be equivalent to the base one, and all four
+placements still use one partition.
 
 Clocking and resets
 -------------------
@@ -343,6 +357,10 @@ Clocking and resets
 - ``clk`` enters at the south centre of the tile. The top's tree balances its
   own registers against the partitions' clock pins, using the insertion delay
   in the partitions' timing views.
+- Each SRAM clock pin loads 25 fF, as much as fifty flops, so each SRAM has a
+  clock buffer of its own, fed from one level above the leaf of the nearest
+  register (layout run 00). The trees are built of LVT buffers, which take
+  about a fifth off the insertion delay of RVT ones.
 - The tile's port registers are held to the skew of the targets, around
   their mean arrival. That is the tighter reading of the kit's bar, which can
   also be read as 5% of the period.
@@ -396,12 +414,13 @@ Area and utilization
 Utilization counts standard cells with taps, without fill or decap, plus the
 macros, over the core. The core height of the partition is fixed by the
 shrink. With 416 rows (112.32 um) and 44 rows taken away, utilization rises by
-416/372 from 50% to 55.9%, which is the 56% of the targets. The width follows
-from the cell area after the flops are swapped for scan flops, grown by 15% for
-taps, clock tree, repair and hold buffers, plus the macros, at 50%.
+the factor 416/372 = 1.118, from 50% to 55.9%, which is the 56% of the
+targets. The width follows from the cell area after the flops are swapped for
+scan flops, grown by 15% for taps, clock tree, repair and hold buffers, plus
+the macros, at 50%, and is at least the 119.8 um that the macro rows need.
 
 The cell figures below come from the synthesis at commit fe2096a, with six
-candidates. They are estimates until the partition's first layout.
+candidates.
 
 .. list-table::
    :header-rows: 1
@@ -437,11 +456,15 @@ candidates. They are estimates until the partition's first layout.
      - 55.9%
      -
 
-The macros alone need 65.8 um of width for the flowlet pairs (two pairs of
-8.36 + 16.2 + 8.36 um) and 49.6 um for the route pair, 115.5 um in all, which
-the 123.1 um core holds. A partition with a 1.08 um margin is therefore about
-125.3 x 114.5 um. The tile is 5 + 4 x (125.3 + 10) + 45, about 593 um wide
-after the placement step, and 32.4 + 114.5 + 8, about 155 um high.
+The macro rows need 4 x 8.36 + 2 x 14.04 um for the flowlet pairs and their
+channels, 10.8 um of middle channel and 2 x 16.72 + 14.04 um for the east
+pairs and their corridor, 119.8 um in all, which the 123.1 um core holds. The
+partition's layout runs 06 and 08 used that core (123.1 x 112.3 um) and came
+to 51% and 49% (7,102 and 6,795 um2 of cells with taps and macros), so the
+shrunk partition will come to about 55% to 57%, as the final cell area
+decides. With a 1.08 um margin the partition is about 125.3 x 114.5 um. The
+tile is 5 + 4 x (125.3 + 10) + 45, about 593 um wide after the placement step,
+and 32.4 + 114.5 + 8, about 155 um high.
 
 The partition was planned at about 20,000 cells, which was high. With the
 planned four candidates its first synthesis gave 11,445 cells. It now scores
@@ -495,23 +518,19 @@ where they differ.
      - 45
    * - partition south
      - 125
-     - 880
+     - 889
      - 3,472 on M3, 2,604 on M5
-     - 6.9 on both
+     - 6.8 on both
    * - partition north
      - 125
      - 98
      - 2,604 on M5
      - 26.6
-   * - partition west, beside the logic band
-     - 16.25
-     - 9 (``scan_en``, 4 in, 4 out)
-     - 338 on M4
-     - 38
 
-The partition's south edge holds, west to east, ``ring_out_*`` (81),
-``desc_*`` (178), ``time_now``, ``part_id`` and ``rst_n`` (27), ``qd_depth``
-(512) around ``clk``, and ``ring_in_*`` (81). Spread over M3 and M5 that is a
+The partition's south edge holds, west to east, scan (9), ``ring_out_*``
+(81), ``desc_*`` (178), ``time_now``, ``part_id`` and ``rst_n`` (27),
+``qd_depth`` (512) around ``clk``, and ``ring_in_*`` (81). The partition has
+no pins on its east and west edges. Spread over M3 and M5 that is a
 pin every seven tracks. The descriptor pins of the tile stand right under the
 partition's, so that each south port register sits on a straight line between
 them, and the decision pins likewise over the partition's.
