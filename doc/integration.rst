@@ -131,29 +131,32 @@ committed to the repository.
    :header-rows: 1
 
    * - View
-     - Location
-     - Status
+     - Partition (``build/rtr_part/``)
+     - Tile (``build/rtr_tile/``)
    * - GDS
-     - ``build/rtr_tile/6_final.gds``, ``build/rtr_part/6_final.gds``
-     - not built yet
+     - ``views/rtr_part.gds``, by ``make gds-part``
+     - ``6_final.gds``, by ``make final-tile``, not built yet
    * - LEF
-     - ``build/rtr_tile/views/rtr_tile.lef``
-     - not built yet
+     - ``views/rtr_part.lef``, by ``make views-part``
+     - no make target yet
    * - Liberty (SS, TT, FF)
-     - ``build/rtr_tile/views/rtr_tile_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - not built yet
+     - ``views/rtr_part_ss.lib``, ``_tt.lib``, ``_ff.lib``, by
+       ``make views-part``
+     - no make target yet
    * - netlist
-     - ``build/rtr_tile/views/rtr_tile.v``
-     - not built yet
+     - ``views/rtr_part.v``, by ``make views-part``
+     - ``views/rtr_tile.v``, by ``make final-tile``, not built yet
    * - SPEF
-     - ``build/rtr_tile/views/rtr_tile.spef``
-     - not built yet
+     - ``views/rtr_part.spef``, by ``make views-part``
+     - ``views/rtr_tile.spef``, by ``make final-tile``, not built yet
    * - SDC
-     - ``constraints/rtr_tile.func.sdc``, ``constraints/rtr_tile.shift.sdc``
-     - not written yet
+     - ``constraints/rtr_part.func.sdc``, ``rtr_part.shift.sdc``
+     - ``constraints/rtr_tile.func.sdc``, ``rtr_tile.shift.sdc``, and
+       ``views/rtr_tile.sdc`` written by ``make final-tile``
 
-The partition's views follow the same pattern under ``build/rtr_part/views/``.
-The SRAM timing inside the views rests on the kit's typical-only macro models
-with a 10% derate, so every timing figure through a macro is an estimate. Both
-revisions are handed over in the same form, with the databases, and the design
-is not signed off until the sign-off command gives SIGNOFF PASS at every level.
+The partition's views were first built in its layout run 06 and are not yet
+signed off. The SRAM timing inside the views rests on the kit's typical-only
+macro models with a 10% derate, so every timing figure through a macro is an
+estimate. Both revisions are handed over in the same form, with the databases.
+The design is not signed off until the sign-off command gives SIGNOFF PASS at
+every level, and no view is final before then.
