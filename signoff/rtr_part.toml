@@ -15,6 +15,11 @@ model = ["models/fakeregfile_128x64.v"]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 
+# The tile's master table, met only in the testbench's tile around the partition.
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
 # MODES
 [[mode]]
 name = "func"
