@@ -3,7 +3,7 @@ module rtr_candidates
   import rtr_pkg::*;
 (
   input  logic [63:0]                   route_b,
-  input  logic [6:0]                    start,        // one-hot, bit k: slot k+1 is looked at first
+  input  logic [6:0]                    start,        // one-hot, bit k starts the search at slot k+1
   output logic [CANDIDATES-1:0]         cand_valid,
   output logic [CANDIDATES-1:0][2:0]    cand_slot,
   output logic [CANDIDATES-1:0][6:0]    cand_port

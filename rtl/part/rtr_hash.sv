@@ -6,9 +6,9 @@ module rtr_hash
   output logic [63:0]            hash
 );
 
-  // The CRC has a zero start value, so it is linear in the tuple: hash bit k
-  // is the parity of the tuple bits whose own CRC has bit k set. Written per
-  // bit, the taps form shallow trees instead of the serial shift chain.
+  // The CRC starts from zero, so it is linear in the tuple, and hash bit k is
+  // the parity of the tuple bits whose own CRC has bit k set. Written per bit,
+  // the taps form shallow trees instead of the serial shift chain.
   function automatic logic [63:0] unit_crc(int position);
     logic [63:0] crc;
     logic        feedback;

@@ -31,8 +31,8 @@ module rtr_part
 );
 
   // desc_ready counts the descriptors in flight exactly, so eight entries are
-  // enough: six in stages 2 to 7 and two more accepted while a low ready
-  // takes effect. The output register drains every cycle and holds none.
+  // enough for the six in stages 2 to 7 and the two accepted while a low
+  // ready takes effect. The output register drains every cycle and holds none.
   localparam int FIFO_DEPTH = 8;
 
   // BOUNDARY INPUTS

@@ -63,8 +63,8 @@ module rtr_part_regs
   end
 
   // ERROR INJECTION
-  // The mask is taken by the first write-back after the register write and
-  // then cleared; a write-back in the cycle of the write takes the old mask.
+  // The mask goes to the first write-back after the register write and is
+  // then cleared. A write-back in the cycle of the write still takes the old one.
   logic inject_clock;
   logic write_inject;
   logic inject_armed;

@@ -65,8 +65,8 @@ module rtr_path_select
   );
 
   // REPLICA
-  // The clear owns the write port, so an update arriving during it is lost;
-  // notifications are held off until the clear is over.
+  // The clear owns the write port, so an update arriving during it is lost.
+  // Notifications are held off until the clear is over.
   logic [1:0][63:0] replica_data;
   logic             replica_update;
   logic [63:0]      replica_mask;

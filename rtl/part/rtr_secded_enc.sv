@@ -7,7 +7,7 @@ module rtr_secded_enc
 );
 
   // Data bit i sits at the i-th Hamming position from 3 to 63 that is not a
-  // power of two; check bit j covers the positions with bit j set.
+  // power of two, and check bit j covers the positions with bit j set.
   function automatic logic [ENTRY_DATA-1:0] check_mask(int check);
     logic [ENTRY_DATA-1:0] mask;
     int                    index;
