@@ -1,0 +1,32 @@
+Own checks on the first partition layout
+========================================
+
+We ran the checks of our own that need only the partition on its first final
+layout (``build/rtr_part/6_final.def`` and ``6_final.v``), before the tile had
+a layout. The tile's side of each, flat timing and the pin comparison between
+revisions wait for the tile and the shrunk revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Result
+   * - scan shift, gate level
+     - every flop on a chain, every bit through
+     - pass: chains of 888, 888, 888 and 887 flops, all 3,551 flops, no bit
+       wrong in about 1,140 a chain (1.4 s)
+   * - four-state reset, gate level
+     - ``desc_ready``, ``dec_valid`` and ``ring_out_valid`` known after reset
+     - pass: known in all 400 cycles after a reset of four cycles (1.0 s)
+   * - SLVT share
+     - at most 35% of cells
+     - pass: 9.9% of 20,176 (15,175 RVT, 3,011 LVT, 1,990 SLVT)
+   * - floorplan and scan targets
+     - see ``floorplan_check.rst``
+     - pass
+
+The cell count of 20,176 is over the plan's 20,000 and is listed in
+``signoff/pending``. In the scan run three chains read out as themselves and
+one inverted, since every scan flop's output is inverting and that chain has
+an odd length.
