@@ -33,7 +33,7 @@
   "model": "model/rtr_model_pkg.sv",
   "macros": ["rtr_part", "fakeregfile_128x64", "fakeram_256x64", "fakeram7_256x32"],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/rtr_tile.sdc"]},
+  "flow": {"config": "flow/rtr_tile/config.mk", "sdc": ["constraints/rtr_tile.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }
