@@ -185,14 +185,15 @@ foreach inst $macros {
   set master [[$inst getMaster] getName]
   set box [$inst getBBox]
   set middle [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  if {[$box yMax] > $shrunk_top} {
-    lappend in_strip $name
-  }
+  # A partition loses its own north strip in the shrink, so only memories are held below the shrunk edge.
   if {$master eq "rtr_part"} {
     if {[$inst getOrient] ne "R0"} {
       lappend wrong_orient "$name ([$inst getOrient])"
     }
     continue
+  }
+  if {[$box yMax] > $shrunk_top} {
+    lappend in_strip $name
   }
   if {$master eq "fakeregfile_128x64" && ![string match *replica* $name]} {
     # Flowlet banks are mirrored pairs in the west half, facing a shared pin channel.
@@ -212,7 +213,7 @@ foreach inst $macros {
     }
   }
 }
-check macros/strip [expr {[llength $in_strip] == 0}] "[llength $in_strip] of [llength $macros] macros reach into the north strip of $shrink_um um [lrange $in_strip 0 9]"
+check macros/strip [expr {[llength $in_strip] == 0}] "[llength $in_strip] memories reach into the north strip of $shrink_um um [lrange $in_strip 0 9]"
 check macros/facing [expr {[llength $misfaced] == 0}] "[llength $misfaced] macros face neither the logic nor a partner [lrange $misfaced 0 9]"
 check macros/half [expr {[llength $wrong_half] == 0}] "[llength $wrong_half] macros in the wrong half [lrange $wrong_half 0 9]"
 if {$level eq "rtr_tile"} {
