@@ -458,17 +458,23 @@ candidates.
 
 The macro rows need 4 x 8.36 + 2 x 14.04 um for the flowlet pairs and their
 channels, 10.8 um of middle channel and 2 x 16.72 + 14.04 um for the east
-pairs and their corridor, 119.8 um in all, which the 123.1 um core holds. The
-partition's layout runs 06 and 08 used that core (123.1 x 112.3 um) and came
-to 51% and 49% (7,102 and 6,795 um2 of cells with taps and macros), so the
-shrunk partition will come to about 55% to 57%, as the final cell area
-decides. With a 1.08 um margin the partition is about 125.3 x 114.5 um. The
-tile is 5 + 4 x (125.3 + 10) + 45, about 593 um wide after the placement step,
-and 32.4 + 114.5 + 8, about 155 um high.
+pairs and their corridor, 119.8 um in all, which the 123.1 um core holds. With
+a 1.08 um margin the partition is about 125.3 x 114.5 um. The tile is 5 + 4 x
+(125.3 + 10) + 45, about 593 um wide after the placement step, and 32.4 +
+114.5 + 8, about 155 um high.
 
-The partition was planned at about 20,000 cells, which was high. With the
-planned four candidates its first synthesis gave 11,445 cells. It now scores
-six candidates, the most that the requirements accept, and comes to 12,772.
+The first final layout of the partition used that core (123.1 x 112.3 um). It
+came to 49.1% after placement and 51.8% at the end, through the clock tree,
+timing repair and hold buffers, with 20,176 placed cells: 12,811 from
+synthesis, 3,180 taps and the rest buffers. At that figure the shrunk
+partition would come to 51.8% x 1.118 = 57.9%, so the final cell area decides
+how close the shrink comes to its 56%.
+
+The partition was planned at about 20,000 cells of logic, which was high.
+With the planned four candidates its first synthesis gave 11,445 cells. It
+now scores six candidates, the most that the requirements accept, and comes
+to 12,772. Taps and buffers then take the placed count to 20,176, just over
+the planned figure, and that miss is listed as pending.
 The top's own logic is 16,147 cells against the planned 12,000, most of them
 registers that the architecture needs:
 
