@@ -14,6 +14,7 @@ package rtr_model_pkg;
   typedef struct packed {
     logic [DESC_WIDTH-1:0] data;
     longint                cycle;         // clk edge of acceptance at the south pins
+    longint                late_cycle;    // latest edge at which it may still read the tables
     time_mark_t            mark;
   } accept_t;
 
@@ -394,6 +395,7 @@ package rtr_model_pkg;
     logic [7:0]     master [GROUPS][SLOTS];
     notification_t  ntf_history [$];
     qd_load_t       qd_history [$];
+    string          explanation;          // free inputs of the last decision that failed
 
     function new();
       for (int p = 0; p < 4; p++)
@@ -514,7 +516,8 @@ package rtr_model_pkg;
       route_words_b[0] = part.route_b[group];
       route_options = 1;
       foreach (part.route_writes[i])
-        if (part.route_writes[i].group == group && part.route_writes[i].header_cycle <= cycle) begin
+        if (part.route_writes[i].group == group &&
+            part.route_writes[i].header_cycle <= acc.late_cycle) begin
           route_words_a[1] = part.route_writes[i].word_a;
           route_words_b[1] = part.route_writes[i].word_b;
           route_options = 2;
@@ -528,7 +531,7 @@ package rtr_model_pkg;
         part.ntf_pointer++;
       end
       for (int i = part.ntf_pointer; i < ntf_history.size(); i++)
-        if (ntf_history[i].cycle <= cycle && ntf_history[i].group == group)
+        if (ntf_history[i].cycle <= acc.late_cycle && ntf_history[i].group == group)
           window.push_back(i);
       for (int s = 0; s < SLOTS; s++)
         base_congestion[s] = part.replica[group][s];
@@ -539,7 +542,8 @@ package rtr_model_pkg;
         part.qd_pointer++;
       qd_first = part.qd_pointer;
       qd_last  = part.qd_pointer;
-      while (qd_last + 1 < qd_history.size() && qd_history[qd_last + 1].cycle <= cycle + 4)
+      while (qd_last + 1 < qd_history.size() &&
+             qd_history[qd_last + 1].cycle <= ((acc.late_cycle > cycle + 4) ? acc.late_cycle : cycle + 4))
         qd_last++;
 
       // flowlet entry: gap and check
@@ -594,6 +598,19 @@ package rtr_model_pkg;
           end
 
       // no outcome matches: follow the first so that later checks stay meaningful
+      explanation = {$sformatf("group %0d index %0d rotation start %0d; route A %h B %h", group,
+                                index, 1 + int'(hash[ROT_LSB +: 4]) % 7, route_words_a[0],
+                                route_words_b[0]),
+                     (route_options > 1) ? $sformatf(" or A %h B %h", route_words_a[1],
+                                                     route_words_b[1]) : "",
+                     $sformatf("; entry valid %0d slot %0d tag %h errors %0d written at %0d",
+                               entry.valid, entry.slot, entry.tag, entry.error_bits,
+                               entry.write_cycle),
+                     $sformatf("; gap keep %0d new %0d; %0d queue-depth vectors; %0d updates",
+                               gap_option[1], gap_option[0], qd_last - qd_first + 1,
+                               window.size()),
+                     $sformatf("; candidates %0d bias %0d hops %0d/%0d", part.candidates,
+                               part.bias, part.min_hops, part.other_hops)};
       part.decide(acc.data, route_words_a[0], route_words_b[0], qd_history[qd_first].depth,
                   base_congestion, gap_option[1], check_option[0] ? 0 : (check_option[1] ? 1 : 2),
                   decision, written, acc);

@@ -1,16 +1,16 @@
   // COMMON TEST STEPS
   task automatic traffic_on(int percent);
     for (int p = 0; p < 4; p++) begin
-      generator_on[p]  = 1;
-      offer_percent[p] = percent;
+      env.generator_on[p]  = 1;
+      env.offer_percent[p] = percent;
     end
   endtask
 
   task automatic pools_on(logic [7:0] groups [$], int flows, int hot, int hot_share);
     for (int p = 0; p < 4; p++) begin
-      fill_pool(p, flows, groups);
-      hot_flows[p]   = hot;
-      hot_percent[p] = hot_share;
+      env.fill_pool(p, flows, groups);
+      env.hot_flows[p]   = hot;
+      env.hot_percent[p] = hot_share;
     end
   endtask
 
@@ -18,7 +18,7 @@
     cfg_packet packet;
     for (int p = 0; p < 4; p++)
       for (int a = int'(PREG_DECISIONS); a <= int'(PREG_NO_ROUTE); a++)
-        packet = cfg_read(p, a);
+        packet = env.cfg_read(p, a);
     wait_done(packet);
   endtask
 
@@ -32,16 +32,16 @@
 
   task automatic set_ewma(int shift);
     cfg_packet packet;
-    packet = cfg_write(int'(TARGET_TILE), int'(TREG_EWMA), 64'(shift));
-    packet = cfg_read(int'(TARGET_TILE), int'(TREG_EWMA));
+    packet = env.cfg_write(int'(TARGET_TILE), int'(TREG_EWMA), 64'(shift));
+    packet = env.cfg_read(int'(TARGET_TILE), int'(TREG_EWMA));
     wait_done(packet);
   endtask
 
   // Waits for the decision of the last descriptor queued on a port and returns it.
   task automatic next_decision(int port, output logic [DEC_WIDTH-1:0] decision);
-    while (desc_queue[port].size() > 0 || delivered[port][0] < accepted_count[port])
+    while (env.desc_queue[port].size() > 0 || env.delivered[port][0] < env.accepted_count[port])
       @(posedge clk);
-    decision = last_decision[port];
+    decision = env.last_decision[port];
   endtask
 
   // WORKLOAD
@@ -52,56 +52,56 @@
     real         rate;
     int          window;
     start_tile();
-    pick_groups(32, groups);
+    env.pick_groups(32, groups);
     set_flowlet(24, 0);
     set_score(1, 2, 8);
     set_ewma(3);
     program_routes(groups, 90);
     pools_on(groups, 96, 12, 60);
-    ntf_groups    = groups;
-    reader_groups = groups;
+    env.ntf_groups    = groups;
+    env.reader_groups = groups;
     traffic_on(100);
-    ntf_generator_on = 1;
-    qd_period        = 6;
-    cfg_reader_on    = 1;
+    env.ntf_generator_on = 1;
+    env.qd_period        = 6;
+    env.cfg_reader_on    = 1;
     wait_cycles(200);
 
     window = 2000;
     for (int p = 0; p < 4; p++)
-      start_count[p] = delivered[p][0];
+      start_count[p] = env.delivered[p][0];
     wait_cycles(window);
     total = 0;
     for (int p = 0; p < 4; p++)
-      total += delivered[p][0] - start_count[p];
+      total += env.delivered[p][0] - start_count[p];
     rate = real'(total) / real'(4 * window);
     $display("FIGURE decisions_per_port_cycle %.3f", rate);
     if (total < 4 * window)
-      fail($sformatf("%0d decisions in %0d cycles on four ports with ready held high", total,
+      env.fail($sformatf("%0d decisions in %0d cycles on four ports with ready held high", total,
                      window));
 
     stop_traffic();
     wait_quiet();
-    $display("FIGURE latency_cycles %0d", latency_max);
-    if (latency_max > 11)
-      fail($sformatf("latency %0d cycles, above 11", latency_max));
+    $display("FIGURE latency_cycles %0d", env.latency_max);
+    if (env.latency_max > 11)
+      env.fail($sformatf("latency %0d cycles, above 11", env.latency_max));
     read_all_counters();
   endtask
 
   // FORWARD
   task automatic test_forward();
     logic [7:0]             groups [$];
-    logic [TUPLE_WIDTH-1:0] first [4][$];
+    logic [TUPLE_WIDTH-1:0] first [4][24];
     logic [TUPLE_WIDTH-1:0] tuple;
     logic [TUPLE_WIDTH-1:0] other;
     logic [TUPLE_WIDTH-1:0] ring [7];
     logic [7:0]             group;
     int                     index;
     start_tile();
-    pick_groups(8, groups);
+    env.pick_groups(8, groups);
     set_flowlet(8, 0);
     set_score(1, 1, 0);
     program_routes(groups, 100);
-    qd_period = 3;
+    env.qd_period = 3;
 
     // one index at every distance, fresh then stale
     for (int pass = 0; pass < 2; pass++) begin
@@ -109,15 +109,15 @@
         for (int distance = 1; distance <= 8; distance++)
           for (int repeat_count = 0; repeat_count < 3; repeat_count++) begin
             if (pass == 0) begin
-              tuple = random_tuple();
-              first[p].push_back(tuple);
+              tuple = env.random_tuple();
+              first[p][(distance - 1) * 3 + repeat_count] = tuple;
             end else
               tuple = first[p][(distance - 1) * 3 + repeat_count];
             group = groups[$urandom_range(groups.size() - 1)];
-            other = tuple_with_index(flow_index({72'd0, tuple}), 10'h3FF);
-            push_desc(p, make_desc(p, tuple, group), 3);
-            push_desc(p, make_desc(p, tuple, group), distance - 1);
-            push_desc(p, make_desc(p, other, group), distance - 1);
+            other = env.tuple_with_index(flow_index({72'd0, tuple}), 10'h3FF);
+            env.push_desc(p, env.make_desc(p, tuple, group), 3);
+            env.push_desc(p, env.make_desc(p, tuple, group), distance - 1);
+            env.push_desc(p, env.make_desc(p, other, group), distance - 1);
           end
       wait_quiet();
       wait_cycles(60);
@@ -126,14 +126,14 @@
     // five, six and seven flows of one index in round-robin
     for (int flows = 5; flows <= 7; flows++) begin
       for (int p = 0; p < 4; p++) begin
-        tuple = random_tuple();
+        tuple = env.random_tuple();
         index = flow_index({72'd0, tuple});
         ring[0] = tuple;
         for (int f = 1; f < flows; f++)
-          ring[f] = tuple_with_index(index, 10'h3FF);
+          ring[f] = env.tuple_with_index(index, 10'h3FF);
         for (int round = 0; round < 5; round++)
           for (int f = 0; f < flows; f++)
-            push_desc(p, make_desc(p, ring[f], groups[f % groups.size()]), 0);
+            env.push_desc(p, env.make_desc(p, ring[f], groups[f % groups.size()]), 0);
       end
       wait_quiet();
       wait_cycles(40);
@@ -142,18 +142,18 @@
     // flows that share a bank or a row
     for (int p = 0; p < 4; p++)
       for (int repeat_count = 0; repeat_count < 4; repeat_count++) begin
-        tuple = random_tuple();
+        tuple = env.random_tuple();
         index = flow_index({72'd0, tuple});
         ring[0] = tuple;
         do
-          ring[1] = tuple_with_index(index, 10'h380);
+          ring[1] = env.tuple_with_index(index, 10'h380);
         while (flow_index({72'd0, ring[1]}) == index);
         do
-          ring[2] = tuple_with_index(index, 10'h07F);
+          ring[2] = env.tuple_with_index(index, 10'h07F);
         while (flow_index({72'd0, ring[2]}) == index);
         for (int round = 0; round < 6; round++)
           for (int f = 0; f < 3; f++)
-            push_desc(p, make_desc(p, ring[f], groups[(f + repeat_count) % groups.size()]),
+            env.push_desc(p, env.make_desc(p, ring[f], groups[(f + repeat_count) % groups.size()]),
                       (round % 2 == 0) ? 0 : 1);
       end
     wait_quiet();
@@ -166,32 +166,32 @@
     logic [7:0] hot [$];
     cfg_packet  packet;
     start_tile();
-    pick_groups(2, groups);
+    env.pick_groups(2, groups);
     set_flowlet(0, 0);
     set_score(1, 1, 0);
     set_ewma(0);
     program_routes(groups, 100);
     hot.push_back(groups[0]);
-    random_groups = hot;
-    ntf_groups    = hot;
+    env.random_groups = hot;
+    env.ntf_groups    = hot;
     for (int p = 0; p < 4; p++)
-      random_tuples[p] = 1;
+      env.random_tuples[p] = 1;
     traffic_on(100);
-    ntf_generator_on = 1;
+    env.ntf_generator_on = 1;
     wait_cycles(800);
 
     // the second group alongside the first
-    random_groups = groups;
-    ntf_groups    = groups;
+    env.random_groups = groups;
+    env.ntf_groups    = groups;
     wait_cycles(300);
     stop_traffic();
     wait_quiet();
-    packet = cfg_congestion(groups[0]);
-    packet = cfg_congestion(groups[1]);
-    packet = cfg_read(int'(TARGET_TILE), int'(TREG_NTF_COUNT));
+    packet = env.cfg_congestion(groups[0]);
+    packet = env.cfg_congestion(groups[1]);
+    packet = env.cfg_read(int'(TARGET_TILE), int'(TREG_NTF_COUNT));
     wait_cfg_idle();
-    if (packet.response != 64'(ntf_accepted))
-      fail($sformatf("NTF_COUNT %0d, the bench counted %0d", packet.response, ntf_accepted));
+    if (packet.response != 64'(env.ntf_accepted))
+      env.fail($sformatf("NTF_COUNT %0d, the bench counted %0d", packet.response, env.ntf_accepted));
     read_all_counters();
   endtask
 
@@ -212,24 +212,24 @@
     int                     spacing;
     cfg_packet              packet;
     start_tile();
-    pick_groups(8, groups);
+    env.pick_groups(8, groups);
     program_routes(groups, 100);
-    qd_period = 5;
+    env.qd_period = 5;
 
     // spacings 2 to 5 with the stamp moving
     for (spacing = 2; spacing <= 5; spacing++) begin
       for (int p = 0; p < 4; p++)
         for (int chain = 0; chain < 3; chain++) begin
-          tuple[p] = random_tuple();
+          tuple[p] = env.random_tuple();
           group[p] = groups[$urandom_range(groups.size() - 1)];
-          push_desc(p, make_desc(p, tuple[p], group[p]), 4);
+          env.push_desc(p, env.make_desc(p, tuple[p], group[p]), 4);
           for (int n = 0; n < 12; n++)
-            push_desc(p, make_desc(p, tuple[p], group[p]), spacing - 1);
+            env.push_desc(p, env.make_desc(p, tuple[p], group[p]), spacing - 1);
         end
       wait_quiet();
     end
 
-    // injected errors in each field: slot, stamp, tag, valid, check bits
+    // injected env.errors in each field: slot, stamp, tag, valid, check bits
     field_low[0] = E_SLOT;   field_width[0] = 3;
     field_low[1] = E_STAMP;  field_width[1] = STAMP_WIDTH;
     field_low[2] = E_TAG;    field_width[2] = TAG_WIDTH;
@@ -255,24 +255,24 @@
                 while (bit_b == bit_a);
               mask[p] = mask[p] | (64'd1 << bit_b);
             end
-            packet = cfg_write(p, int'(PREG_INJECT), mask[p]);
-            packet = cfg_read(p, int'(PREG_INJECT));
+            packet = env.cfg_write(p, int'(PREG_INJECT), mask[p]);
+            packet = env.cfg_read(p, int'(PREG_INJECT));
           end
           wait_cfg_idle();
           for (int p = 0; p < 4; p++) begin
-            tuple[p] = random_tuple();
+            tuple[p] = env.random_tuple();
             group[p] = groups[$urandom_range(groups.size() - 1)];
-            push_desc(p, make_desc(p, tuple[p], group[p]), 0);
+            env.push_desc(p, env.make_desc(p, tuple[p], group[p]), 0);
           end
           wait_quiet();
           for (int p = 0; p < 4; p++)
-            packet = cfg_read(p, int'(PREG_INJECT));
+            packet = env.cfg_read(p, int'(PREG_INJECT));
           wait_cfg_idle();
           spacing = 2 + (field + repeat_count) % 4;
           for (int p = 0; p < 4; p++) begin
-            push_desc(p, make_desc(p, tuple[p], group[p]), 0);
-            push_desc(p, make_desc(p, tuple[p], group[p]), spacing - 1);
-            push_desc(p, make_desc(p, tuple[p], group[p]), 16);
+            env.push_desc(p, env.make_desc(p, tuple[p], group[p]), 0);
+            env.push_desc(p, env.make_desc(p, tuple[p], group[p]), spacing - 1);
+            env.push_desc(p, env.make_desc(p, tuple[p], group[p]), 16);
           end
           wait_quiet();
           if (errors_in == 1)
@@ -298,24 +298,24 @@
     int unsigned            collisions [4];
     cfg_packet              packet;
     start_tile();
-    pick_groups(2, groups);
+    env.pick_groups(2, groups);
     set_score(1, 2, 200);
-    qd_period = 4;
-    qd_max_depth = 15;
+    env.qd_period = 4;
+    env.qd_max_depth = 15;
 
     // two groups whose minimal paths leave on different ports
     for (int g = 0; g < 2; g++)
-      make_route(groups[g], 100, word_a[g], word_b[g]);
+      env.make_route(groups[g], 100, word_a[g], word_b[g]);
     if (word_b[0][6:0] == word_b[1][6:0])
       word_b[1][6:0] = word_b[0][6:0] + 7'd1;
     for (int p = 0; p < 4; p++)
       for (int g = 0; g < 2; g++)
-        packet = cfg_route(p, groups[g], word_a[g], word_b[g]);
+        packet = env.cfg_route(p, groups[g], word_a[g], word_b[g]);
     wait_cfg_idle();
 
     for (int p = 0; p < 4; p++) begin
-      flow_a[p] = random_tuple();
-      flow_b[p] = tuple_with_index(flow_index({72'd0, flow_a[p]}), 10'h3FF);
+      flow_a[p] = env.random_tuple();
+      flow_b[p] = env.tuple_with_index(flow_index({72'd0, flow_a[p]}), 10'h3FF);
       news[p] = 0;
       collisions[p] = 0;
     end
@@ -323,12 +323,12 @@
     // interleaved every cycle, then every third cycle
     for (int p = 0; p < 4; p++) begin
       for (int n = 0; n < 20; n++) begin
-        push_desc(p, make_desc(p, flow_a[p], groups[0]), 0);
-        push_desc(p, make_desc(p, flow_b[p], groups[1]), 0);
+        env.push_desc(p, env.make_desc(p, flow_a[p], groups[0]), 0);
+        env.push_desc(p, env.make_desc(p, flow_b[p], groups[1]), 0);
       end
       for (int n = 0; n < 10; n++) begin
-        push_desc(p, make_desc(p, flow_a[p], groups[0]), 2);
-        push_desc(p, make_desc(p, flow_b[p], groups[1]), 2);
+        env.push_desc(p, env.make_desc(p, flow_a[p], groups[0]), 2);
+        env.push_desc(p, env.make_desc(p, flow_b[p], groups[1]), 2);
       end
       news[p] += 1;
       collisions[p] += 59;
@@ -342,20 +342,20 @@
     // the second group loses the shared slot: its flow takes a new path
     word_b[1][7] = 0;
     for (int p = 0; p < 4; p++)
-      packet = cfg_route(p, groups[1], word_a[1], word_b[1]);
+      packet = env.cfg_route(p, groups[1], word_a[1], word_b[1]);
     wait_cfg_idle();
     for (int p = 0; p < 4; p++)
       for (int n = 0; n < 10; n++) begin
-        push_desc(p, make_desc(p, flow_a[p], groups[0]), 0);
-        push_desc(p, make_desc(p, flow_b[p], groups[1]), 1);
+        env.push_desc(p, env.make_desc(p, flow_a[p], groups[0]), 0);
+        env.push_desc(p, env.make_desc(p, flow_b[p], groups[1]), 1);
       end
     wait_quiet();
 
     // a third flow of another group on the same index
     for (int p = 0; p < 4; p++)
       for (int n = 0; n < 8; n++) begin
-        push_desc(p, make_desc(p, flow_a[p], groups[0]), 0);
-        push_desc(p, make_desc(p, tuple_with_index(flow_index({72'd0, flow_a[p]}), 10'h3FF),
+        env.push_desc(p, env.make_desc(p, flow_a[p], groups[0]), 0);
+        env.push_desc(p, env.make_desc(p, env.tuple_with_index(flow_index({72'd0, flow_a[p]}), 10'h3FF),
                                groups[n % 2]), 0);
       end
     wait_quiet();
@@ -368,14 +368,14 @@
     int unsigned start_count [4];
     int          lengths [4];
     start_tile();
-    pick_groups(16, groups);
+    env.pick_groups(16, groups);
     program_routes(groups, 90);
     set_score(1, 2, 4);
     pools_on(groups, 64, 8, 50);
     traffic_on(100);
-    qd_period = 8;
-    ntf_groups = groups;
-    ntf_generator_on = 1;
+    env.qd_period = 8;
+    env.ntf_groups = groups;
+    env.ntf_generator_on = 1;
     wait_cycles(50);
 
     // ready low for 1, 2, 3 and 10 cycles
@@ -386,35 +386,35 @@
     for (int l = 0; l < 4; l++)
       for (int n = 0; n < 12; n++) begin
         for (int p = 0; p < 4; p++)
-          ready_hold[p] = lengths[(l + p) % 4];
+          env.ready_hold[p] = lengths[(l + p) % 4];
         wait_cycles(lengths[l] + 3 + $urandom_range(6));
       end
 
     // at random
     for (int p = 0; p < 4; p++)
-      ready_low_percent[p] = 20 + 15 * p;
+      env.ready_low_percent[p] = 20 + 15 * p;
     wait_cycles(400);
     for (int p = 0; p < 4; p++)
-      ready_low_percent[p] = 0;
+      env.ready_low_percent[p] = 0;
 
     // held low until the south ports stop
     for (int p = 0; p < 4; p++) begin
-      start_count[p] = accepted_count[p];
-      ready_hold[p] = 80;
+      start_count[p] = env.accepted_count[p];
+      env.ready_hold[p] = 80;
     end
     wait_cycles(82);
     for (int p = 0; p < 4; p++)
-      if (accepted_count[p] - start_count[p] > 40)
-        fail($sformatf("port %0d took %0d descriptors while its decisions were held for 80 cycles",
-                       p, accepted_count[p] - start_count[p]));
+      if (env.accepted_count[p] - start_count[p] > 40)
+        env.fail($sformatf("port %0d took %0d descriptors while its decisions were held for 80 cycles",
+                       p, env.accepted_count[p] - start_count[p]));
     wait_cycles(40);
 
     // route writes under full traffic and random backpressure
     for (int p = 0; p < 4; p++)
-      ready_low_percent[p] = 25;
+      env.ready_low_percent[p] = 25;
     program_routes(groups, 80);
     for (int p = 0; p < 4; p++)
-      ready_low_percent[p] = 0;
+      env.ready_low_percent[p] = 0;
     wait_cycles(50);
     stop_traffic();
     wait_quiet();
@@ -434,34 +434,34 @@
     int unsigned start_count [4];
     int unsigned missed;
     start_tile();
-    pick_groups(24, groups);
+    env.pick_groups(24, groups);
     program_routes(groups, 90);
-    pick_groups(48, all_groups);
+    env.pick_groups(48, all_groups);
     foreach (groups[i])
       all_groups.push_back(groups[i]);
     pools_on(all_groups, 96, 0, 0);
     traffic_on(100);
-    qd_period = 10;
+    env.qd_period = 10;
     wait_cycles(40);
 
     // every entry of every partition, back to back
     start_cycle = cycle;
     for (int p = 0; p < 4; p++)
-      start_count[p] = accepted_count[p];
+      start_count[p] = env.accepted_count[p];
     for (int g = 0; g < GROUPS; g++)
       for (int p = 0; p < 4; p++) begin
-        make_route(8'(g), 85, word_a, word_b);
-        last = cfg_route(p, 8'(g), word_a, word_b);
+        env.make_route(8'(g), 85, word_a, word_b);
+        last = env.cfg_route(p, 8'(g), word_a, word_b);
       end
     wait_done(last);
     wait_cycles(30);
     end_cycle = cycle;
     for (int p = 0; p < 4; p++) begin
-      missed = int'(end_cycle - start_cycle) - (accepted_count[p] - start_count[p]);
+      missed = int'(end_cycle - start_cycle) - (env.accepted_count[p] - start_count[p]);
       $display("route reload: port %0d lost %0d decision slots to %0d route writes in %0d cycles",
                p, missed, GROUPS, end_cycle - start_cycle);
       if (missed > GROUPS)
-        fail($sformatf("port %0d lost %0d slots to %0d route writes", p, missed, GROUPS));
+        env.fail($sformatf("port %0d lost %0d slots to %0d route writes", p, missed, GROUPS));
     end
     stop_traffic();
     wait_quiet();
@@ -476,7 +476,7 @@
     cfg_packet  packet;
     int unsigned start_count;
     start_tile();
-    pick_groups(12, groups);
+    env.pick_groups(12, groups);
     program_routes(groups, 100);
     set_score(1, 1, 0);
 
@@ -486,70 +486,70 @@
       group = groups[shift];
       slot  = shift;
       for (int n = 0; n < 48; n++) begin
-        push_ntf(group, slot, 8'd100, 0);
+        env.push_ntf(group, slot, 8'd100, 0);
         if (n % 6 == 5) begin
           wait_quiet();
-          packet = cfg_congestion(group);
+          packet = env.cfg_congestion(group);
           wait_done(packet);
         end
       end
       wait_quiet();
-      packet = cfg_congestion(group);
+      packet = env.cfg_congestion(group);
       wait_done(packet);
       if (shift <= 4 && packet.response[8*slot +: 8] != 8'd100)
-        fail($sformatf("shift %0d: a steady sample of 100 gives %0d", shift,
+        env.fail($sformatf("shift %0d: a steady sample of 100 gives %0d", shift,
                        packet.response[8*slot +: 8]));
-      push_ntf(group, slot, 8'd7, 0);
+      env.push_ntf(group, slot, 8'd7, 0);
       wait_quiet();
-      packet = cfg_congestion(group);
+      packet = env.cfg_congestion(group);
       wait_done(packet);
       if (packet.response[8*slot +: 8] >= 8'd100)
-        fail($sformatf("shift %0d: a sample of 7 leaves the average at %0d", shift,
+        env.fail($sformatf("shift %0d: a sample of 7 leaves the average at %0d", shift,
                        packet.response[8*slot +: 8]));
       for (int n = 0; n < 12; n++)
-        push_ntf(group, slot, 8'($urandom), $urandom_range(2));
+        env.push_ntf(group, slot, 8'($urandom), $urandom_range(2));
       wait_quiet();
-      packet = cfg_congestion(group);
+      packet = env.cfg_congestion(group);
       wait_done(packet);
     end
 
     // back to back: rows of one macro, one word, one byte, and the other macro
     set_ewma(1);
-    start_count = ntf_accepted;
+    start_count = env.ntf_accepted;
     for (int n = 0; n < 32; n++)
-      push_ntf(groups[n % 8], n % 4, 8'($urandom), 0);
+      env.push_ntf(groups[n % 8], n % 4, 8'($urandom), 0);
     for (int n = 0; n < 16; n++)
-      push_ntf(groups[8], n % 4, 8'($urandom), 0);
+      env.push_ntf(groups[8], n % 4, 8'($urandom), 0);
     for (int n = 0; n < 16; n++)
-      push_ntf(groups[9], 2, 8'($urandom), 0);
+      env.push_ntf(groups[9], 2, 8'($urandom), 0);
     for (int n = 0; n < 16; n++)
-      push_ntf(groups[10], 4 + n % 4, 8'($urandom), 0);
+      env.push_ntf(groups[10], 4 + n % 4, 8'($urandom), 0);
     for (int n = 0; n < 16; n++)
-      push_ntf(groups[11], (n % 2 == 0) ? 1 : 5, 8'($urandom), 0);
+      env.push_ntf(groups[11], (n % 2 == 0) ? 1 : 5, 8'($urandom), 0);
     wait_quiet();
-    if (ntf_accepted - start_count != 96)
-      fail($sformatf("%0d of 96 notifications accepted", ntf_accepted - start_count));
+    if (env.ntf_accepted - start_count != 96)
+      env.fail($sformatf("%0d of 96 notifications accepted", env.ntf_accepted - start_count));
     foreach (groups[i])
-      packet = cfg_congestion(groups[i]);
-    packet = cfg_read(int'(TARGET_TILE), int'(TREG_NTF_COUNT));
+      packet = env.cfg_congestion(groups[i]);
+    packet = env.cfg_read(int'(TARGET_TILE), int'(TREG_NTF_COUNT));
     wait_cfg_idle();
-    if (packet.response != 64'(ntf_accepted))
-      fail($sformatf("NTF_COUNT %0d, the bench counted %0d", packet.response, ntf_accepted));
+    if (packet.response != 64'(env.ntf_accepted))
+      env.fail($sformatf("NTF_COUNT %0d, the bench counted %0d", packet.response, env.ntf_accepted));
 
     // reads during updates, and descriptors that use the replicas
-    random_groups = groups;
-    ntf_groups    = groups;
-    reader_groups = groups;
+    env.random_groups = groups;
+    env.ntf_groups    = groups;
+    env.reader_groups = groups;
     for (int p = 0; p < 4; p++)
-      random_tuples[p] = 1;
+      env.random_tuples[p] = 1;
     traffic_on(70);
-    ntf_generator_on = 1;
-    cfg_reader_on    = 1;
+    env.ntf_generator_on = 1;
+    env.cfg_reader_on    = 1;
     wait_cycles(500);
     stop_traffic();
     wait_quiet();
     foreach (groups[i])
-      packet = cfg_congestion(groups[i]);
+      packet = env.cfg_congestion(groups[i]);
     wait_cfg_idle();
     read_all_counters();
   endtask
@@ -561,14 +561,14 @@
     logic [7:0]             group [4];
     logic [DEC_WIDTH-1:0]   decision;
     start_tile();
-    pick_groups(12, groups);
+    env.pick_groups(12, groups);
     set_flowlet(40, 0);
     program_routes(groups, 100);
     pools_on(groups, 24, 6, 70);
     traffic_on(80);
-    qd_period = 12;
-    cfg_reader_on = 1;
-    reader_groups = groups;
+    env.qd_period = 12;
+    env.cfg_reader_on = 1;
+    env.reader_groups = groups;
     wait_cycles(100);
 
     // minimum resets in each phase of tbase_clk against clk
@@ -584,25 +584,25 @@
     wait_quiet();
     for (int n = 0; n < 4; n++) begin
       for (int p = 0; p < 4; p++) begin
-        tuple[p] = random_tuple();
+        tuple[p] = env.random_tuple();
         group[p] = groups[$urandom_range(groups.size() - 1)];
-        push_desc(p, make_desc(p, tuple[p], group[p]), 0);
+        env.push_desc(p, env.make_desc(p, tuple[p], group[p]), 0);
       end
       wait_cycles(4 + 3 * n);
       tbase_reset(4 + 4 * n, 0.5);
       for (int p = 0; p < 4; p++)
-        push_desc(p, make_desc(p, tuple[p], group[p]), 3 * n);
+        env.push_desc(p, env.make_desc(p, tuple[p], group[p]), 3 * n);
       for (int p = 0; p < 4; p++) begin
         next_decision(p, decision);
         if (decision[O_FLAGS + F_NEW])
-          fail($sformatf("port %0d: a flowlet across a time-base reset took a new path", p));
+          env.fail($sformatf("port %0d: a flowlet across a time-base reset took a new path", p));
       end
       wait_quiet();
     end
 
     // a long reset in mid-traffic
     traffic_on(100);
-    cfg_reader_on = 1;
+    env.cfg_reader_on = 1;
     wait_cycles(50);
     tbase_reset(40, 0.7);
     wait_cycles(200);
@@ -623,7 +623,7 @@
     int                     gap;
     longint                 start_ticks;
     start_tile();
-    pick_groups(8, groups);
+    env.pick_groups(8, groups);
     program_routes(groups, 100);
     thresholds[0] = 30;  resolutions[0] = 0;
     thresholds[1] = 20;  resolutions[1] = 2;
@@ -636,23 +636,23 @@
       for (int trial = 0; trial < 4; trial++) begin
         gap = (trial % 2 == 0) ? thresholds[t] * unit - 4 : (thresholds[t] + 1) * unit + 3;
         for (int p = 0; p < 4; p++) begin
-          tuple[p] = random_tuple();
+          tuple[p] = env.random_tuple();
           group[p] = groups[$urandom_range(groups.size() - 1)];
-          push_desc(p, make_desc(p, tuple[p], group[p]), 0);
+          env.push_desc(p, env.make_desc(p, tuple[p], group[p]), 0);
         end
         wait_quiet();
-        start_ticks = tick_at[last_accept_cycle[0] % RING_DEPTH];
+        start_ticks = env.tick_at[env.last_accept_cycle[0] % RING_DEPTH];
         for (int p = 1; p < 4; p++)
-          if (tick_at[last_accept_cycle[p] % RING_DEPTH] > start_ticks)
-            start_ticks = tick_at[last_accept_cycle[p] % RING_DEPTH];
+          if (env.tick_at[env.last_accept_cycle[p] % RING_DEPTH] > start_ticks)
+            start_ticks = env.tick_at[env.last_accept_cycle[p] % RING_DEPTH];
         while (tbase_ticks < start_ticks + gap)
           @(posedge clk);
         for (int p = 0; p < 4; p++)
-          push_desc(p, make_desc(p, tuple[p], group[p]), 0);
+          env.push_desc(p, env.make_desc(p, tuple[p], group[p]), 0);
         for (int p = 0; p < 4; p++) begin
           next_decision(p, decision);
           if (decision[O_FLAGS + F_NEW] != (trial % 2))
-            fail($sformatf("port %0d: gap of %0d ticks against threshold %0d units of %0d gives new flag %0d",
+            env.fail($sformatf("port %0d: gap of %0d ticks against threshold %0d units of %0d gives new flag %0d",
                            p, gap, thresholds[t], unit, decision[O_FLAGS + F_NEW]));
         end
       end
@@ -663,21 +663,21 @@
     tbase_period_ns = 1.13;
     wait_cycles(20);
     for (int p = 0; p < 4; p++) begin
-      tuple[p] = random_tuple();
+      tuple[p] = env.random_tuple();
       group[p] = groups[$urandom_range(groups.size() - 1)];
-      push_desc(p, make_desc(p, tuple[p], group[p]), 0);
+      env.push_desc(p, env.make_desc(p, tuple[p], group[p]), 0);
     end
     wait_quiet();
-    start_ticks = tick_at[last_accept_cycle[3] % RING_DEPTH];
+    start_ticks = env.tick_at[env.last_accept_cycle[3] % RING_DEPTH];
     watchdog_cycle = cycle + 150000;
     while (tbase_ticks < start_ticks + 65536 + 10)
       @(posedge clk);
     for (int p = 0; p < 4; p++)
-      push_desc(p, make_desc(p, tuple[p], group[p]), 0);
+      env.push_desc(p, env.make_desc(p, tuple[p], group[p]), 0);
     for (int p = 0; p < 4; p++) begin
       next_decision(p, decision);
       if (decision[O_FLAGS + F_NEW])
-        fail($sformatf("port %0d: a gap of 2^16 + 10 ticks took a new path", p));
+        env.fail($sformatf("port %0d: a gap of 2^16 + 10 ticks took a new path", p));
     end
     tbase_period_ns = 3.2;
     wait_quiet();
@@ -689,11 +689,11 @@
     wait_reset_over();
     // every link had a transfer waiting in the first cycle of ready
     for (int i = 0; i < 6; i++)
-      if (!offered_at_rise[i])
-        fail($sformatf("link %0d had nothing offered when its ready rose at edge %0d", i,
-                       ready_rise[i]));
+      if (!env.offered_at_rise[i])
+        env.fail($sformatf("link %0d had nothing offered when its ready rose at edge %0d", i,
+                       env.ready_rise[i]));
     size_model();
-    qd_pending.push_back(random_depths(15));
+    env.qd_pending.push_back(env.random_depths(15));
     program_routes(groups, 100);
   endtask
 
@@ -701,15 +701,15 @@
     logic [7:0] groups [$];
     cfg_packet  packet;
     start_tile();
-    pick_groups(3, groups);
+    env.pick_groups(3, groups);
     program_routes(groups, 100);
     pools_on(groups, 16, 4, 60);
     traffic_on(100);
-    qd_period = 10;
-    ntf_groups = groups;
-    ntf_generator_on = 1;
-    reader_groups = groups;
-    cfg_reader_on = 1;
+    env.qd_period = 10;
+    env.ntf_groups = groups;
+    env.ntf_generator_on = 1;
+    env.reader_groups = groups;
+    env.cfg_reader_on = 1;
     wait_cycles(60);
 
     // rst_n alone, at its minimum and longer, in each cycle against tbase_clk
@@ -733,23 +733,20 @@
     for (int offset = 0; offset < 4; offset++) begin
       @(posedge tbase_clk);
       wait_cycles(offset);
-      fork
-        core_reset(4);
-        begin
-          #(period_ns * offset);
-          tbase_reset(4, 0.3);
-        end
-      join
+      tbase_request_delay    = period_ns * (offset + 0.4);
+      tbase_request_fraction = 0.3;
+      tbase_request_periods  = 4;
+      core_reset(4);
+      wait (tbase_request_periods == 0);
       restart_traffic(groups);
       wait_cycles(40);
     end
-    fork
-      tbase_reset(4, 0.6);
-      begin
-        wait_cycles(6);
-        core_reset(4);
-      end
-    join
+    tbase_request_delay    = 0.0;
+    tbase_request_fraction = 0.6;
+    tbase_request_periods  = 4;
+    wait_cycles(6);
+    core_reset(4);
+    wait (tbase_request_periods == 0);
     restart_traffic(groups);
 
     // a second reset during the clear
@@ -761,7 +758,7 @@
     stop_traffic();
     wait_quiet();
     read_all_counters();
-    packet = cfg_read(int'(TARGET_TILE), int'(TREG_CFG_ERR));
+    packet = env.cfg_read(int'(TARGET_TILE), int'(TREG_CFG_ERR));
     wait_done(packet);
   endtask
 
@@ -769,7 +766,9 @@
   task automatic test_candidates();
     logic [7:0]             groups [$];
     logic [TUPLE_WIDTH-1:0] tuple;
-    logic [TUPLE_WIDTH-1:0] by_rotation [7][$];
+    logic [TUPLE_WIDTH-1:0] by_rotation [7][3];
+    int                     rotation_count [7];
+    int                     rotation;
     logic [63:0]            word_a;
     logic [63:0]            word_b;
     logic [63:0]            flits [$];
@@ -784,63 +783,63 @@
     // reset values, unused numbers and read-only registers
     for (int p = 0; p < 4; p++) begin
       for (int a = 0; a < 4; a++)
-        packet = cfg_read(p, a);
-      packet = cfg_read(p, 8'h05);
-      packet = cfg_read(p, 8'h20);
-      packet = cfg_read(p, 8'hFF);
+        packet = env.cfg_read(p, a);
+      packet = env.cfg_read(p, 8'h05);
+      packet = env.cfg_read(p, 8'h20);
+      packet = env.cfg_read(p, 8'hFF);
     end
     for (int a = 0; a < 6; a++)
-      packet = cfg_read(int'(TARGET_TILE), a);
-    packet = cfg_read(int'(TARGET_TILE), 8'h80);
-    packet = cfg_write(int'(TARGET_TILE), int'(TREG_ID), 64'h1234);
-    packet = cfg_write(int'(TARGET_TILE), int'(TREG_NTF_COUNT), 64'h55);
-    packet = cfg_write(0, int'(PREG_STATUS), 64'hFFFF);
-    packet = cfg_write(1, int'(PREG_DECISIONS), 64'h77);
-    packet = cfg_write(2, 8'h30, 64'h77);
-    packet = cfg_write(3, int'(PREG_FLOWLET), 64'h000C_0020);
-    packet = cfg_write(2, int'(PREG_SCORE), 64'hFFFF_FFFF_FFFF_FFFF);
-    packet = cfg_read(int'(TARGET_TILE), int'(TREG_ID));
-    packet = cfg_read(int'(TARGET_TILE), int'(TREG_NTF_COUNT));
+      packet = env.cfg_read(int'(TARGET_TILE), a);
+    packet = env.cfg_read(int'(TARGET_TILE), 8'h80);
+    packet = env.cfg_write(int'(TARGET_TILE), int'(TREG_ID), 64'h1234);
+    packet = env.cfg_write(int'(TARGET_TILE), int'(TREG_NTF_COUNT), 64'h55);
+    packet = env.cfg_write(0, int'(PREG_STATUS), 64'hFFFF);
+    packet = env.cfg_write(1, int'(PREG_DECISIONS), 64'h77);
+    packet = env.cfg_write(2, 8'h30, 64'h77);
+    packet = env.cfg_write(3, int'(PREG_FLOWLET), 64'h000C_0020);
+    packet = env.cfg_write(2, int'(PREG_SCORE), 64'hFFFF_FFFF_FFFF_FFFF);
+    packet = env.cfg_read(int'(TARGET_TILE), int'(TREG_ID));
+    packet = env.cfg_read(int'(TARGET_TILE), int'(TREG_NTF_COUNT));
     for (int p = 0; p < 4; p++)
       for (int a = 0; a < 4; a++)
-        packet = cfg_read(p, a);
-    packet = cfg_read(1, int'(PREG_DECISIONS));
+        packet = env.cfg_read(p, a);
+    packet = env.cfg_read(1, int'(PREG_DECISIONS));
     wait_cfg_idle();
 
     // malformed packets are dropped and counted
-    flits = '{header(0, 0, 1)};
+    flits = '{env.header(0, 0, 1)};
     lasts = '{1};
-    packet = cfg_bad(flits, lasts);
-    flits = '{header(9, 1, 0), 64'h1};
+    packet = env.cfg_bad(flits, lasts);
+    flits = '{env.header(9, 1, 0), 64'h1};
     lasts = '{0, 1};
-    packet = cfg_bad(flits, lasts);
-    flits = '{header(int'(OP_REG_RD), 6, 0)};
+    packet = env.cfg_bad(flits, lasts);
+    flits = '{env.header(int'(OP_REG_RD), 6, 0)};
     lasts = '{1};
-    packet = cfg_bad(flits, lasts);
-    flits = '{header(int'(OP_REG_WR), 0, int'(PREG_SCORE))};
+    packet = env.cfg_bad(flits, lasts);
+    flits = '{env.header(int'(OP_REG_WR), 0, int'(PREG_SCORE))};
     lasts = '{1};
-    packet = cfg_bad(flits, lasts);
-    flits = '{header(int'(OP_REG_RD), 1, int'(PREG_FLOWLET)), 64'h5};
+    packet = env.cfg_bad(flits, lasts);
+    flits = '{env.header(int'(OP_REG_RD), 1, int'(PREG_FLOWLET)), 64'h5};
     lasts = '{0, 1};
-    packet = cfg_bad(flits, lasts);
-    flits = '{header(int'(OP_REG_WR), 2, int'(PREG_FLOWLET)), 64'h10, 64'h20};
+    packet = env.cfg_bad(flits, lasts);
+    flits = '{env.header(int'(OP_REG_WR), 2, int'(PREG_FLOWLET)), 64'h10, 64'h20};
     lasts = '{0, 0, 1};
-    packet = cfg_bad(flits, lasts);
-    errors_read = cfg_read(int'(TARGET_TILE), int'(TREG_CFG_ERR));
+    packet = env.cfg_bad(flits, lasts);
+    errors_read = env.cfg_read(int'(TARGET_TILE), int'(TREG_CFG_ERR));
     for (int p = 0; p < 4; p++)
       for (int a = 0; a < 2; a++)
-        packet = cfg_read(p, a);
+        packet = env.cfg_read(p, a);
     wait_done(packet);
     if (errors_read.response != 64'd6)
-      fail($sformatf("CFG_ERR reads %0d after six malformed packets", errors_read.response));
+      env.fail($sformatf("CFG_ERR reads %0d after six malformed packets", errors_read.response));
 
     // slot 0 and slots 4 to 7 invalid, 1 to 3 valid, for every rotation
     set_flowlet(0, 0);
     set_score(1, 1, 0);
     set_ewma(0);
-    pick_groups(6, groups);
+    env.pick_groups(6, groups);
     for (int g = 0; g < 6; g++) begin
-      make_route(groups[g], 100, word_a, word_b);
+      env.make_route(groups[g], 100, word_a, word_b);
       if (g < 3)
         for (int s = 0; s < SLOTS; s++)
           word_b[8*s+7] = (s >= 1 && s <= 3);
@@ -848,14 +847,18 @@
         for (int s = 0; s < SLOTS; s++)
           word_b[8*s+7] = 0;
       for (int p = 0; p < 4; p++)
-        packet = cfg_route(p, groups[g], word_a, word_b);
+        packet = env.cfg_route(p, groups[g], word_a, word_b);
     end
     wait_cfg_idle();
     found = 0;
+    foreach (rotation_count[r])
+      rotation_count[r] = 0;
     while (found < 7 * 3) begin
-      tuple = random_tuple();
-      if (by_rotation[rotation_of(tuple)].size() < 3) begin
-        by_rotation[rotation_of(tuple)].push_back(tuple);
+      tuple = env.random_tuple();
+      rotation = env.rotation_of(tuple);
+      if (rotation_count[rotation] < 3) begin
+        by_rotation[rotation][rotation_count[rotation]] = tuple;
+        rotation_count[rotation]++;
         found++;
       end
     end
@@ -864,11 +867,11 @@
       sent_none[p] = 0;
       for (int r = 0; r < 7; r++)
         for (int n = 0; n < 3; n++) begin
-          push_desc(p, make_desc(p, by_rotation[r][n], groups[n]), $urandom_range(1));
+          env.push_desc(p, env.make_desc(p, by_rotation[r][n], groups[n]), $urandom_range(1));
           sent_routed[p]++;
         end
       for (int n = 0; n < 5; n++) begin
-        push_desc(p, make_desc(p, random_tuple(), groups[3]), 0);
+        env.push_desc(p, env.make_desc(p, env.random_tuple(), groups[3]), 0);
         sent_none[p]++;
       end
     end
@@ -879,13 +882,13 @@
     // congestion that rewards a slot outside the rotation window
     for (int g = 4; g < 6; g++)
       for (int s = 0; s < SLOTS; s++)
-        push_ntf(groups[g], s, 8'(240 - 30 * s), 0);
+        env.push_ntf(groups[g], s, 8'(240 - 30 * s), 0);
     wait_quiet();
     wait_cycles(20);
     for (int p = 0; p < 4; p++)
       for (int r = 0; r < 7; r++)
         for (int n = 0; n < 3; n++)
-          push_desc(p, make_desc(p, by_rotation[r][n], groups[4 + n % 2]), 0);
+          env.push_desc(p, env.make_desc(p, by_rotation[r][n], groups[4 + n % 2]), 0);
     wait_quiet();
     read_all_counters();
   endtask
@@ -904,7 +907,7 @@
       "wrap":         test_wrap();
       "reset":        test_reset();
       "candidates":   test_candidates();
-      default:        fail($sformatf("unknown test %s", test_name));
+      default:        env.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
   endtask
