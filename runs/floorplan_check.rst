@@ -52,6 +52,34 @@ Lines from the run with the fault::
    make: *** [signoff/signoff.mk:27: floorplan-check] Error 1
 
 Utilization rises by 2.7 points from placement to the final layout, through
-the clock tree, timing repair and hold buffers. The tile has no layout yet, so
-its side of the check (partition row, channels, monitor keep-out, sixteen
-chains) has not run.
+the clock tree, timing repair and hold buffers.
+
+The tile's first placed DEF then showed two faults of the check itself. The
+trace gave up on chains 12 and 15: chain 12 leaves ``u_part3`` through ten
+buffers to ``scan_out[12]``, deeper than the eight levels it followed, and
+chain 15 passes the lockup latch ``scan_lockup_15`` (``DLLx1``) between the
+``tbase_clk`` and ``clk`` flops. It now follows up to 64 levels and passes
+lockup latches. A Tcl error on the keep-out's box was mended too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile item (``3_place.def``)
+     - Before the fix
+     - After
+   * - chains traced
+     - 14 of 16
+     - 16 of 16
+   * - top flops on the chains
+     - 5,254 of 6,852
+     - 6,852 of 6,852
+   * - channels between partitions, at most 12 um
+     - 10.37 um each
+     - the same
+   * - monitor keep-out: blockage, M1 to M5 obstructions, no cells
+     - not reached
+     - pass
+
+With these the tile passes every floorplan and scan target. The top's own
+flops per chain range from 209 to 824, to which each chain adds one partition
+chain of 887 or 888.

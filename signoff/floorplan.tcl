@@ -248,10 +248,10 @@ if {$level eq "rtr_tile"} {
 
   set keepout none
   if {[llength $parts] == 4} {
-    set channel_mid [expr {([[lindex $parts 1] getBBox] xMax] + [[[lindex $parts 2] getBBox] xMin]) / 2.0}]
+    set channel_mid [expr {([[[lindex $parts 1] getBBox] xMax] + [[[lindex $parts 2] getBBox] xMin]) / 2.0}]
     foreach blockage [$block getBlockages] {
       set box [$blockage getBBox]
-      if {abs([um [$box dx]] - 20.0) < 0.5 && abs([um [$box dy]] - 20.0) < 0.5
+      if {abs([um [expr {[$box xMax] - [$box xMin]}]] - 20.0) < 0.5 && abs([um [expr {[$box yMax] - [$box yMin]}]] - 20.0) < 0.5
           && abs(([$box xMin] + [$box xMax]) / 2.0 - $channel_mid) < 0.5 * $dbu
           && [$box yMax] <= [[[lindex $parts 1] getBBox] yMin]} {
         set keepout $box
@@ -292,10 +292,10 @@ proc is_flop {master} {
   return [regexp {^(SDF|DFF|ASYNC_DFF)} [$master getName]]
 }
 
-# From a net through buffers and inverters to the next scan input or to the chain's output port.
+# From a net through buffers, inverters and lockup latches to the next scan input or to the chain's output port.
 proc next_stage {net out_name} {
   set frontier [list $net]
-  for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $frontier] > 0} {incr depth} {
     set next {}
     foreach current $frontier {
       foreach bterm [$current getBTerms] {
@@ -316,7 +316,7 @@ proc next_stage {net out_name} {
         if {[$master getType] eq "BLOCK" && [string match scan_in* $pin]} {
           return [list block $iterm]
         }
-        if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        if {[regexp {^(BUF|INV|HB|DLL|DHL)} [$master getName]]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next [$output getNet]
@@ -388,7 +388,8 @@ for {set chain 0} {$chain < $wanted_chains} {incr chain} {
   }
   set result [trace_chain $in_bterm "scan_out\[$chain\]"]
   if {[lindex $result 0] eq "broken"} {
-    lappend broken "chain $chain after [llength [lindex $result 1]] flops"
+    set last [lindex $result 1 end]
+    lappend broken "chain $chain after [llength [lindex $result 1]] flops ([expr {$last eq "" ? "at scan_in" : [$last getName]}])"
     continue
   }
   lappend lengths [llength $result]
