@@ -18,22 +18,27 @@ lefdef.cell_outline_layer = "OUTLINE"
 view = pya.LayoutView()
 view.load_layout(os.environ["PICTURE_DEF"], options, True)
 view.max_hier()
+view.clear_layers()
 
-# Outlines of cells and blocks, with the supply straps of M5 to M7 over them.
-shown = ("OUTLINE", "M5", "M6", "M7", "BLOCKAGE")
+# Outlines of cells and blocks, the monitor keep-out, the M6 straps with their gap over the
+# keep-out, and the pins.
+shown = {
+    "OUTLINE": 0x808080,
+    "PLACEMENT_BLK": 0xe0a000,
+    "M6": 0xc04040,
+    "M4.PIN": 0x2060c0,
+    "M5.PIN": 0x2060c0,
+}
 layout = view.cellview(0).layout()
-colours = {"OUTLINE": 0x808080, "M5": 0x2060c0, "M6": 0xc04040, "M7": 0x40a040, "BLOCKAGE": 0xe0a000}
 for index in layout.layer_indexes():
-    info = layout.get_info(index)
-    name = info.name or ""
-    base = name.split(".")[0]
-    if base not in shown:
+    name = layout.get_info(index).name
+    if name not in shown:
         continue
     properties = pya.LayerPropertiesNode()
     properties.source_layer_index = index
-    properties.fill_color = colours[base]
-    properties.frame_color = colours[base]
-    properties.dither_pattern = 1 if base == "OUTLINE" else 0
+    properties.fill_color = shown[name]
+    properties.frame_color = shown[name]
+    properties.dither_pattern = 1 if name == "OUTLINE" else 0
     view.insert_layer(view.end_layers(), properties)
 
 view.set_config("background-color", "#ffffff")
