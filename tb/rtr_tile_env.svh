@@ -100,6 +100,8 @@
     cfg_packet     response_wait [$];
     cfg_packet     route_wait;
     bit            cfg_reader_on;
+    bit            reader_time_only;
+    int            cfg_gap_percent;
     logic [7:0]    reader_groups [$];
 
     // reset tracking
@@ -159,6 +161,8 @@
       time_seen      = 0;
       ntf_generator_on = 0;
       cfg_reader_on  = 0;
+      reader_time_only = 0;
+      cfg_gap_percent  = 0;
       for (int p = 0; p < 4; p++) begin
         generator_on[p]      = 0;
         offer_percent[p]     = 100;
@@ -797,13 +801,16 @@
 
       if (cfg_queue.size() == 0 && cfg_reader_on && route_wait == null &&
           response_wait.size() == 0) begin
-        case ($urandom_range(5))
+        case (reader_time_only ? 0 : $urandom_range(5))
           0:       read = cfg_read(int'(TARGET_TILE), int'(TREG_TIME));
           1:       read = cfg_read(int'(TARGET_TILE), int'(TREG_NTF_COUNT));
           2, 3:    read = cfg_congestion(reader_groups[$urandom_range(reader_groups.size() - 1)]);
           default: read = cfg_read($urandom_range(3), int'(PREG_DECISIONS) + $urandom_range(5));
         endcase
       end
+      // an offered flit stays until taken; a new one may wait a cycle
+      if (!drv_cfg_valid && cfg_gap_percent > 0 && $urandom_range(99) < cfg_gap_percent)
+        return;
       drv_cfg_valid = 0;
       if (cfg_queue.size() > 0) begin
         packet = cfg_queue[0];

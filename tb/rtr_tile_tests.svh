@@ -409,10 +409,12 @@
                        p, env.accepted_count[p] - start_count[p]));
     wait_cycles(40);
 
-    // route writes under full traffic and random backpressure
+    // route writes under full traffic and random backpressure, flits with gaps
     for (int p = 0; p < 4; p++)
       env.ready_low_percent[p] = 25;
+    env.cfg_gap_percent = 30;
     program_routes(groups, 80);
+    env.cfg_gap_percent = 0;
     for (int p = 0; p < 4; p++)
       env.ready_low_percent[p] = 0;
     wait_cycles(50);
@@ -572,12 +574,14 @@
     wait_cycles(100);
 
     // minimum resets in each phase of tbase_clk against clk
+    env.reader_time_only = 1;
     for (int phase = 0; phase < 10; phase++) begin
       while (tbase_ticks % 5 != phase % 5)
         @(posedge tbase_clk);
       tbase_reset(4, 0.1 + 0.08 * phase);
       wait_cycles(120);
     end
+    env.reader_time_only = 0;
 
     // a flowlet whose gap spans a reset keeps its path
     stop_traffic();
@@ -806,7 +810,8 @@
     packet = env.cfg_read(1, int'(PREG_DECISIONS));
     wait_cfg_idle();
 
-    // malformed packets are dropped and counted
+    // malformed packets are dropped and counted, with idle cycles between flits
+    env.cfg_gap_percent = 40;
     flits = '{env.header(0, 0, 1)};
     lasts = '{1};
     packet = env.cfg_bad(flits, lasts);
@@ -825,13 +830,21 @@
     flits = '{env.header(int'(OP_REG_WR), 2, int'(PREG_FLOWLET)), 64'h10, 64'h20};
     lasts = '{0, 0, 1};
     packet = env.cfg_bad(flits, lasts);
+    flits = '{env.header(int'(OP_ROUTE_WR), 1, 5), 64'h1};
+    lasts = '{0, 1};
+    packet = env.cfg_bad(flits, lasts);
+    flits = '{env.header(int'(OP_ROUTE_WR), 3, 6), 64'h1, 64'h2, 64'h3};
+    lasts = '{0, 0, 0, 1};
+    packet = env.cfg_bad(flits, lasts);
     errors_read = env.cfg_read(int'(TARGET_TILE), int'(TREG_CFG_ERR));
     for (int p = 0; p < 4; p++)
       for (int a = 0; a < 2; a++)
         packet = env.cfg_read(p, a);
     wait_done(packet);
-    if (errors_read.response != 64'd6)
-      env.fail($sformatf("CFG_ERR reads %0d after six malformed packets", errors_read.response));
+    if (errors_read.response != 64'd8)
+      env.fail($sformatf("CFG_ERR reads %0d after eight malformed packets", errors_read.response));
+
+    env.cfg_gap_percent = 0;
 
     // slot 0 and slots 4 to 7 invalid, 1 to 3 valid, for every rotation
     set_flowlet(0, 0);
