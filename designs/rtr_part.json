@@ -28,7 +28,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/rtr_model_pkg.sv",
-  "macros": ["fakeregfile_128x64", "fakeram_256x64"],
+  "macros": ["fakeregfile_128x64", "fakeram_256x64", "fakeram7_256x32"],
   "platform": "asap7",
   "flow": {"config": "flow/rtr_part/config.mk", "sdc": ["constraints/rtr_part.sdc"]},
   "goal": null,
