@@ -1,5 +1,5 @@
-Own checks on the first partition layout
-========================================
+Own checks on the first layouts
+===============================
 
 We ran the checks of our own that need only the partition on its first final
 layout (``build/rtr_part/6_final.def`` and ``6_final.v``), before the tile had
@@ -30,3 +30,25 @@ The cell count of 20,176 is over the plan's 20,000 and is listed in
 ``signoff/pending``. In the scan run three chains read out as themselves and
 one inverted, since every scan flop's output is inverting and that chain has
 an odd length.
+
+Tile, placed
+------------
+
+Before the tile had a final layout we ran the two gate-level simulations on a
+netlist written from its placed DEF (``3_place.def``), with the partition's
+final netlist in each of the four instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift
+     - pass: sixteen chains of 1,099 to 1,709 cycles, 21,056 rising-edge
+       flops in all (6,852 of the top and 4 x 3,551), no bit wrong (4.3 s)
+   * - four-state reset
+     - pass: ``descN_ready``, ``decN_valid``, ``ntf_ready``, ``cfg_ready``
+       and ``cfg_rsp_valid`` known in all 400 cycles after reset (2.3 s)
+
+The time-base chain passes the lockup latch between the ``tbase_clk`` and
+``clk`` flops in the shift run, which drives both clocks from one shift clock.
