@@ -98,10 +98,11 @@ spine, centred under the channel between ``u_part1`` and ``u_part2``. The tile
 keeps a placement blockage and routing blockages on M1 to M5 there, and no
 cell of the tile stands in it.
 
-The tile routes its queue-depth vector over the keep-out on M6, in a band about
-40 um high at the keep-out's x, over the spine and the south edge of
-``u_part1`` and ``u_part2``. M6 in that band is taken by the tile, and the
-tile's M6 straps are thinned there.
+The tile routes its queue-depth vector over the keep-out on M6, in a band 40 um
+high from the south edge and 60 um wide, centred on the keep-out, over the
+spine and the south edge of ``u_part1`` and ``u_part2``. M6 in that band is
+taken by the tile, and only one of the tile's M6 strap pairs in four is built
+there.
 
 Supply
 ------

@@ -296,8 +296,8 @@ beside the east-edge pins.
        ``u_part1`` and ``u_part2``, with a placement blockage, cut rows and
        routing blockages on M1 to M5
    * - M6 band
-     - 40 x 40
-     - from the south edge up, 10 um either side of the keep-out, with one M6
+     - 60 wide, 40 high
+     - from the south edge up, 20 um either side of the keep-out, with one M6
        strap pair in four
    * - tile
      - about 593 x 155
@@ -656,17 +656,20 @@ tracks in its 4.32 um pitch.
    * - the keep-out itself, 20 um of M6
      - 513
      - 312
-   * - the M6 band, 40 um with all ten strap pairs
+   * - the M6 band, 40 um with all nine strap pairs
      - 513
-     - 625 less 120, so 505
+     - 625 less 108, so 517
    * - the M6 band, 40 um with three strap pairs
      - 513
      - 625 less 36, so 589
 
 The keep-out's own height gives only 312 M6 tracks for 513 wires, which is why
 the band reaches about 8 um over the partitions' south edge. With every strap
-pair the band would still be short of tracks, so only one pair in four is
-built over it and the band is 87% used. The top's global route is checked for
+pair the band would be full, so only one pair in four is built over it and
+the band is 87% used. The M6 straps start 3.24 um above the south edge, which
+puts the partitions' south edge and its row of pins midway between two strap
+pairs. Away from the band the hop may leave M6 for M4, because beyond it the
+hop meets the full set of M6 straps. The top's global route is checked for
 overflow at the keep-out.
 
 Static IR drop
