@@ -146,10 +146,91 @@ Runs
        read-only and unused numbers, the resolution limit and six malformed
        packets counted in CFG_ERR.
 
+Results
+-------
+
+Every run passes on the current RTL, in Verilator and in the four-state
+simulator (``tools/run_bench.sh``). The times below are Verilator's wall time
+for each run on the RTL of the whole tile, 4.2 s for all twelve. The build
+takes about a minute with two jobs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated
+     - Wall time
+     - Decisions
+   * - ``workload``
+     - 5 us
+     - 0.18 s
+     - 8,800
+   * - ``forward``
+     - 3 us
+     - 0.32 s
+     - 1,224
+   * - ``replica``
+     - 2 us
+     - 0.06 s
+     - 4,400
+   * - ``ecc``
+     - 6 us
+     - 0.08 s
+     - 944
+   * - ``collide``
+     - 1 us
+     - 0.06 s
+     - 384
+   * - ``backpressure``
+     - 4 us
+     - 0.14 s
+     - 5,788
+   * - ``route``
+     - 19 us
+     - 0.71 s
+     - 64,800
+   * - ``notify``
+     - 6 us
+     - 0.13 s
+     - 1,386
+   * - ``tbase``
+     - 4 us
+     - 0.08 s
+     - 6,535
+   * - ``wrap``
+     - 78 us
+     - 1.47 s
+     - 104
+   * - ``reset``
+     - 8 us
+     - 0.26 s
+     - 1,300
+   * - ``candidates``
+     - 2 us
+     - 0.06 s
+     - 188
+
+The workload gives 1.000 decisions per port and cycle and a largest latency of
+9 cycles. In the route reload every port lost exactly 256 decision slots to
+the 256 entries written to its partition, in 16,416 cycles. The runs together
+reach 99.1% of the RTL's lines and 95.6% of its branches.
+
+The bench was checked against a wrong reference: with the model scoring one
+candidate too many, breaking ties towards the higher slot, rounding the
+average down, never setting the collision flag, or taking the group of a kept
+path from the descriptor, between 4 and 11 of the twelve runs fail.
+
 Known limits
 ------------
 
 - The model follows the design's choice where outcomes are free, so two
   choices that give the same decision fields are not told apart.
 - Register writes to a partition are made only while it is idle and are read
-  back before traffic resumes, so their own window is not exercised.
+  back before traffic resumes, so their own window is not exercised. INJECT
+  is written the same way, so the case of a mask written with descriptors in
+  flight is not run.
+- A descriptor that waits in the south skid behind a stalled partition reads
+  its tables late. Where a port's ready was low near a descriptor, the model
+  lets it see any route, queue-depth or congestion update up to the edge its
+  decision leaves, which is looser than the cycle it really read them.
+- The time-base hold after ``tbase_rst_n`` is taken to end within 48 cycles.
