@@ -567,7 +567,7 @@
     set_flowlet(40, 0);
     program_routes(groups, 100);
     pools_on(groups, 24, 6, 70);
-    traffic_on(80);
+    traffic_on(100);
     env.qd_period = 12;
     env.cfg_reader_on = 1;
     env.reader_groups = groups;
@@ -770,7 +770,7 @@
   task automatic test_candidates();
     logic [7:0]             groups [$];
     logic [TUPLE_WIDTH-1:0] tuple;
-    logic [TUPLE_WIDTH-1:0] by_rotation [7][3];
+    logic [TUPLE_WIDTH-1:0] by_rotation [7][3];  // fixed: a task's queue array loses pushes when compiled
     int                     rotation_count [7];
     int                     rotation;
     logic [63:0]            word_a;
