@@ -172,4 +172,7 @@ by what they check.
 Status
 ------
 
-None of the runs in the table has been made yet.
+At commit 352c9a0 every testbench run in the table passes on the RTL in the
+four-state simulator, with seed 1. The netlist runs of the testbench, the
+tile's global route and clock tree at sign-off, and the top's static-drop
+report (C3) have not been made yet.
