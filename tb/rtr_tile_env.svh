@@ -118,6 +118,7 @@
 
     // time register checks
     bit            time_seen;
+    longint        last_core_fall;
     logic [23:0]   time_last;
     longint        time_last_header;
     longint        time_last_header_ticks;
@@ -159,6 +160,7 @@
       qd_period      = 0;
       qd_max_depth   = 15;
       time_seen      = 0;
+      last_core_fall = -1;
       ntf_generator_on = 0;
       cfg_reader_on  = 0;
       reader_time_only = 0;
@@ -420,6 +422,9 @@
       longint step;
       if (value[63:24] != 0)
         fail($sformatf("TIME reads 0x%h with bits above 23 set", value));
+      // a read begun before a core reset answers from the old time, which may run ahead
+      if (packet.header_cycle < last_core_fall)
+        return;
       if (time_seen) begin
         step = longint'(value[23:0]) - longint'(time_last);
         if (step < 0)
@@ -509,6 +514,7 @@
       in_reset = (rst_at[k % RING_DEPTH] !== 1'b1);
       if (in_reset && !previous_in_reset) begin
         reset_fall = k;
+        last_core_fall = k;
         reset_rise = -1;
         reset_holding = 1;
         foreach (ready_free[i])
