@@ -662,9 +662,12 @@
         route_wait = null;
       end
 
-      // configuration flits
+      // configuration flits, never taken while a read or a route write is outstanding
       if (drv_cfg_valid && seen_cfg_ready === 1'b1 && cfg_queue.size() > 0) begin
         packet = cfg_queue[0];
+        if (!in_reset && (route_wait != null ||
+                          response_wait.size() > ((seen_rsp_valid === 1'b1) ? 1 : 0)))
+          fail("cfg_ready high while a read or a route write is outstanding");
         if (!in_reset) begin
           if (cfg_flit_index == 0) begin
             packet.header_cycle = k;

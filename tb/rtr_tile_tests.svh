@@ -53,7 +53,7 @@
     int          window;
     start_tile();
     env.pick_groups(32, groups);
-    set_flowlet(24, 0);
+    set_flowlet(6, 2);
     set_score(1, 2, 8);
     set_ewma(3);
     program_routes(groups, 90);
