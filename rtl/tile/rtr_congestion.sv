@@ -60,6 +60,7 @@ module rtr_congestion
   logic [31:0]        word_low;
   logic [31:0]        word_high;
   logic               forward;
+  logic [7:0]         old_byte;
   logic [31:0]        word_old;
   logic [31:0]        word_new;
   logic [7:0]         average_new;
@@ -131,6 +132,15 @@ module rtr_congestion
   assign forward    = written && write_slot[2] == fetch_slot[2] && write_group == fetch_group;
   assign word_old   = forward ? write_word : (fetch_slot[2] ? word_high : word_low);
 
+  always_comb begin
+    case (fetch_slot[1:0])
+      2'd0:    old_byte = word_old[7:0];
+      2'd1:    old_byte = word_old[15:8];
+      2'd2:    old_byte = word_old[23:16];
+      default: old_byte = word_old[31:24];
+    endcase
+  end
+
   rtr_clock_gate u_average_gate (
     .clk     (clk),
     .enable  (fetch_valid),
@@ -144,7 +154,7 @@ module rtr_congestion
     average_shift   <= ewma_shift;
     average_slot    <= fetch_slot;
     average_group   <= fetch_group;
-    average_old     <= word_old[8*fetch_slot[1:0] +: 8];
+    average_old     <= old_byte;
     average_word    <= word_old;
   end
 
@@ -158,9 +168,12 @@ module rtr_congestion
   assign step              = 8'((rising ? biased_difference : difference) >>> average_shift);
   assign average_new       = average_old + step;
 
+  // Bytes are chosen by compare rather than by a variable part-select, which
+  // some netlist writers render as an out-of-range select.
   always_comb begin
-    word_new = average_word;
-    word_new[8*average_slot[1:0] +: 8] = average_new;
+    for (int b = 0; b < 4; b++) begin
+      word_new[8*b +: 8] = (average_slot[1:0] == 2'(b)) ? average_new : average_word[8*b +: 8];
+    end
   end
 
   rtr_clock_gate u_write_gate (
@@ -205,13 +218,13 @@ module rtr_congestion
       address      = clear_address;
     end
     else if (lookup_valid) begin
-      chip_enable[lookup_slot[2]] = 1'b1;
-      address                     = lookup_group;
+      chip_enable  = {lookup_slot[2], !lookup_slot[2]};
+      address      = lookup_group;
     end
     else if (write_valid) begin
-      chip_enable[write_slot[2]]  = 1'b1;
-      write_enable[write_slot[2]] = 1'b1;
-      address                     = write_group;
+      chip_enable  = {write_slot[2], !write_slot[2]};
+      write_enable = {write_slot[2], !write_slot[2]};
+      address      = write_group;
     end
     else if (read_issue) begin
       chip_enable = 2'b11;
