@@ -284,6 +284,28 @@
       expect_counter(p, int'(PREG_CORRECTED), singles);
       expect_counter(p, int'(PREG_UNCORRECT), doubles);
     end
+
+    // an injected write-back followed within the forward window, then overwritten clean
+    for (spacing = 2; spacing <= 5; spacing++) begin
+      for (int p = 0; p < 4; p++) begin
+        mask[p] = (64'd1 << $urandom_range(ENTRY_DATA - 1)) | (64'd1 << (ENTRY_DATA + p));
+        packet = env.cfg_write(p, int'(PREG_INJECT), mask[p]);
+      end
+      packet = env.cfg_read(3, int'(PREG_INJECT));
+      wait_cfg_idle();
+      for (int p = 0; p < 4; p++) begin
+        tuple[p] = env.random_tuple();
+        group[p] = groups[$urandom_range(groups.size() - 1)];
+        env.push_desc(p, env.make_desc(p, tuple[p], group[p]), 0);
+        env.push_desc(p, env.make_desc(p, tuple[p], group[p]), spacing - 1);
+        env.push_desc(p, env.make_desc(p, tuple[p], group[p]), 16);
+      end
+      wait_quiet();
+    end
+    for (int p = 0; p < 4; p++) begin
+      expect_counter(p, int'(PREG_CORRECTED), singles);
+      expect_counter(p, int'(PREG_UNCORRECT), doubles);
+    end
     read_all_counters();
   endtask
 
