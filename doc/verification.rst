@@ -53,7 +53,8 @@ output is sampled at an edge. Each link has its own scoreboard.
   and the flags included. The latency is measured for each one.
 - ``ntf_ready`` must be low in the cycle after each accepted notification.
 - Read responses must come in order, and each is checked against the model.
-  Route writes are tracked to the edge at which ``cfg_ready`` returns.
+  Route writes are tracked to the edge at which ``cfg_ready`` returns, and no
+  flit may be taken while a read or a route write is outstanding.
 
 Nothing is judged before ``rst_n`` has acted. From the fourth edge after
 ``rst_n`` falls every ready must be low, and it must stay low until the clear
@@ -100,7 +101,9 @@ Runs
      - R3
      - Flowlet spacings 2 to 5 while the stamp changes, then one and two
        errors injected through INJECT in the slot, stamp, tag, valid and check
-       bits, the decision that follows, the forward after it and the counters.
+       bits, the decision that follows, the forward after it and the counters,
+       and an injected write-back followed inside the forward window, which
+       must give the clean entry with no flag.
    * - ``collide``
      - R4, C1
      - Two flows of different groups on one index, interleaved every cycle
@@ -150,9 +153,9 @@ Results
 -------
 
 Every run passes on the current RTL, in Verilator and in the four-state
-simulator (``tools/run_bench.sh``). The times below are Verilator's wall time
-for each run on the RTL of the whole tile, 4.2 s for all twelve. The build
-takes about a minute with two jobs.
+simulator (``tools/run_bench.sh``), and with seeds 2 to 13 as well. The times
+below are Verilator's wall time for each run on the RTL of the whole tile,
+4.5 s for all twelve. The build takes about a minute with two jobs.
 
 .. list-table::
    :header-rows: 1
@@ -163,11 +166,11 @@ takes about a minute with two jobs.
      - Decisions
    * - ``workload``
      - 5 us
-     - 0.18 s
+     - 0.13 s
      - 8,800
    * - ``forward``
      - 3 us
-     - 0.32 s
+     - 0.45 s
      - 1,224
    * - ``replica``
      - 2 us
@@ -175,45 +178,53 @@ takes about a minute with two jobs.
      - 4,400
    * - ``ecc``
      - 6 us
-     - 0.08 s
-     - 944
+     - 0.14 s
+     - 992
    * - ``collide``
      - 1 us
-     - 0.06 s
+     - 0.10 s
      - 384
    * - ``backpressure``
      - 4 us
-     - 0.14 s
-     - 5,788
+     - 0.15 s
+     - 5,972
    * - ``route``
      - 19 us
-     - 0.71 s
+     - 1.06 s
      - 64,800
    * - ``notify``
      - 6 us
-     - 0.13 s
+     - 0.14 s
      - 1,386
    * - ``tbase``
      - 4 us
-     - 0.08 s
-     - 6,535
+     - 0.11 s
+     - 7,820
    * - ``wrap``
      - 78 us
-     - 1.47 s
+     - 1.55 s
      - 104
    * - ``reset``
      - 8 us
-     - 0.26 s
+     - 0.30 s
      - 1,300
    * - ``candidates``
      - 2 us
-     - 0.06 s
+     - 0.03 s
      - 188
 
 The workload gives 1.000 decisions per port and cycle and a largest latency of
 9 cycles. In the route reload every port lost exactly 256 decision slots to
 the 256 entries written to its partition, in 16,416 cycles. The runs together
 reach 99.1% of the RTL's lines and 95.6% of its branches.
+
+On the synthesized tile netlist (the partitions from their RTL) every run
+passes from two random start states. From the third random start and from
+all ones, an assertion inside the partition fires at the first edge, while
+``rst_n`` is still low, and stops the run. The mutant check has not run yet,
+because the runs with notifications fail on the RTL as the mutation tool reads
+it (updates to the master table are lost there), while they pass on the RTL
+itself.
 
 The bench was checked against a wrong reference: with the model scoring one
 candidate too many, breaking ties towards the higher slot, rounding the
