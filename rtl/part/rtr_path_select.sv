@@ -112,6 +112,7 @@ module rtr_path_select
   // STAGE 4
   // A replica write to the row read at the same edge is merged here, as the
   // macro returns the written byte unknown.
+  logic [63:0]                  merge_mask3;
   logic [63:0]                  replica_read3;
   logic [CANDIDATES-1:0]        cand_valid3;
   logic [CANDIDATES-1:0][2:0]   cand_slot3;
@@ -123,11 +124,8 @@ module rtr_path_select
   logic [CANDIDATES-1:0][2:0]   cand_slot4;
   logic [CANDIDATES-1:0][6:0]   cand_port4;
 
-  always_comb begin
-    replica_read3 = replica_data[half3];
-    if (merge3)
-      replica_read3[8 * merge_slot3 +: 8] = merge_byte3;
-  end
+  assign merge_mask3   = merge3 ? 64'hFF << (8 * merge_slot3) : '0;
+  assign replica_read3 = (replica_data[half3] & ~merge_mask3) | ({8{merge_byte3}} & merge_mask3);
 
   rtr_candidates u_candidates (
     .route_b    (route_b_data),
