@@ -1,0 +1,2 @@
+# Mend the markers that detailed routing left.
+finish_route
