@@ -26,7 +26,8 @@ TAP_DISTANCE = 25
 # M6_BAND_MARGIN um either side of the keep-out.
 M5_STRAP_PITCH = 5.4
 M6_STRAP_PITCH = 4.32
-M6_STRAP_OFFSET = 1.08
+# The offset puts the partitions' south edge, where their pins are, midway between two M6 strap pairs.
+M6_STRAP_OFFSET = 3.24
 M7_STRAP_PITCH = 10.8
 M6_BAND_HEIGHT = 40.0
 M6_BAND_MARGIN = 20.0

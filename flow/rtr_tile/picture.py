@@ -10,7 +10,7 @@ lefdef.lef_files = [
     f"{platform}/lef/asap7_tech_1x_201209.lef",
     *[f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")],
     f"{platform}/lef/fakeram7_256x32.lef",
-    f"{os.environ['PART_VIEWS']}/rtr_part.lef",
+    f"{os.path.abspath(os.environ['PART_VIEWS'])}/rtr_part.lef",
 ]
 lefdef.produce_cell_outlines = True
 lefdef.cell_outline_layer = "OUTLINE"

@@ -1,8 +1,8 @@
 import os
 import pya
 
-platform = os.environ["PLATFORM_DIR"]
-views = os.environ["PART_VIEWS"]
+platform = os.path.abspath(os.environ["PLATFORM_DIR"])
+views = os.path.abspath(os.environ["PART_VIEWS"])
 
 # The kit's technology file gives the DEF layer map; cell and block layouts replace their LEF views.
 technology = pya.Technology()
