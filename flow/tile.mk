@@ -40,14 +40,14 @@ cts-tile: place-tile ## tile clock tree balanced against the partitions' latency
 .PHONY: grt-tile
 grt-tile: cts-tile ## tile global route, repair and the overflow count at the keep-out
 	$(call stage,$(TILE_DIR)/5_1_grt.odb,\
-	    $(TILE_DIR)/4_cts.odb $(TILE_SETUP) $(TILE_SCRIPTS)/global_route.tcl,\
+	    $(TILE_DIR)/4_cts.odb $(TILE_SETUP) $(TILE_SCRIPTS)/global_route.tcl tools/hooks/tile_route.tcl,\
 	    $(PNR_VERSION),\
 	    $(call tile_stage,5_1_grt,global_route))
 
 .PHONY: route-tile
 route-tile: grt-tile ## tile detailed route
 	$(call stage,$(TILE_DIR)/5_route.odb,\
-	    $(TILE_DIR)/5_1_grt.odb $(TILE_SETUP) $(TILE_SCRIPTS)/route.tcl,\
+	    $(TILE_DIR)/5_1_grt.odb $(TILE_SETUP) $(TILE_SCRIPTS)/route.tcl tools/hooks/tile_route_finish.tcl,\
 	    $(PNR_VERSION),\
 	    $(call tile_stage,5_route,route))
 
