@@ -132,3 +132,86 @@ Records:
 - ``02_pin_access.rst``: runs 03 to 06, the pins of the west-facing SRAMs.
 - ``03_replica_south.rst``: runs 07 and 08, the queue-depth pull.
 - ``04_ci_gate.rst``: the gate's checks, each seen to fail on a bad input.
+
+Layout runs of rtr_tile
+=======================
+
+Each run below went through the tile's layout flow (``flow/tile.mk``). Columns are read as above: WNS and TNS
+are setup at SS and hold the worst hold slack, from the flow's own timing; overflow counts the gcell edges over
+their adjusted capacity at the last global route, with those within 40 um of the monitor keep-out in
+brackets. Area is the tile's own cells (partitions and master table left out). Every figure rests on a
+partition abstract and the master table's typical-only view, and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Change
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - tile 01
+     - stand-in, 18,126 cells; stand-in partition
+     - dry run of the scripts
+     - global route
+     - -67.2
+     - -6,938
+     - -49.1
+     - 396 (124)
+     - not run
+     - 6,750
+   * - tile 02
+     - 16,382 cells; stand-in partition
+     - first real netlist
+     - clock tree, stopped
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - 4,143
+   * - tile 03
+     - 16,382 cells; stand-in partition
+     - nets past the keep-out
+     - global route
+     - -366.9
+     - -230,428
+     - -6.5
+     - 57 (10)
+     - not run
+     - 5,338
+   * - tile 04
+     - 16,382 cells; partition trial
+     - partition views, aim at sign-off
+     - global route
+     - -473.1
+     - -531,811
+     - +0.1
+     - 115 (23)
+     - not run
+     - 5,168
+   * - tile 05
+     - 16,400 cells; partition views
+     - no aim, hold buffers at inputs
+     - detailed route
+     - -31.1
+     - -2,928
+     - +4.1
+     - 20 (0)
+     - 143
+     - 4,931
+   * - tile 06
+     - 16,400 cells; partition views
+     - M6 straps clear of the partition pin edge
+     - detailed route
+     - +83.8
+     - 0
+     - -43.1
+     - 164 (9)
+     - 0
+     - 4,465
