@@ -161,6 +161,8 @@ module rtr_flowlet_pipe
   logic [INDEX_WIDTH-1:0] index6;
   logic [TAG_WIDTH-1:0]   tag6;
   logic [STAMP_WIDTH-1:0] stamp6;
+  logic [STAMP_WIDTH-1:0] gap6;              // to the stamp of entry6
+  logic [STAMP_WIDTH-1:0] gap_ahead6;        // to the stamp of the descriptor one ahead
 
   assign hit6 = write_valid && write_index == index5;
 
@@ -172,6 +174,8 @@ module rtr_flowlet_pipe
     index6         <= index5;
     tag6           <= tag5;
     stamp6         <= stamp5;
+    gap6           <= stamp5 - (hit6 ? write_entry[E_STAMP +: STAMP_WIDTH] : entry5[E_STAMP +: STAMP_WIDTH]);
+    gap_ahead6     <= stamp5 - stamp6;
   end
 
   // STAGE 7
@@ -179,6 +183,7 @@ module rtr_flowlet_pipe
   // ahead is settled here, for both the carried entry and that descriptor's
   // write-back, so that stage 8 only selects.
   logic                   hit7;
+  logic [STAMP_WIDTH-1:0] gap_write6;
   entry_t                 carried7;
   entry_t                 entry7;
   logic                   forwarded7;
@@ -196,6 +201,10 @@ module rtr_flowlet_pipe
   assign hit7     = write_valid && write_index == index6;
   assign carried7 = hit7 ? write_entry : entry6;
 
+  // The gaps are taken a stage early where they can be, so that only the
+  // forward from the write-back still subtracts here.
+  assign gap_write6 = stamp6 - write_entry[E_STAMP +: STAMP_WIDTH];
+
   always_ff @(posedge clk) begin
     entry7             <= carried7;
     forwarded7         <= hit7 || forwarded6;
@@ -205,8 +214,8 @@ module rtr_flowlet_pipe
     tag7               <= tag6;
     stamp7             <= stamp6;
     ahead7             <= ahead_valid && index7 == index6;
-    gap_ok7            <= STAMP_WIDTH'(stamp6 - carried7[E_STAMP +: STAMP_WIDTH]) <= threshold;
-    gap_ok_ahead7      <= STAMP_WIDTH'(stamp6 - stamp7) <= threshold;
+    gap_ok7            <= (hit7 ? gap_write6 : gap6) <= threshold;
+    gap_ok_ahead7      <= gap_ahead6 <= threshold;
     tag_differs7       <= carried7[E_TAG +: TAG_WIDTH] != tag6;
     tag_differs_ahead7 <= tag7 != tag6;
   end
