@@ -80,6 +80,8 @@
     int unsigned   delivered [4][6];        // decisions, then the five flags
     longint        last_accept_cycle [4];
     longint        last_south_stall [4];
+    longint        stall_count [4];           // edges with the south ready low
+    longint        expected_stalls [4][$];    // stall_count at each descriptor's acceptance
     logic [DEC_WIDTH-1:0] last_decision [4];
     int            latency_max;
     int            ready_hold [4];
@@ -182,6 +184,7 @@
         accepted_count[p]    = 0;
         last_accept_cycle[p] = 0;
         last_south_stall[p]  = 0;
+        stall_count[p]       = 0;
         last_decision[p]     = '0;
         for (int i = 0; i < 6; i++)
           delivered[p][i] = 0;
@@ -507,6 +510,7 @@
       bit      grace;
       accept_t acc;
       logic [DEC_WIDTH-1:0] wanted;
+      longint  stalls;
       cfg_packet packet;
       logic    readies [6];
 
@@ -586,10 +590,15 @@
                              decision_text(seen_dec_data[p])));
           end else begin
             acc = expected[p].pop_front();
-            // a descriptor held behind a stalled partition reads its tables and stamp later
+            stalls = stall_count[p] - expected_stalls[p].pop_front();
+            // A descriptor held in the two-entry south skid behind a stalled partition reads
+            // its tables and stamp later, by up to two cycles plus each cycle of low ready.
             if (last_south_stall[p] >= acc.cycle - 2) begin
-              acc.late_cycle = k;
-              acc.mark = mark_of(acc.cycle, acc.mark.ticks_low, tick_at[k % RING_DEPTH]);
+              acc.late_cycle = acc.cycle + 2 + stalls;
+              if (acc.late_cycle > k)
+                acc.late_cycle = k;
+              acc.mark = mark_of(acc.cycle, acc.mark.ticks_low,
+                                 tick_at[acc.late_cycle % RING_DEPTH]);
             end else begin
               acc.late_cycle = acc.cycle;
               acc.mark = mark_of(acc.cycle, acc.mark.ticks_low, acc.mark.ticks_low);
@@ -611,15 +620,19 @@
         end
       end
       if (grace && k == reset_fall + RESET_GRACE) begin
-        for (int p = 0; p < 4; p++)
+        for (int p = 0; p < 4; p++) begin
           expected[p].delete();
+          expected_stalls[p].delete();
+        end
         core_reset_model(k);
       end
 
       // south links
       for (int p = 0; p < 4; p++)
-        if (seen_desc_ready[p] !== 1'b1)
+        if (seen_desc_ready[p] !== 1'b1) begin
           last_south_stall[p] = k;
+          stall_count[p]++;
+        end
       for (int p = 0; p < 4; p++)
         if (drv_desc_valid[p] && seen_desc_ready[p] === 1'b1) begin
           if (!in_reset) begin
@@ -630,6 +643,7 @@
             acc.mark.epoch = 0;
             acc.mark.stable = 1;
             expected[p].push_back(acc);
+            expected_stalls[p].push_back(stall_count[p]);
             accepted_count[p]++;
             last_accept_cycle[p] = k;
           end

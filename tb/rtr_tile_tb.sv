@@ -7,6 +7,7 @@ module rtr_tile_tb;
   import rtr_model_pkg::*;
 
   `include "hash_vectors.svh"
+  `include "tag_deltas.svh"
 
   `include "rtr_tile_env.svh"
 

@@ -210,6 +210,8 @@
     int                     bit_a;
     int                     bit_b;
     int                     spacing;
+    int                     errors_in;
+    int                     field;
     cfg_packet              packet;
     start_tile();
     env.pick_groups(8, groups);
@@ -229,7 +231,7 @@
       wait_quiet();
     end
 
-    // injected env.errors in each field: slot, stamp, tag, valid, check bits
+    // one error at every bit of the entry in every partition, then two in each field
     field_low[0] = E_SLOT;   field_width[0] = 3;
     field_low[1] = E_STAMP;  field_width[1] = STAMP_WIDTH;
     field_low[2] = E_TAG;    field_width[2] = TAG_WIDTH;
@@ -237,49 +239,50 @@
     field_low[4] = ENTRY_DATA; field_width[4] = ENTRY_WIDTH - ENTRY_DATA;
     singles = 0;
     doubles = 0;
-    for (int errors_in = 1; errors_in <= 2; errors_in++)
-      for (int field = 0; field < 5; field++)
-        for (int repeat_count = 0; repeat_count < 2; repeat_count++) begin
-          for (int p = 0; p < 4; p++) begin
-            low   = field_low[field];
-            width = field_width[field];
-            bit_a = low + $urandom_range(width - 1);
-            mask[p] = 64'd1 << bit_a;
-            if (errors_in == 2) begin
-              // a one-bit field takes its second error from the check bits
-              if (width == 1)
-                bit_b = ENTRY_DATA + $urandom_range(ENTRY_WIDTH - ENTRY_DATA - 1);
-              else
-                do
-                  bit_b = low + $urandom_range(width - 1);
-                while (bit_b == bit_a);
-              mask[p] = mask[p] | (64'd1 << bit_b);
-            end
-            packet = env.cfg_write(p, int'(PREG_INJECT), mask[p]);
-            packet = env.cfg_read(p, int'(PREG_INJECT));
-          end
-          wait_cfg_idle();
-          for (int p = 0; p < 4; p++) begin
-            tuple[p] = env.random_tuple();
-            group[p] = groups[$urandom_range(groups.size() - 1)];
-            env.push_desc(p, env.make_desc(p, tuple[p], group[p]), 0);
-          end
-          wait_quiet();
-          for (int p = 0; p < 4; p++)
-            packet = env.cfg_read(p, int'(PREG_INJECT));
-          wait_cfg_idle();
-          spacing = 2 + (field + repeat_count) % 4;
-          for (int p = 0; p < 4; p++) begin
-            env.push_desc(p, env.make_desc(p, tuple[p], group[p]), 0);
-            env.push_desc(p, env.make_desc(p, tuple[p], group[p]), spacing - 1);
-            env.push_desc(p, env.make_desc(p, tuple[p], group[p]), 16);
-          end
-          wait_quiet();
-          if (errors_in == 1)
-            singles++;
+    for (int round = 0; round < ENTRY_WIDTH + 10; round++) begin
+      errors_in = (round < ENTRY_WIDTH) ? 1 : 2;
+      field = (round - ENTRY_WIDTH) / 2;
+      for (int p = 0; p < 4; p++) begin
+        if (errors_in == 1)
+          mask[p] = 64'd1 << ((round + 16 * p) % ENTRY_WIDTH);
+        else begin
+          low   = field_low[field];
+          width = field_width[field];
+          bit_a = low + $urandom_range(width - 1);
+          // a one-bit field takes its second error from the check bits
+          if (width == 1)
+            bit_b = ENTRY_DATA + $urandom_range(ENTRY_WIDTH - ENTRY_DATA - 1);
           else
-            doubles++;
+            do
+              bit_b = low + $urandom_range(width - 1);
+            while (bit_b == bit_a);
+          mask[p] = (64'd1 << bit_a) | (64'd1 << bit_b);
         end
+        packet = env.cfg_write(p, int'(PREG_INJECT), mask[p]);
+        packet = env.cfg_read(p, int'(PREG_INJECT));
+      end
+      wait_cfg_idle();
+      for (int p = 0; p < 4; p++) begin
+        tuple[p] = env.random_tuple();
+        group[p] = groups[$urandom_range(groups.size() - 1)];
+        env.push_desc(p, env.make_desc(p, tuple[p], group[p]), 0);
+      end
+      wait_quiet();
+      for (int p = 0; p < 4; p++)
+        packet = env.cfg_read(p, int'(PREG_INJECT));
+      wait_cfg_idle();
+      spacing = 2 + round % 4;
+      for (int p = 0; p < 4; p++) begin
+        env.push_desc(p, env.make_desc(p, tuple[p], group[p]), 0);
+        env.push_desc(p, env.make_desc(p, tuple[p], group[p]), spacing - 1);
+        env.push_desc(p, env.make_desc(p, tuple[p], group[p]), 16);
+      end
+      wait_quiet();
+      if (errors_in == 1)
+        singles++;
+      else
+        doubles++;
+    end
     for (int p = 0; p < 4; p++) begin
       expect_counter(p, int'(PREG_CORRECTED), singles);
       expect_counter(p, int'(PREG_UNCORRECT), doubles);
@@ -314,6 +317,8 @@
     logic [7:0]             groups [$];
     logic [TUPLE_WIDTH-1:0] flow_a [4];
     logic [TUPLE_WIDTH-1:0] flow_b [4];
+    logic [TUPLE_WIDTH-1:0] tuple;
+    logic [TUPLE_WIDTH-1:0] other;
     logic [63:0]            word_a [2];
     logic [63:0]            word_b [2];
     int unsigned            news [4];
@@ -379,6 +384,18 @@
         env.push_desc(p, env.make_desc(p, flow_a[p], groups[0]), 0);
         env.push_desc(p, env.make_desc(p, env.tuple_with_index(flow_index({72'd0, flow_a[p]}), 10'h3FF),
                                groups[n % 2]), 0);
+      end
+    wait_quiet();
+
+    // two flows on one index whose tags differ in one bit, for every tag bit
+    for (int p = 0; p < 4; p++)
+      for (int j = 0; j < TAG_DELTAS; j++) begin
+        tuple = env.random_tuple();
+        other = tuple ^ TAG_DELTA[j];
+        if ((flow_hash(tuple) ^ flow_hash(other)) != (64'd1 << (INDEX_WIDTH + j)))
+          env.fail($sformatf("tag vector %0d does not change tag bit %0d alone", j, j));
+        env.push_desc(p, env.make_desc(p, tuple, groups[0]), 2);
+        env.push_desc(p, env.make_desc(p, other, groups[0]), 0);
       end
     wait_quiet();
     read_all_counters();
