@@ -273,10 +273,10 @@ beside the east-edge pins.
      - Size (um)
      - Contents
    * - partition
-     - about 125 x 114.5
+     - 125.28 x 114.48
      - four in a row, all R0, 102.6 um high in the shrunk revision
    * - channel
-     - 10 (12 at most)
+     - 10.37 (12 at most)
      - between partitions and before the east column, with 5 um at the west
        edge
    * - spine
@@ -288,8 +288,8 @@ beside the east-edge pins.
      - north port registers and their buffers
    * - east column
      - 45 wide
-     - east-edge registers, master table, notification unit, configuration
-       decoder, time base
+     - master table, notification unit, configuration decoder, time base,
+       and a strip of 10 um for the east-edge registers
    * - monitor keep-out
      - 20 x 20
      - centred in the spine's height and under the channel between
@@ -300,14 +300,19 @@ beside the east-edge pins.
      - from the south edge up, 20 um either side of the keep-out, with one M6
        strap pair in four
    * - tile
-     - about 593 x 155
-     - 11.88 um lower in the shrunk revision
+     - 593.1 x 155.0
+     - 143.1 um high in the shrunk revision
 
 The partition's height is fixed by the shrink, and its width follows from the
 cell area (see Area and utilization). The tile's sizes follow from the
-partition's, so the figures above are estimates until the partition's first
-layout. Blocks are placed on a step of 0.432 um in x and 2.16 um in y, so that
-the partitions' pins and rows line up with the tile's tracks and rows.
+partition's, and the figures above are those of the tile's layout runs 04 to
+06. Blocks are placed on a step of 0.432 um in x and 2.16 um in y, so that the
+partitions' pins and rows line up with the tile's tracks and rows, which is
+why the channels come out at 10.37 um.
+
+The two master-table macros stand one above the other in the east column, in
+R0 with their pins facing west to the update logic and the ring master. The
+spine under them stays free for the buses that turn west.
 
 The chip team places a 20 x 20 um process and voltage monitor in the keep-out.
 It takes no cells and no routing below M6. The queue-depth hop from
@@ -356,14 +361,17 @@ Clocking and resets
 
 - ``clk`` enters at the south centre of the tile. The top's tree balances its
   own registers against the partitions' clock pins, using the insertion delay
-  in the partitions' timing views.
+  in the partitions' timing views. That delay is 270 ps at the slow corner in
+  the partition's first views, and the top's port registers arrive about
+  480 ps after the clock pin (tile layout runs 04 and 05).
 - Each SRAM clock pin loads 25 fF, as much as fifty flops, so each SRAM has a
   clock buffer of its own, fed from one level above the leaf of the nearest
   register (layout run 00). The trees are built of LVT buffers, which take
   about a fifth off the insertion delay of RVT ones.
 - The tile's port registers are held to the skew of the targets, around
   their mean arrival. That is the tighter reading of the kit's bar, which can
-  also be read as 5% of the period.
+  also be read as 5% of the period. The first clean tree held them from -16.0
+  to +13.9 ps about their mean (tile run 06).
 - ``tbase_clk`` feeds only the time-base counter and its Gray register in the
   east column. The Gray bits cross into ``clk`` through two-flop
   synchronizers. The constraints bound each crossing by the maximum delay of
@@ -386,6 +394,8 @@ Scan and clock gating
 - The chains are stitched by location after the first global placement, in
   serpentine order.
 - The time-base flops open chain 15, behind a lockup latch on their own clock.
+- The partition's chains hold 887 and 888 flops, and the tile's sixteen chains
+  are 1,099 to 1,709 flops long, 21,056 flops in all.
 - Flops are swapped for their scan twins after the floorplan, so synthesis
   keeps plain flops (``DFFHQNx1`` becomes ``SDFHx1``).
 - Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper
@@ -459,9 +469,9 @@ candidates.
 The macro rows need 4 x 8.36 + 2 x 14.04 um for the flowlet pairs and their
 channels, 10.8 um of middle channel and 2 x 16.72 + 14.04 um for the east
 pairs and their corridor, 119.8 um in all, which the 123.1 um core holds. With
-a 1.08 um margin the partition is about 125.3 x 114.5 um. The tile is 5 + 4 x
-(125.3 + 10) + 45, about 593 um wide after the placement step, and 32.4 +
-114.5 + 8, about 155 um high.
+a 1.08 um margin the partition is 125.28 x 114.48 um. The tile is then about
+5 + 4 x (125.28 + 10.37) + 45 um wide and 32.4 + 114.48 + 8 um high, which
+the placement steps and the rows round to 593.1 x 155.0 um.
 
 The first final layout of the partition used that core (123.1 x 112.3 um). It
 came to 49.1% after placement and 51.8% at the end, through the clock tree,
