@@ -173,6 +173,17 @@ Status
 ------
 
 At commit 352c9a0 every testbench run in the table passes on the RTL in the
-four-state simulator, with seed 1. The netlist runs of the testbench, the
-tile's global route and clock tree at sign-off, and the top's static-drop
-report (C3) have not been made yet.
+four-state simulator, with seed 1.
+
+The layout rows rest on the tile's layout runs, on the partition's abstract,
+and are estimates until sign-off:
+
+- R12. In tile runs 05 and 06, 517 nets took the M6 band over the keep-out and
+  180 passed beside it. Global routing left 0 and then 9 gcell edges over
+  their adjusted capacity within 40 um of the keep-out, each with free tracks,
+  and the detailed route of run 06 closed with no marker.
+- R13. The first clean tree (tile run 06) held the port registers from -16.0
+  to +13.9 ps about their mean at the slow corner. The sign-off clock check has
+  not run yet.
+- C3. The top's static-drop report has not been made yet, so the row stays
+  open.
