@@ -604,7 +604,9 @@ Each stage replaces its carried entry, so the latest predecessor wins. The
 forward of stage 8 closes in one cycle because stage 7 computes both outcomes
 ahead: the gap and tag compares of the carried entry, and those against the
 descriptor one ahead, whose stamp and tag are already known. Stage 8 only
-selects by the index match that stage 7 registered.
+selects by the index match that stage 7 registered. The stamp gaps are
+subtracted in stage 6 where the entry is already known, so stage 7 subtracts
+only where it takes the write-back of its own cycle.
 
 FIFO and skid depths
 ~~~~~~~~~~~~~~~~~~~~
