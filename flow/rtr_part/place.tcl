@@ -9,8 +9,15 @@ set block [ord::get_db_block]
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 # SCAN CHAINS
-# Chains follow the first placement; the placer then settles the new shift nets.
+# Chains follow the first placement.
 stitch_scan_chains $block 4
+
+# PORT BUFFERS
+# Every switching port meets a buffer of its own, which sign-off asks of a block. They come after the
+# stitch so that the scan ports get theirs too, and the next placement puts them in.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# PLACEMENT OF THE NEW CELLS
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 write_db $results/3_1_gpl.odb
 write_def $results/3_1_gpl.def
