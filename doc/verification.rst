@@ -39,7 +39,9 @@ allows and follows the one that the design took:
   header and those accepted before the response.
 
 The model's hash is checked at the start of every run against vectors made by
-an independent script (``tests/cases/gen_hash_vectors.py``).
+an independent script (``tests/cases/gen_hash_vectors.py``). The tuple changes
+that alter one tag bit alone come from a second script
+(``tests/cases/gen_tag_deltas.py``), which uses the linearity of the CRC.
 
 Bench
 -----
@@ -99,9 +101,10 @@ Runs
        the average shift at 0 so that each update moves the choice.
    * - ``ecc``
      - R3
-     - Flowlet spacings 2 to 5 while the stamp changes, then one and two
-       errors injected through INJECT in the slot, stamp, tag, valid and check
-       bits, the decision that follows, the forward after it and the counters,
+     - Flowlet spacings 2 to 5 while the stamp changes, then one error
+       injected through INJECT at each of the 64 bits of the entry in every
+       partition and two in each field (slot, stamp, tag, valid, check bits),
+       the decision that follows, the forward after it and the counters,
        and an injected write-back followed inside the forward window, which
        must give the clean entry with no flag.
    * - ``collide``
@@ -109,7 +112,8 @@ Runs
      - Two flows of different groups on one index, interleaved every cycle
        and every third cycle: one path while both are active, each on its own
        group's port, with the collision flag and counter. Then the shared slot
-       is made invalid for one group.
+       is made invalid for one group. Last, for each of the 37 tag bits, two
+       flows on one index whose tags differ in that bit alone.
    * - ``backpressure``
      - R5, R6
      - ``decN_ready`` low for 1, 2, 3 and 10 cycles, at random, and long
@@ -155,7 +159,7 @@ Results
 Every run passes on the current RTL, in Verilator and in the four-state
 simulator (``tools/run_bench.sh``), and with seeds 2 to 13 as well. The times
 below are Verilator's wall time for each run on the RTL of the whole tile,
-4.5 s for all twelve. The build takes about a minute with two jobs.
+4.9 s for all twelve. The build takes about a minute with two jobs.
 
 .. list-table::
    :header-rows: 1
@@ -166,65 +170,69 @@ below are Verilator's wall time for each run on the RTL of the whole tile,
      - Decisions
    * - ``workload``
      - 5 us
-     - 0.13 s
+     - 0.19 s
      - 8,800
    * - ``forward``
      - 3 us
-     - 0.45 s
+     - 0.38 s
      - 1,224
    * - ``replica``
      - 2 us
-     - 0.06 s
+     - 0.08 s
      - 4,400
    * - ``ecc``
-     - 6 us
-     - 0.14 s
-     - 992
+     - 17 us
+     - 0.35 s
+     - 1,856
    * - ``collide``
      - 1 us
-     - 0.10 s
-     - 384
+     - 0.08 s
+     - 680
    * - ``backpressure``
      - 4 us
-     - 0.15 s
+     - 0.11 s
      - 5,972
    * - ``route``
      - 19 us
-     - 1.06 s
+     - 0.96 s
      - 64,800
    * - ``notify``
      - 6 us
-     - 0.14 s
+     - 0.13 s
      - 1,386
    * - ``tbase``
      - 4 us
-     - 0.11 s
+     - 0.17 s
      - 7,820
    * - ``wrap``
      - 78 us
-     - 1.55 s
+     - 1.70 s
      - 104
    * - ``reset``
      - 8 us
-     - 0.30 s
+     - 0.23 s
      - 1,300
    * - ``candidates``
      - 2 us
-     - 0.03 s
+     - 0.05 s
      - 188
 
 The workload gives 1.000 decisions per port and cycle and a largest latency of
 9 cycles. In the route reload every port lost exactly 256 decision slots to
 the 256 entries written to its partition, in 16,416 cycles. The runs together
-reach 99.1% of the RTL's lines and 95.6% of its branches.
+reach 99.7% of the RTL's lines and 97.6% of its branches.
 
 On the synthesized tile netlist (the partitions from their RTL) every run
 passes from two random start states. From the third random start and from
 all ones, an assertion inside the partition fires at the first edge, while
-``rst_n`` is still low, and stops the run. The mutant check has not run yet,
-because the runs with notifications fail on the RTL as the mutation tool reads
-it (updates to the master table are lost there), while they pass on the RTL
-itself.
+``rst_n`` is still low, and stops the run.
+
+The mutant check passes, with three of its 50 mutants surviving: the
+syndrome compare of one bit position in a SEC-DED decoder, the case arm that
+reads one partition's UNCORRECT counter, and the clock of one output FIFO
+entry's gate. No run tells these apart from the design. The first needs an
+error whose wrong second correction lands on a bit that changes a decision,
+such as a stamp bit with the gap close to the threshold.
 
 The bench was checked against a wrong reference: with the model scoring one
 candidate too many, breaking ties towards the higher slot, rounding the
@@ -241,7 +249,9 @@ Known limits
   is written the same way, so the case of a mask written with descriptors in
   flight is not run.
 - A descriptor that waits in the south skid behind a stalled partition reads
-  its tables late. Where a port's ready was low near a descriptor, the model
-  lets it see any route, queue-depth or congestion update up to the edge its
-  decision leaves, which is looser than the cycle it really read them.
+  its tables and takes its stamp late. Where a port's ready was low near a
+  descriptor, the model lets it see route, queue-depth and congestion updates
+  up to two cycles later plus one for each cycle the ready was low after its
+  acceptance. The bound rests on the plan's two-entry skid and a pipeline that
+  never stalls, which the interface specification does not state.
 - The time-base hold after ``tbase_rst_n`` is taken to end within 48 cycles.

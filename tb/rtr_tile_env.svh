@@ -728,7 +728,7 @@
       // read responses
       if (seen_rsp_valid === 1'b1) begin
         if (response_wait.size() == 0) begin
-          if (!grace && !reset_holding)
+          if (!grace)
             fail($sformatf("read response with no read: %h", seen_rsp_data));
         end else begin
           packet = response_wait.pop_front();
@@ -736,7 +736,7 @@
           packet.done_cycle = k;
           packet.done = 1;
         end
-      end else if (seen_rsp_valid !== 1'b0 && !grace && !reset_holding)
+      end else if (seen_rsp_valid !== 1'b0 && !grace)
         fail("cfg_rsp_valid unknown");
       if (grace && k == reset_fall + RESET_GRACE) begin
         foreach (response_wait[i])
