@@ -232,6 +232,8 @@
     end
 
     // one error at every bit of the entry in every partition, then two in each field
+    // A coarse stamp with a threshold of two units makes a wrong stamp bit change the decision.
+    set_flowlet(2, 4);
     field_low[0] = E_SLOT;   field_width[0] = 3;
     field_low[1] = E_STAMP;  field_width[1] = STAMP_WIDTH;
     field_low[2] = E_TAG;    field_width[2] = TAG_WIDTH;
