@@ -4,7 +4,8 @@ read_stage 5_route
 file mkdir $build/views $build/reports
 
 # FILL
-filler_placement {FILLER*_ASAP7_75t_R DECAP*_ASAP7_75t_R}
+# Fillers of every Vt, and no decap cells, which placed after routing can break the spacing to its wires.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
 
