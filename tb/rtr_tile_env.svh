@@ -80,8 +80,8 @@
     int unsigned   delivered [4][6];        // decisions, then the five flags
     longint        last_accept_cycle [4];
     longint        last_south_stall [4];
-    longint        stall_count [4];           // edges with the south ready low
-    longint        expected_stalls [4][$];    // stall_count at each descriptor's acceptance
+    longint        stall_count [4];         // edges with the south ready low
+    longint        expected_stalls [4][$];  // stall_count at each acceptance
     logic [DEC_WIDTH-1:0] last_decision [4];
     int            latency_max;
     int            ready_hold [4];
