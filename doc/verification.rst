@@ -138,7 +138,7 @@ Runs
      - R10, C2
      - Gaps just under the threshold times the unit (kept) and just over the
        threshold plus one unit (new) at resolutions 0, 2 and 3, and a gap of
-       2^16 + 10 ticks (kept), with ``tbase_clk`` at 1.13 ns for that part.
+       2^16 + 10 ticks (kept), with ``tbase_clk`` at 1.13 clk periods for that part.
    * - ``reset``
      -
      - ``rst_n`` alone at four cycles in each cycle of the time-base transfer

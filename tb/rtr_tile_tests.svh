@@ -705,7 +705,7 @@
 
     // 2^16 + 10 ticks reads as 10, with a faster time base to keep the run short
     set_flowlet(64, 0);
-    tbase_period_ns = 1.13;
+    tbase_period_ns = 1.13 * period_ns;
     wait_cycles(20);
     for (int p = 0; p < 4; p++) begin
       tuple[p] = env.random_tuple();
