@@ -51,6 +51,10 @@ PLACE_SEED        = 1
 CTS_BUF_LIST      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_ROOT_BUF      = BUFx12_ASAP7_75t_L
 CTS_MAX_SKEW      = 30
+# Sign-off holds clock pins to 60 ps of slew at TT. Compact clusters keep a leaf from reaching past a
+# macro, where its routed wire detours; the aim is set at SS with room for that.
+CTS_MAX_SLEW      = 45
+CTS_CLUSTER_DIAMETER = 20
 CTS_SRAM_BUF      = BUFx12_ASAP7_75t_L
 
 # TIMING REPAIR
