@@ -60,7 +60,8 @@ final-tile: route-tile ## tile fill, parasitics, final database, DEF, netlist an
 	$(call stage,$(TILE_DIR)/6_final.gds,\
 	    $(TILE_DIR)/6_final.def $(PART_VIEW_DIR)/$(PART).gds $(TILE_SCRIPTS)/stream.py,,\
 	    PLATFORM_DIR=$(PLATFORM_DIR) PART_VIEWS=$(PART_VIEW_DIR) LAYOUT_DEF=$(TILE_DIR)/6_final.def \
-	    LAYOUT_GDS=$(TILE_DIR)/6_final.gds klayout -zz -r $(TILE_SCRIPTS)/stream.py > $(TILE_LOGS)/6_gds.log 2>&1)
+	    LAYOUT_GDS=$(TILE_DIR)/6_final.gds klayout -zz -r $(TILE_SCRIPTS)/stream.py > $(TILE_LOGS)/6_gds.log 2>&1 && \
+	    test -s $(TILE_DIR)/6_final.gds)
 
 .PHONY: picture-tile
 picture-tile: ## doc/layout_tile.png from the tile's final DEF

@@ -10,8 +10,12 @@ global_connect
 check_placement
 
 # EXTRACTION
+# The timer takes the extraction through its SPEF file, read once for each corner.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/views/rtr_tile.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $build/views/rtr_tile.spef
+}
 
 # REPORTS
 report_worst_slack -max

@@ -12,36 +12,41 @@ lefdef.lef_files = [
     f"{platform}/lef/fakeram7_256x32.lef",
     f"{os.path.abspath(os.environ['PART_VIEWS'])}/rtr_part.lef",
 ]
-lefdef.produce_cell_outlines = True
-lefdef.cell_outline_layer = "OUTLINE"
+# Supply straps alone: signal wires would cover the spine.
+lefdef.produce_routing = False
 
 view = pya.LayoutView()
 view.load_layout(os.environ["PICTURE_DEF"], options, True)
-view.max_hier()
 view.clear_layers()
-
-# Outlines of cells and blocks, the monitor keep-out, the M6 straps with their gap over the
-# keep-out, and the pins.
-shown = {
-    "OUTLINE": 0x808080,
-    "PLACEMENT_BLK": 0xe0a000,
-    "M6": 0xc04040,
-    "M4.PIN": 0x2060c0,
-    "M5.PIN": 0x2060c0,
-}
 layout = view.cellview(0).layout()
-for index in layout.layer_indexes():
-    name = layout.get_info(index).name
-    if name not in shown:
+top = view.cellview(0).cell
+
+# The top level alone: the M7 and M6 straps with the M6 gap over the keep-out, the keep-out and the pins.
+top.clear_insts()
+
+shown = {
+    "M7": (0x40a040, 0),
+    "M6": (0xc04040, 0),
+    "PLACEMENT_BLK": (0xe0a000, 0),
+    "M4.PIN": (0x2060c0, 0),
+    "M5.PIN": (0x2060c0, 0),
+}
+names = {layout.get_info(index).name: index for index in layout.layer_indexes()}
+for name, (colour, pattern) in shown.items():
+    if name not in names:
         continue
+    index = names[name]
     properties = pya.LayerPropertiesNode()
     properties.source_layer_index = index
-    properties.fill_color = shown[name]
-    properties.frame_color = shown[name]
-    properties.dither_pattern = 1 if name == "OUTLINE" else 0
+    properties.fill_color = colour
+    properties.frame_color = colour
+    properties.dither_pattern = pattern
+    properties.width = 2
     view.insert_layer(view.end_layers(), properties)
 
 view.set_config("background-color", "#ffffff")
 view.set_config("text-visible", "false")
+view.set_config("grid-visible", "false")
+view.max_hier()
 view.zoom_fit()
 view.save_image(os.environ["PICTURE"], 1600, 420)

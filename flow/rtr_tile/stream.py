@@ -1,4 +1,5 @@
 import os
+import sys
 import pya
 
 platform = os.path.abspath(os.environ["PLATFORM_DIR"])
@@ -25,9 +26,12 @@ lefdef.macro_resolution_mode = 2
 layout = pya.Layout()
 layout.read(os.environ["LAYOUT_DEF"], options)
 
-# The memory model has no layout; it stays an empty cell of its LEF outline.
-empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and not cell.name.startswith("fakeram")]
+# The kit's memories have no layout and stay empty cells. Any other empty cell stops the merge; KLayout
+# ends a script with status 0 whatever it raises, so the script leaves by os._exit.
+empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and not cell.name.startswith("fake")]
 if empty:
-    raise SystemExit(f"cells without layout: {' '.join(sorted(empty))}")
+    sys.stderr.write(f"cells without layout: {' '.join(sorted(empty))}\n")
+    sys.stderr.flush()
+    os._exit(1)
 
 layout.write(os.environ["LAYOUT_GDS"])
