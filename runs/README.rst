@@ -215,3 +215,13 @@ partition abstract and the master table's typical-only view, and is an estimate.
      - 164 (9)
      - 0
      - 4,465
+   * - tile 07
+     - 16,503 cells; partition views
+     - repair on extracted wires, fill, GDS
+     - GDS
+     - -6.4
+     - -33.1
+     - -0.8
+     - 28 (3)
+     - 0
+     - 5,040
