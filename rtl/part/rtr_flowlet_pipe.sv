@@ -259,13 +259,26 @@ module rtr_flowlet_pipe
   end
 
   // ASSERTIONS
-  entry_known: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // Judged only once a reset has been seen, because the state is arbitrary
+  // from a random start until the reset reaches the partition.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (reset === 1'b1)
+      reset_seen <= 1'b1;
+
+  entry_known: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     ahead_valid |-> !$isunknown({entry_valid, entry_slot, gap_ok, tag_differs, slot_ok}));
 
-  forward_clean: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  forward_clean: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     ahead_valid && forwarded |-> !corrected && !uncorrectable);
 
-  forward_known: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  forward_known: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     ahead_valid && ahead7 |-> !$isunknown(write_entry));
+`endif
 
 endmodule

@@ -89,7 +89,20 @@ module rtr_out_fifo #(
     out_data <= from_fifo ? entry[read_pointer] : push_data;
 
   // ASSERTIONS
-  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // Judged only once a reset has been seen, because the state is arbitrary
+  // from a random start until the reset reaches the partition.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (reset === 1'b1)
+      reset_seen <= 1'b1;
+
+  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     fifo_push |-> count != COUNT'(DEPTH));
+`endif
 
 endmodule

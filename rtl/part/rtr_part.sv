@@ -367,8 +367,21 @@ module rtr_part
   );
 
   // ASSERTIONS
-  route_port_free: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // Judged only once a reset has been seen, because the state is arbitrary
+  // from a random start until the reset reaches the partition.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (reset === 1'b1)
+      reset_seen <= 1'b1;
+
+  route_port_free: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     !(valid[2] && (route_write || clear_busy)));
+`endif
 
   // SCAN
   // Chains are stitched after placement

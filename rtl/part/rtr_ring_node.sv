@@ -126,7 +126,20 @@ module rtr_ring_node
   assign route_bubble = take_route_b;
 
   // ASSERTIONS
-  staged_entry_kept: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // Judged only once a reset has been seen, because the state is arbitrary
+  // from a random start until the reset reaches the partition.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (reset === 1'b1)
+      reset_seen <= 1'b1;
+
+  staged_entry_kept: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     pending && !route_write |-> !(take_route_a || take_route_b));
+`endif
 
 endmodule
