@@ -225,3 +225,13 @@ partition abstract and the master table's typical-only view, and is an estimate.
      - 28 (3)
      - 0
      - 5,040
+   * - tile 08
+     - 16,503 cells; partition views
+     - longer repair on extracted wires
+     - GDS
+     - -120.5
+     - -2,066
+     - +0.4
+     - 28 (3)
+     - 0
+     - 5,046
