@@ -20,7 +20,7 @@ set_cts_config -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF)
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 
-# The memory joins the leaf net of the register whose data pin is nearest to its own pins.
+# Each memory joins the leaf net of the register that drives its address, or else of the nearest register.
 foreach memory $memories {
   lassign [$memory getLocation] memory_x memory_y
   set best ""
