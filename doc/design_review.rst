@@ -181,9 +181,12 @@ and are estimates until sign-off:
 - R12. In tile runs 05 and 06, 517 nets took the M6 band over the keep-out and
   180 passed beside it. Global routing left 0 and then 9 gcell edges over
   their adjusted capacity within 40 um of the keep-out, each with free tracks,
-  and the detailed route of run 06 closed with no marker.
+  and the detailed route of run 06 closed with no marker. In the final layout
+  of run 07, 365 signal nets cross the keep-out, all on M6 and M7 and none
+  below M6.
 - R13. The first clean tree (tile run 06) held the port registers from -16.0
-  to +13.9 ps about their mean at the slow corner. The sign-off clock check has
-  not run yet.
+  to +13.9 ps about their mean at the slow corner. In the final layout of tile
+  run 07 one register arrives 34.9 ps before the mean, 4.9 ps over the 30 ps,
+  so the row is not yet met. The sign-off clock check has not run yet.
 - C3. The top's static-drop report has not been made yet, so the row stays
   open.
