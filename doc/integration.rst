@@ -136,7 +136,7 @@ committed to the repository.
      - Tile (``build/rtr_tile/``)
    * - GDS
      - ``views/rtr_part.gds``, by ``make gds-part``
-     - ``6_final.gds``, by ``make final-tile``, not built yet
+     - ``6_final.gds``, by ``make final-tile``
    * - LEF
      - ``views/rtr_part.lef``, by ``make views-part``
      - no make target yet
@@ -146,17 +146,18 @@ committed to the repository.
      - no make target yet
    * - netlist
      - ``views/rtr_part.v``, by ``make views-part``
-     - ``views/rtr_tile.v``, by ``make final-tile``, not built yet
+     - ``views/rtr_tile.v``, by ``make final-tile``
    * - SPEF
      - ``views/rtr_part.spef``, by ``make views-part``
-     - ``views/rtr_tile.spef``, by ``make final-tile``, not built yet
+     - ``views/rtr_tile.spef``, by ``make final-tile``
    * - SDC
      - ``constraints/rtr_part.func.sdc``, ``rtr_part.shift.sdc``
      - ``constraints/rtr_tile.func.sdc``, ``rtr_tile.shift.sdc``, and
        ``views/rtr_tile.sdc`` written by ``make final-tile``
 
-The partition's views were first built in its layout run 06 and are not yet
-signed off. The SRAM timing inside the views rests on the kit's typical-only
+The partition's views were first built in its layout run 06, and the tile's
+GDS, netlist, SPEF and SDC in its layout run 07. None is signed off yet, and
+the tile's LEF and Liberty views have no make target yet. The SRAM timing inside the views rests on the kit's typical-only
 macro models with a 10% derate, so every timing figure through a macro is an
 estimate. Both revisions are handed over in the same form, with the databases.
 The design is not signed off until the sign-off command gives SIGNOFF PASS at

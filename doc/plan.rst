@@ -371,7 +371,9 @@ Clocking and resets
 - The tile's port registers are held to the skew of the targets, around
   their mean arrival. That is the tighter reading of the kit's bar, which can
   also be read as 5% of the period. The first clean tree held them from -16.0
-  to +13.9 ps about their mean (tile run 06).
+  to +13.9 ps about their mean (tile run 06). The final layout of tile run 07
+  spreads them from -34.9 to +24.4 ps, which misses by 4.9 ps and is still
+  to be closed.
 - ``tbase_clk`` feeds only the time-base counter and its Gray register in the
   east column. The Gray bits cross into ``clk`` through two-flop
   synchronizers. The constraints bound each crossing by the maximum delay of
