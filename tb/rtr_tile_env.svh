@@ -258,7 +258,7 @@
           disturb_end[i] = until_cycle;
     endfunction
 
-    // STIMULUS HELPERS
+    // STIMULUS
     function automatic logic [QD_WIDTH-1:0] random_depths(int maximum);
       logic [QD_WIDTH-1:0] depth;
       for (int p = 0; p < PORTS; p++)
