@@ -157,8 +157,9 @@ committed to the repository.
 
 The partition's views were first built in its layout run 06, and the tile's
 GDS, netlist, SPEF and SDC in its layout run 07. None is signed off yet, and
-the tile's LEF and Liberty views have no make target yet. The SRAM timing inside the views rests on the kit's typical-only
-macro models with a 10% derate, so every timing figure through a macro is an
-estimate. Both revisions are handed over in the same form, with the databases.
-The design is not signed off until the sign-off command gives SIGNOFF PASS at
-every level, and no view is final before then.
+the tile's LEF and Liberty views have no make target yet. The SRAM timing
+inside the views rests on the kit's typical-only macro models with a 10%
+derate, so every timing figure through a macro is an estimate. Both revisions
+are handed over in the same form, with the databases. The design is not signed
+off until the sign-off command gives SIGNOFF PASS at every level, and no view
+is final before then.
