@@ -120,9 +120,32 @@ over the core. The records hold the paths, the diagnosis and the fix of the runs
      - not run
      - 6,795
      - 49%
+   * - 10
+     - 12,800 cells
+     - floorplan of run 08, to the end
+     - GDS and views
+     - +6.6
+     - 0
+     - +6.8
+     - 84
+     - 0
+     - 7,167
+     - 52%
+   * - 11
+     - 12,836 cells
+     - port buffers, clock slew aim and cluster size
+     - GDS and views
+     - +4.8
+     - 0
+     - +7.2
+     - 120
+     - 0
+     - 7,265
+     - 52.5%
 
 Runs 01 to 05 stopped at detailed routing: their figures are those after repair on global routes, with the
-router's violations at the end. Run 06 ran to the end: the figures are from the final extraction. Hold at
+router's violations at the end. Runs 06, 10 and 11 ran to the end: their figures are from the final
+extraction, and run 11 is the layout in ``build/rtr_part``. Hold at
 placement is before the clock tree and its repair.
 
 Records:
@@ -132,6 +155,7 @@ Records:
 - ``02_pin_access.rst``: runs 03 to 06, the pins of the west-facing SRAMs.
 - ``03_replica_south.rst``: runs 07 and 08, the queue-depth pull.
 - ``04_ci_gate.rst``: the gate's checks, each seen to fail on a bad input.
+- ``05_first_final.rst``: runs 10 and 11, sign-off's port and clock-slew faults, the key paths.
 
 Layout runs of rtr_tile
 =======================
