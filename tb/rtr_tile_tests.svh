@@ -329,6 +329,9 @@
     start_tile();
     env.pick_groups(2, groups);
     set_score(1, 2, 200);
+
+    // FLOWLET rewritten at its reset value after SCORE, which must keep its bias of 200
+    set_flowlet(64, 0);
     env.qd_period = 4;
     env.qd_max_depth = 15;
 
@@ -823,6 +826,7 @@
     int                     found;
     int                     sent_routed [4];
     int                     sent_none [4];
+    logic [7:0]             numbers [11];
     start_tile();
 
     // reset values, unused numbers and read-only registers
@@ -849,6 +853,31 @@
       for (int a = 0; a < 4; a++)
         packet = env.cfg_read(p, a);
     packet = env.cfg_read(1, int'(PREG_DECISIONS));
+    wait_cfg_idle();
+
+    // every register read back after a write to each number
+    // SCORE differs from the FLOWLET data in every field, so a FLOWLET write that also lands
+    // in SCORE shows on the next read.
+    for (int p = 0; p < 4; p++)
+      packet = env.cfg_write(p, int'(PREG_SCORE), {48'd0, 8'(8'h5A + 8'(p)), 8'h61});
+    numbers = '{PREG_FLOWLET, PREG_SCORE, PREG_INJECT, PREG_STATUS, PREG_DECISIONS, PREG_NEW,
+                PREG_COLLIDE, PREG_CORRECTED, PREG_UNCORRECT, PREG_NO_ROUTE, 8'h16};
+    foreach (numbers[n])
+      for (int p = 0; p < 4; p++) begin
+        if (numbers[n] == PREG_INJECT)
+          packet = env.cfg_write(p, int'(numbers[n]), 64'hA5C3_0F96_3CF0_5AA5 >> p);
+        else if (numbers[n] == PREG_SCORE)
+          packet = env.cfg_write(p, int'(numbers[n]), {48'd0, 8'(8'hC3 - 8'(p)), 1'b0, 3'(p), 1'b0,
+                                                       3'(6 - p)});
+        else
+          packet = env.cfg_write(p, int'(numbers[n]), 64'hFFFF_FFFF_FFF7_E1A5 - 64'(p));
+        for (int r = 0; r < 4; r++)
+          packet = env.cfg_read(p, r);
+        for (int r = int'(PREG_DECISIONS); r <= int'(PREG_NO_ROUTE); r++)
+          packet = env.cfg_read(p, r);
+      end
+    for (int p = 0; p < 4; p++)
+      packet = env.cfg_write(p, int'(PREG_INJECT), 64'd0);
     wait_cfg_idle();
 
     // malformed packets are dropped and counted, with idle cycles between flits
