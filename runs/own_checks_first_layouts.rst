@@ -52,3 +52,15 @@ final netlist in each of the four instances.
 
 The time-base chain passes the lockup latch between the ``tbase_clk`` and
 ``clk`` flops in the shift run, which drives both clocks from one shift clock.
+
+Tile, final
+-----------
+
+On the tile's first final DEF the floorplan check passes every target: the
+partitions in R0 in one row with channels of 10.37 um, the monitor keep-out
+with its placement blockage and M1 to M5 obstructions and no cell inside, and
+sixteen chains holding all top flops (211 to 823 of them a chain). The SLVT
+share is 8.6% of 34,022 cells in the top and 9.4% of 21,545 in the
+partition. The top's 34,022 cells are far over the plan's 12,000 and are
+listed in ``signoff/pending``. Flat timing has not run: it needs the tile's
+extracted parasitics from its sign-off run.
