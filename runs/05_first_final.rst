@@ -54,7 +54,9 @@ with both fixes.
      - 52%
      - 52.5% (7,265 of 13,829 um2)
 
-The figures are the flow's, which aims at sign-off and reads setup some 90 ps worse than sign-off does.
+The figures are the flow's, which aims at sign-off and reads setup some 80 to 90 ps worse than sign-off
+does. On run 11 sign-off's placement, macros, grid, routing, parasitics, slack, clocks and electrical
+checks all pass (8 groups; setup +85.5 ps at SS, hold +12.6 ps at FF; die 14,342 um2, core 13,829 um2).
 
 Key paths
 ---------
@@ -91,4 +93,4 @@ Open
 - Hold repair adds about one buffer a flop (3,902), a third of them on scan inputs and most of the rest on
   the input ports and the SRAM inputs, which the minimum input delay of 0 and the SRAMs' 50 ps of hold ask
   for.
-- Power, static IR drop, DRC and LVS of sign-off were not run here.
+- Sign-off's power and static IR drop were not run on this layout; DRC and LVS were started last.
