@@ -27,6 +27,7 @@ clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BU
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 
+# SRAM CLOCK BUFFERS
 # A clock pin of these SRAMs loads 25 fF, as much as fifty flops, so each SRAM gets a buffer of its own
 # beside its clock pins. It hangs from the net one level above the leaf of the nearest register on the
 # free-running clock, so that it stands in for a leaf buffer and the SRAM sees the registers' latency.
