@@ -4,6 +4,7 @@
   localparam int RESET_GRACE    = 3;      // edges after rst_n falls before outputs are judged
   localparam int TBASE_SETTLE   = 48;     // cycles after tbase_rst_n rises until time_now steps again
   localparam int CORE_SETTLE    = 20;
+  localparam int ROUND_TICKS    = 96;     // longest error round of the ecc run, in time-base ticks
 
   localparam int PK_WRITE       = 0;
   localparam int PK_READ        = 1;
@@ -83,6 +84,8 @@
     longint        stall_count [4];         // edges with the south ready low
     longint        expected_stalls [4][$];  // stall_count at each acceptance
     logic [DEC_WIDTH-1:0] last_decision [4];
+    int unsigned   marked_number [4];       // decision kept in marked_decision, counted from 0
+    logic [DEC_WIDTH-1:0] marked_decision [4];
     int            latency_max;
     int            ready_hold [4];
     int            ready_low_percent [4];
@@ -186,6 +189,8 @@
         last_south_stall[p]  = 0;
         stall_count[p]       = 0;
         last_decision[p]     = '0;
+        marked_number[p]     = '1;
+        marked_decision[p]   = '0;
         for (int i = 0; i < 6; i++)
           delivered[p][i] = 0;
       end
@@ -611,6 +616,8 @@
                              model.explanation));
             if (int'(k - acc.cycle) > latency_max)
               latency_max = int'(k - acc.cycle);
+            if (delivered[p][0] == marked_number[p])
+              marked_decision[p] = seen_dec_data[p];
             delivered[p][0]++;
             last_decision[p] = seen_dec_data[p];
             for (int f = 0; f < 5; f++)

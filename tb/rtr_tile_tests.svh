@@ -212,6 +212,9 @@
     int                     spacing;
     int                     errors_in;
     int                     field;
+    int                     offset;
+    logic [23:0]            time_start;
+    logic [23:0]            time_end;
     cfg_packet              packet;
     start_tile();
     env.pick_groups(8, groups);
@@ -232,8 +235,12 @@
     end
 
     // one error at every bit of the entry in every partition, then two in each field
-    // A coarse stamp with a threshold of two units makes a wrong stamp bit change the decision.
-    set_flowlet(2, 4);
+    // A threshold of zero on the coarsest stamp keeps a path only on an equal stamp, so a wrong
+    // stamp bit in either direction makes a new flowlet. Slots have distinct ports, a wrong tag
+    // bit sets the collision flag and a wrong valid bit makes a new flowlet. The model cannot
+    // tell an equal stamp from the next one, so TIME is read around each round, and a round
+    // inside one stamp unit must give a kept path with the corrected flag alone.
+    set_flowlet(0, 8);
     field_low[0] = E_SLOT;   field_width[0] = 3;
     field_low[1] = E_STAMP;  field_width[1] = STAMP_WIDTH;
     field_low[2] = E_TAG;    field_width[2] = TAG_WIDTH;
@@ -244,6 +251,17 @@
     for (int round = 0; round < ENTRY_WIDTH + 10; round++) begin
       errors_in = (round < ENTRY_WIDTH) ? 1 : 2;
       field = (round - ENTRY_WIDTH) / 2;
+
+      // start early enough in the stamp unit for the round to end inside it
+      packet = env.cfg_read(int'(TARGET_TILE), int'(TREG_TIME));
+      wait_done(packet);
+      offset = int'(packet.response[7:0]);
+      if (offset > 256 - ROUND_TICKS) begin
+        wait_cycles($rtoi((256 - offset + 4) * tbase_period_ns / period_ns));
+        packet = env.cfg_read(int'(TARGET_TILE), int'(TREG_TIME));
+        wait_done(packet);
+      end
+      time_start = packet.response[23:0];
       for (int p = 0; p < 4; p++) begin
         if (errors_in == 1)
           mask[p] = 64'd1 << ((round + 16 * p) % ENTRY_WIDTH);
@@ -275,11 +293,27 @@
       wait_cfg_idle();
       spacing = 2 + round % 4;
       for (int p = 0; p < 4; p++) begin
+        env.marked_number[p] = env.accepted_count[p] + env.desc_queue[p].size();
         env.push_desc(p, env.make_desc(p, tuple[p], group[p]), 0);
         env.push_desc(p, env.make_desc(p, tuple[p], group[p]), spacing - 1);
         env.push_desc(p, env.make_desc(p, tuple[p], group[p]), 16);
       end
       wait_quiet();
+
+      // single error read back inside one stamp unit
+      packet = env.cfg_read(int'(TARGET_TILE), int'(TREG_TIME));
+      wait_done(packet);
+      time_end = packet.response[23:0];
+      if (errors_in == 1) begin
+        if ((time_start - 24'd2) >> 8 != (time_end + 24'd2) >> 8)
+          env.fail($sformatf("round %0d ran from time %0d to %0d, outside one stamp unit", round,
+                             time_start, time_end));
+        for (int p = 0; p < 4; p++)
+          if (env.marked_decision[p][O_FLAGS +: 5] != 5'(1 << F_CORRECTED))
+            env.fail($sformatf("port %0d single error at bit %0d gives %s", p,
+                               (round + 16 * p) % ENTRY_WIDTH,
+                               env.decision_text(env.marked_decision[p])));
+      end
       if (errors_in == 1)
         singles++;
       else
