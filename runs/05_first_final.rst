@@ -93,4 +93,5 @@ Open
 - Hold repair adds about one buffer a flop (3,902), a third of them on scan inputs and most of the rest on
   the input ports and the SRAM inputs, which the minimum input delay of 0 and the SRAMs' 50 ps of hold ask
   for.
-- Sign-off's power and static IR drop were not run on this layout; DRC and LVS were started last.
+- Sign-off's DRC and LVS pass on the GDS of run 11 (the DRC deck on 36 of 156 windows; LVS traces metal
+  and vias to the cells' pins, since the kit has no deck). Power and static IR drop were not run here.
