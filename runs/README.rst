@@ -259,3 +259,13 @@ partition abstract and the master table's typical-only view, and is an estimate.
      - 28 (3)
      - 0
      - 5,046
+   * - tile 09
+     - 16,340 cells; partition views
+     - the flow of run 07 on a later netlist
+     - GDS
+     - +2.3
+     - 0
+     - +8.1
+     - 26 (1)
+     - 0
+     - 4,687
