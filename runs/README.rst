@@ -269,3 +269,18 @@ partition abstract and the master table's typical-only view, and is an estimate.
      - 26 (1)
      - 0
      - 4,687
+
+Tile runs 01 to 04 stopped at global routing and their figures are those after repair on global routes; runs
+05 to 09 went on to the detailed route, and 07 to 09 to the GDS, with the figures of the final extraction.
+
+Records of the tile:
+
+- ``tile_01_dry_run.rst``: the scripts on stand-ins, and the M6 band built by temporary blockages.
+- ``tile_02_hold_at_inputs.rst``: hold at the tile's inputs under the tree's derate.
+- ``tile_03_keepout_route.rst``: the nets past the monitor keep-out (design review R12).
+- ``tile_04_partition_views.rst``: the partition's own views, and the copies placed as their inverters.
+- ``tile_05_first_route.rst``: the first detailed route and the M6 straps at the partition pin edge.
+- ``tile_06_clean_route.rst``: a detailed route without markers.
+- ``tile_07_post_route_repair.rst``: repair on extracted wires, the final SPEF and the GDS merge.
+- ``tile_08_longer_repair.rst``: a longer repair that lost setup at the final extraction.
+- ``tile_09_met_at_final.rst``: timing met on the final extraction.

@@ -51,6 +51,10 @@ and the scan outputs. Over the keep-out the final DEF has wires of 302 signal ne
 Cells, fillers and taps left out: 31,709, of which 10,877 buffers and 4,478 hold buffers; the tile's own
 area is 4,687 um2.
 
+The flow's static drop analysis, fed on the M7 straps with an activity of 0.1 and 20.5 mW of the tile's own
+cells, read 0.64% on VDD and 0.63% on VSS. It leaves out the partitions' and the master table's currents,
+which the tile's grid also carries, so it is no answer to the specification's 1%.
+
 Open: one port register arrives 32.0 ps before the mean at the slow corner, 2 ps past the specification's
 30 ps, after the route's repair moved it; the tree stage had them within 17.2 ps. Not run here: sign-off,
-the IR-drop analysis and the flat timing across the partitions.
+its drop analysis with the partitions' power, and the flat timing across the partitions.
