@@ -55,6 +55,7 @@ The flow's static drop analysis, fed on the M7 straps with an activity of 0.1 an
 cells, read 0.64% on VDD and 0.63% on VSS. It leaves out the partitions' and the master table's currents,
 which the tile's grid also carries, so it is no answer to the specification's 1%.
 
-Open: one port register arrives 32.0 ps before the mean at the slow corner, 2 ps past the specification's
-30 ps, after the route's repair moved it; the tree stage had them within 17.2 ps. Not run here: sign-off,
+Open: eight control registers of u_north0 (count, read and write pointers, out_valid), which share a leaf
+of the tree, arrive 31.8 to 32.0 ps before the mean at the slow corner, 2 ps past the specification's 30 ps;
+the tree stage had every port register within 17.2 ps, and the route's repair moved them. Not run here: sign-off,
 its drop analysis with the partitions' power, and the flat timing across the partitions.
