@@ -106,12 +106,17 @@ Runs
        partition and two in each field (slot, stamp, tag, valid, check bits),
        the decision that follows, the forward after it and the counters,
        and an injected write-back followed inside the forward window, which
-       must give the clean entry with no flag.
+       must give the clean entry with no flag. The errors are read back
+       under a threshold of zero at resolution 8. A ``TIME`` read before
+       and after each round shows that both stamps are equal, and a single
+       error must then give the kept path with the corrected flag alone, so
+       a wrong bit in any field changes the decision.
    * - ``collide``
      - R4, C1
      - Two flows of different groups on one index, interleaved every cycle
        and every third cycle: one path while both are active, each on its own
-       group's port, with the collision flag and counter. Then the shared slot
+       group's port, with the collision flag and counter, under a bias of
+       200 that a later FLOWLET write must leave alone. Then the shared slot
        is made invalid for one group. Last, for each of the 37 tag bits, two
        flows on one index whose tags differ in that bit alone.
    * - ``backpressure``
@@ -150,8 +155,9 @@ Runs
      - Slot 0 and slots 4 to 7 invalid with 1 to 3 valid for every rotation,
        no valid slot, and congestion that rewards a slot outside the rotation
        window, with the model sized from STATUS. Also register reset values,
-       read-only and unused numbers, the resolution limit and six malformed
-       packets counted in CFG_ERR.
+       read-only and unused numbers, every partition register read back
+       after a write to each number, the resolution limit and eight
+       malformed packets counted in CFG_ERR.
 
 Results
 -------
@@ -159,7 +165,7 @@ Results
 Every run passes on the current RTL, in Verilator and in the four-state
 simulator (``tools/run_bench.sh``), and with seeds 2 to 13 as well. The times
 below are Verilator's wall time for each run on the RTL of the whole tile,
-4.9 s for all twelve. The build takes about a minute with two jobs.
+4.6 s for all twelve. The build takes about a minute with two jobs.
 
 .. list-table::
    :header-rows: 1
@@ -170,51 +176,51 @@ below are Verilator's wall time for each run on the RTL of the whole tile,
      - Decisions
    * - ``workload``
      - 5 us
-     - 0.19 s
+     - 0.17 s
      - 8,800
    * - ``forward``
      - 3 us
-     - 0.38 s
+     - 0.37 s
      - 1,224
    * - ``replica``
      - 2 us
      - 0.08 s
      - 4,400
    * - ``ecc``
-     - 17 us
-     - 0.35 s
+     - 23 us
+     - 0.49 s
      - 1,856
    * - ``collide``
-     - 1 us
-     - 0.08 s
+     - 2 us
+     - 0.05 s
      - 680
    * - ``backpressure``
      - 4 us
-     - 0.11 s
+     - 0.13 s
      - 5,972
    * - ``route``
      - 19 us
-     - 0.96 s
+     - 0.71 s
      - 64,800
    * - ``notify``
      - 6 us
-     - 0.13 s
+     - 0.14 s
      - 1,386
    * - ``tbase``
      - 4 us
-     - 0.17 s
+     - 0.15 s
      - 7,820
    * - ``wrap``
      - 78 us
-     - 1.70 s
+     - 1.85 s
      - 104
    * - ``reset``
      - 8 us
-     - 0.23 s
+     - 0.31 s
      - 1,300
    * - ``candidates``
-     - 2 us
-     - 0.05 s
+     - 8 us
+     - 0.13 s
      - 188
 
 The workload gives 1.000 decisions per port and cycle and a largest latency of
@@ -227,12 +233,36 @@ passes from two random start states. From the third random start and from
 all ones, an assertion inside the partition fires at the first edge, while
 ``rst_n`` is still low, and stops the run.
 
-The mutant check passes, with three of its 50 mutants surviving: the
-syndrome compare of one bit position in a SEC-DED decoder, the case arm that
-reads one partition's UNCORRECT counter, and the clock of one output FIFO
-entry's gate. No run tells these apart from the design. The first needs an
-error whose wrong second correction lands on a bit that changes a decision,
-such as a stamp bit with the gap close to the threshold.
+Both mutant checks pass. The partition's catches 29 of its 30 mutants over
+all modules and 19 of 20 in control logic, and the tile's catches 28 of 30 and
+20 of 20. Four mutants survive, and no run can tell them from the design:
+
+- Partition, bank 6's read enable also raised for a read of bank 7
+  (``rtr_flowlet_table.sv``, bank select). The extra read only reloads bank
+  6's output register. The bank multiplexer takes its select from the
+  registered read index, so the descriptor still gets bank 7, and bank 6's
+  output is selected again only after a read of bank 6, which reloads it.
+- Partition, bit 20 of the NEW counter stuck at 0. It shows only after 2^20
+  new flowlets in one partition, about a million cycles, far beyond the 40 s
+  that all runs may take together.
+- Tile, the match of UNCORRECT (0x14) in the partition's register read
+  multiplexer stuck at 0. The netlist that the check mutates builds that
+  multiplexer in slices by bit range, and this match steers bits 19:16 alone,
+  so a read of UNCORRECT changes only once the counter passes 65,535. Each
+  uncorrectable decision needs an INJECT write of its own, so no short run
+  gets there. With the mutant the ecc run still reads the expected count of
+  10 from every partition.
+- Tile, the clock of output FIFO entry 4's gate inverted. The entry then
+  loads at the falling edge before the rising edge that should load it, with
+  the same data and enable, because both come from registers. It would read
+  differently only at an edge that writes and reads it at once, which needs a
+  push into a full FIFO, and the partition's descriptor ready never allows
+  one. The backpressure run fills the FIFO, and every run cycles through all
+  eight entries.
+
+Earlier survivors are now caught. A FLOWLET write that also loads the SCORE
+bias fails ``collide`` and ``candidates``, and a decoder that leaves stamp bit
+0 uncorrected fails ``ecc``.
 
 The bench was checked against a wrong reference: with the model scoring one
 candidate too many, breaking ties towards the higher slot, rounding the
