@@ -257,8 +257,8 @@ all modules and 19 of 20 in control logic, and the tile's catches 28 of 30 and
   the same data and enable, because both come from registers. It would read
   differently only at an edge that writes and reads it at once, which needs a
   push into a full FIFO, and the partition's descriptor ready never allows
-  one. The backpressure run fills the FIFO, and every run cycles through all
-  eight entries.
+  one. The backpressure run fills the FIFO to all eight entries and writes
+  and reads each entry about 150 times in every partition.
 
 Earlier survivors are now caught. A FLOWLET write that also loads the SCORE
 bias fails ``collide`` and ``candidates``, and a decoder that leaves stamp bit
