@@ -759,6 +759,37 @@ The left-over figures are the period less the delay and the 30 ps setup
 uncertainty. The top has the other 600 ps for a register, up to about 150 um
 of wire and the clock skew between the levels.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit e0597bf. After it, an RTL change needs a reason
+from a sign-off report, a review finding or a failing test, named in its
+commit. The first full pass gave these areas, which fix the outline at 50%
+utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Standard cells (um2)
+     - Macros (um2)
+     - Core (um2)
+     - Source
+   * - ``rtr_part``
+     - 2,939 (21,184 placed cells with taps)
+     - 4,213 (10 ``fakeregfile_128x64``, 2 ``fakeram_256x64``)
+     - 13,829 (123.12 x 112.32 um), 52.4% used
+     - the partition's whole sign-off run on its first final layout
+   * - ``rtr_tile``
+     - 4,687 of its own (31,709 placed cells)
+     - 702 (2 ``fakeram7_256x32``) and 4 partitions of 14,342 each
+     - 593.1 x 155.0 um
+     - tile layout run 09
+
+At 50% the partition core needs about 14,500 um2, so at the fixed height of 416
+rows (112.32 um) its width is about 129 um. The shrunk core of 372 rows then
+holds the same area at about 56%.
+
 Changes after the design review
 -------------------------------
 
