@@ -1,15 +1,12 @@
 # SIGN-OFF RUNS
 # The tile's run judges the partition by the report of the partition's own run, so that one goes first.
-PART_SIGNOFF_INPUTS = build/rtr_part/1_synth.v build/rtr_part/6_final.def build/rtr_part/6_final.gds
-TILE_SIGNOFF_INPUTS = build/rtr_tile/1_synth.v build/rtr_tile/6_final.def build/rtr_tile/6_final.gds \
-  build/rtr_part/views/rtr_part.lef build/rtr_part/views/rtr_part_ss.lib build/rtr_part/views/rtr_part_tt.lib \
-  build/rtr_part/views/rtr_part_ff.lib
+# Each level is built first through its layout stages, which redo only what changed.
 
 .PHONY: signoff-part signoff-tile
-signoff-part: $(PART_SIGNOFF_INPUTS)
+signoff-part: layout-part
 	signoff run signoff/rtr_part.toml -j $(THREADS)
 
-signoff-tile: $(TILE_SIGNOFF_INPUTS)
+signoff-tile: layout-part final-tile
 	signoff run signoff/rtr_tile.toml -j $(THREADS)
 
 # OWN CHECKS
