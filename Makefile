@@ -96,10 +96,12 @@ include tools/tools.mk
 
 # The sign-off make include defines signoff-part, signoff-tile and signoff-checks.
 .PHONY: signoff
+# Every step runs even after one fails, so that a run shows all that is open, and the target fails at the end.
 signoff: ## both levels from the RTL through sign-off, partition first, then the project's own checks
-	$(MAKE) signoff-part
-	$(MAKE) signoff-tile
-	$(MAKE) signoff-checks
+	@failed=""; for target in signoff-part signoff-tile signoff-checks; do \
+	  $(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 # HELP
 .PHONY: help
