@@ -284,3 +284,4 @@ Records of the tile:
 - ``tile_07_post_route_repair.rst``: repair on extracted wires, the final SPEF and the GDS merge.
 - ``tile_08_longer_repair.rst``: a longer repair that lost setup at the final extraction.
 - ``tile_09_met_at_final.rst``: timing met on the final extraction.
+- ``tile_10_routed_tree.rst``: the routed tree evened out, tried on run 09's database; the make run stopped.
