@@ -106,3 +106,8 @@ mode = "func"
 [[goal]]
 figure = "placed_cells"
 max = 12000
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_15"]
+reason = "lockup latch on tbase_clk that ends the time-base segment of scan chain 15 before its clk flops; it lies on the scan path alone"
