@@ -18,7 +18,9 @@ this run.
    FAIL  slack        fail setup/func/SS: -0.014066 ns, cfg_data[62] to u_config.outstanding$_DFF_P_/D; 3 of 17032 endpoints
                       fail hold/shift/SS: -0.16774 ns, u_time_base.gray[14]$_DFF_P_/QN to u_time_base.g_gray_sync[14].u_sync.stage1$_DFF_P_/D
    FAIL  rtl          fail macros: 18 of 3302 macro inputs differ from the RTL: u_part3/scan_in[0] ...
-   PASS  size, design, bench, placement, coverage, grid, macros, parasitics, electrical, corners, lvs, routing
+   FAIL  clocks       fail slew/func/TT: 60.423 ps (at most 60), u_qd_east.depth_out[424]$_DFF_P_/CLK; 3 of 6853 pins over
+   PASS  size, design, bench, placement, coverage, grid, macros, parasitics, electrical, corners, lvs, routing,
+         exceptions, constrained, sdc, mutants
 
 Diagnosis and next steps:
 
@@ -39,5 +41,8 @@ Diagnosis and next steps:
 - The equivalence and RTL checks differ only at the partitions' scan_in pins,
   which the top's stitched chains now drive.
 
+- Three clock pins of the east queue-depth register are 0.4 ps over the
+  60 ps slew limit at the typical corner.
+
 Not reached when read: power, ir (the top's drop with the partitions' load),
-drc, clocks, levels, goals and the project's own checks.
+drc, levels, goals and the project's own checks.
