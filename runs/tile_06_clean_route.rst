@@ -41,7 +41,7 @@ partition's abstract and are estimates.
    Total number of vias = 421822.
 
 The markers of run 05 at the partitions' pin edge are gone. The detailed route took 18 minutes on six
-threads, most of it in the router's rounds that shorten nets near their limits and lead wires off the
+threads, most of it in the router's rounds that shorten nets near their limits and take wires off the
 blocks. Setup met on extracted wires, by more than on global routes, but hold missed by 43 ps, since no
 repair ran after routing. The route hook now repairs setup and hold on extracted wires.
 
