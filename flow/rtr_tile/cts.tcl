@@ -20,28 +20,46 @@ set_cts_config -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF)
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 
-# Each memory joins the leaf net of the register that drives its address, or else of the nearest register.
+# Each memory joins the leaf net of the nearest register on the free-running clk tree. A leaf
+# behind a clock gate would clock the memory only while that gate is enabled.
+proc on_free_clock {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set cell [$driver getInst]
+    if {![string match BUF* [[$cell getMaster] getName]]} {
+      return 0
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
+}
+
+set free_clock_pins {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[on_free_clock [$clock_pin getNet]]} {
+    lappend free_clock_pins $clock_pin
+  }
+}
+
 foreach memory $memories {
   lassign [$memory getLocation] memory_x memory_y
   set best ""
   set best_distance 1e12
-  foreach iterm [[[$memory findITerm addr_in\[0\]] getNet] getITerms] {
-    set driver [$iterm getInst]
-    set clock_pin [$driver findITerm CLK]
-    if {$clock_pin eq "NULL" || ![$iterm isOutputSignal]} continue
-    set best [$clock_pin getNet]
+  foreach clock_pin $free_clock_pins {
+    lassign [[$clock_pin getInst] getLocation] x y
+    set distance [expr {abs($x - $memory_x) + abs($y - $memory_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [$clock_pin getNet]
+    }
   }
   if {$best eq ""} {
-    foreach inst [$block getInsts] {
-      set clock_pin [$inst findITerm CLK]
-      if {$clock_pin eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
-      lassign [$inst getLocation] x y
-      set distance [expr {abs($x - $memory_x) + abs($y - $memory_y)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best [$clock_pin getNet]
-      }
-    }
+    error "no register on the free-running clk tree for [$memory getName]"
   }
   [$memory findITerm clk] connect $best
   puts "[$memory getName] clocked from [$best getName]"
