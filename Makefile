@@ -97,8 +97,17 @@ include tools/tools.mk
 # The sign-off make include defines signoff-part, signoff-tile and signoff-checks.
 .PHONY: signoff
 # Every step runs even after one fails, so that a run shows all that is open, and the target fails at the end.
+# The tile's layout needs only the partition's views, so it is built while the partition's sign-off runs, with
+# that run's output kept in a log and shown once both are done.
 signoff: ## both levels from the RTL through sign-off, partition first, then the project's own checks
-	@failed=""; for target in signoff-part signoff-tile signoff-checks; do \
+	@failed=""; \
+	$(MAKE) layout-part || failed="$$failed layout-part"; \
+	mkdir -p $(BUILD); \
+	$(MAKE) signoff-part > $(BUILD)/signoff-part.log 2>&1 & part_run=$$!; \
+	$(MAKE) final-tile || failed="$$failed final-tile"; \
+	wait $$part_run || failed="$$failed signoff-part"; \
+	cat $(BUILD)/signoff-part.log; \
+	for target in signoff-tile signoff-checks; do \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
