@@ -29,12 +29,13 @@ floorplan-final:
 	$(MAKE) --no-print-directory floorplan-check LEVEL=rtr_tile DEF=build/rtr_tile/6_final.def
 
 # FLAT TIMING
-# Both levels' final netlists with each partition's parasitics under its instance, one corner a session.
+# Both levels' final netlists with each partition's parasitics under its instance, one corner a session. The
+# layout tool times this in under a minute a session, where the standalone timer takes several.
 .PHONY: flat-timing
 flat-timing:
 	@mkdir -p $(OWN_CHECKS)
 	@failed=0; for mode in func shift; do for corner in SS FF; do \
-	  MODE=$$mode CORNER=$$corner sta -no_init -exit signoff/flat_timing.tcl \
+	  MODE=$$mode CORNER=$$corner $(PNR) signoff/flat_timing.tcl \
 	    > $(OWN_CHECKS)/flat-$$mode-$$corner.log 2>&1 || failed=1; \
 	  grep -E "^(PASS|FAIL|FLAT|insertion|Error)" $(OWN_CHECKS)/flat-$$mode-$$corner.log; \
 	done; done; exit $$failed
