@@ -70,9 +70,9 @@ foreach inst [$block getInsts] {
 if {$level eq "rtr_part"} {
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set utilization [expr {100.0 * $cell_area / $core_area}]
-  # Placement comes before the tree and repair buffers, which add a few points.
-  check utilization [expr {$utilization >= 45.0 && $utilization <= 55.0}] \
-    [format "%.1f%% of %.0f um2, target 50%% within 5 points" $utilization $core_area]
+  set points $::env(UTILIZATION_POINTS)
+  check utilization [expr {abs($utilization - 50.0) <= $points}] \
+    [format "%.1f%% of %.0f um2, target 50%% within %s points" $utilization $core_area $points]
 }
 
 # PINS

@@ -15,18 +15,24 @@ SHRUNK_PART_DEF ?= build/rtr_part_shrink/6_final.def
 SHRUNK_TILE_DEF ?= build/rtr_tile_shrink/6_final.def
 
 # FLOORPLAN AND SCAN TARGETS
-LEVEL    ?= rtr_part
-DEF      ?= build/$(LEVEL)/3_place.def
-SETTINGS ?= flow/$(LEVEL)/config.mk
+# A placed partition may lie 5 points off the utilization target, since the tree and repair buffers come later.
+# The final layout gets the 2 points of the partition's sign-off goal.
+LEVEL              ?= rtr_part
+DEF                ?= build/$(LEVEL)/3_place.def
+SETTINGS           ?= flow/$(LEVEL)/config.mk
+UTILIZATION_POINTS ?= 5
 
 .PHONY: floorplan-check
 floorplan-check:
-	LEVEL=$(LEVEL) DEF=$(DEF) SETTINGS=$(SETTINGS) openroad -exit -no_init signoff/floorplan.tcl
+	LEVEL=$(LEVEL) DEF=$(DEF) SETTINGS=$(SETTINGS) UTILIZATION_POINTS=$(UTILIZATION_POINTS) \
+	  openroad -exit -no_init signoff/floorplan.tcl
 
 .PHONY: floorplan-final
 floorplan-final:
-	$(MAKE) --no-print-directory floorplan-check LEVEL=rtr_part DEF=build/rtr_part/6_final.def
-	$(MAKE) --no-print-directory floorplan-check LEVEL=rtr_tile DEF=build/rtr_tile/6_final.def
+	@failed=0; for level in rtr_part rtr_tile; do \
+	  $(MAKE) --no-print-directory floorplan-check LEVEL=$$level DEF=build/$$level/6_final.def UTILIZATION_POINTS=2 \
+	    || failed=1; \
+	done; exit $$failed
 
 # FLAT TIMING
 # Both levels' final netlists with each partition's parasitics under its instance, one corner a session. The
