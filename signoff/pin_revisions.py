@@ -11,8 +11,6 @@ def statements(text, section):
 
 
 def read(path):
-    if not os.path.exists(path):
-        raise SystemExit(f"{path} is missing")
     with open(path) as file:
         text = file.read()
     die = [int(v) for v in re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
@@ -36,8 +34,15 @@ def side(die, pin):
 
 
 # South, east and west pins keep their exact shapes and places; north pins keep their order.
+if len(sys.argv) < 3 or len(sys.argv) % 2 == 0:
+    raise SystemExit("usage: pin_revisions.py BASE.def SHRUNK.def [BASE.def SHRUNK.def ...]")
 failures = 0
 for base_path, shrunk_path in zip(sys.argv[1::2], sys.argv[2::2]):
+    absent = [path for path in (base_path, shrunk_path) if not os.path.exists(path)]
+    if absent:
+        print(f"FAIL  {shrunk_path}: {' and '.join(absent)} missing")
+        failures += 1
+        continue
     base_die, base = read(base_path)
     shrunk_die, shrunk = read(shrunk_path)
     moved = [name for name, pin in base.items() if side(base_die, pin) != "north" and shrunk.get(name) != pin]

@@ -48,13 +48,10 @@ flat-timing:
 
 # GATE-LEVEL SIMULATION
 .PHONY: scan-shift four-state
-scan-shift:
-	tools/netlist_sim.sh scan rtr_part
-	tools/netlist_sim.sh scan rtr_tile
-
-four-state:
-	tools/netlist_sim.sh reset rtr_part
-	tools/netlist_sim.sh reset rtr_tile
+scan-shift four-state:
+	@failed=0; for level in rtr_part rtr_tile; do \
+	  echo "$@ $$level"; tools/netlist_sim.sh $(if $(filter scan-shift,$@),scan,reset) $$level || failed=1; \
+	done; exit $$failed
 
 # CELLS AND PINS
 .PHONY: slvt-share pin-revisions

@@ -3,6 +3,8 @@ import re
 import sys
 
 # Fill, decap and taps are not logic, and macros have no threshold flavour.
+if len(sys.argv) < 2:
+    raise SystemExit("usage: slvt_share.py LAYOUT.def ...")
 failures = 0
 for path in sys.argv[1:]:
     if not os.path.exists(path):
