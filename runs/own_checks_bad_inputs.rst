@@ -3,6 +3,8 @@ Own checks on bad inputs
 
 Before any layout existed we ran each of our own checks once on a small input
 made to miss its target, to see it fail. The inputs are in ``tests/cases``.
+The last three rows came later, with the parasitics and clock targets of flat
+timing and the first run on both levels' sign-off layouts.
 
 .. list-table::
    :header-rows: 1
@@ -28,6 +30,19 @@ made to miss its target, to see it fail. The inputs are in ``tests/cases``.
      - ``flat_bad_tile.v`` with four partitions, a 20 ps clock
        (``flat_bad.sdc``)
      - fail: setup -99.0 ps, hold -16.0 ps
+   * - flat timing, parasitics
+     - the same tile with ``flat_bad.spef``, which holds the clock net alone
+     - fail: 13 loaded drivers without parasitics, 1 net partly annotated
+   * - flat timing, clock arrival
+     - ``flat_clock_tile.v`` with ``flat_clock_tile.spef``,
+       ``flat_clock_part.spef`` and ``flat_clock.sdc``: the input port
+       register behind ten clock buffers, the output port register and the
+       partitions on the clock pin
+     - fail at SS: port registers 140.1 ps from their mean, every partition
+       140.1 ps from the top's mean; setup, hold and parasitics pass
+   * - pin revisions, no shrunk layout
+     - the base layouts of both levels, with no shrunk revision built
+     - fail: both shrunk DEFs reported missing
 
 Lines from the scan run::
 
@@ -41,4 +56,21 @@ bits each). Every check also fails when its input file is missing. The
 floorplan check is tested by a planted fault in the partition's sign-off
 configuration instead.
 
-Not yet run on real inputs: all of them, since no level has a final layout.
+The flat timing cases run through the make target, with the inputs named in
+the environment, for example::
+
+   TILE_NETLIST=tests/cases/flat_clock_tile.v PART_NETLIST=tests/cases/flat_clock_tile.v \
+   TILE_SPEF=tests/cases/flat_clock_tile.spef PART_SPEF=tests/cases/flat_clock_part.spef \
+   SDC=tests/cases/flat_clock.sdc make flat-timing
+
+In the clock case the input register sits 280.2 ps down the clock at SS and
+the output register at the pin, so the two port registers lie 140.1 ps either
+side of their mean. The input budget of 400 ps keeps hold met at the late
+register, so only the two clock targets miss::
+
+   FAIL  clock/u_part0/func/SS: mean arrival 0.0 ps over 1 registers, top 140.1 ps
+   FAIL  clock/ports/func/SS: 2 port registers within 140.1 ps of their mean arrival 140.1 ps, at most 30 (earliest out_reg 0.0 ps, latest in_reg 280.2 ps)
+   FLAT TIMING FAIL func SS: 5
+
+The runs on real layouts are recorded in "Own checks on the first layouts"
+and "Own checks on the sign-off layouts".
