@@ -128,11 +128,10 @@ if {$mode eq "func"} {
   }
   puts [format "insertion delay: top mean %.1f ps, latest register clock pin %.1f ps" $top_mean $latest]
 
-  # Port registers: those a data port reaches through logic alone, forward from inputs and back from
-  # outputs. A partition's pin ends the walk, since its copy of the port register lies inside.
+  # Port registers are those a data port reaches through logic alone, forward from inputs and back from
+  # outputs. The walk stops at a partition's pins, since the tile's ports are registered in the top.
   set port_registers {}
   foreach {direction ports} [list input [all_inputs] output [all_outputs]] {
-    set side [expr {$direction eq "input" ? "input" : "output"}]
     set across [expr {$direction eq "input" ? "output" : "input"}]
     set frontier {}
     foreach port $ports {
@@ -144,7 +143,7 @@ if {$mode eq "func"} {
     for {set depth 0} {$depth < 16 && [llength $frontier] > 0} {incr depth} {
       set next {}
       foreach net $frontier {
-        foreach pin [get_pins -quiet -of_objects $net -filter "direction == $side"] {
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == $direction"] {
           set cell [get_cells -of_objects $pin]
           set name [get_full_name $cell]
           if {[dict exists $registers $name]} {
