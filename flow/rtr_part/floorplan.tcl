@@ -86,12 +86,21 @@ proc macros_matching {block pattern count} {
 # The pin edge of each macro goes onto the 48 nm grid of M4 and M5. Off it by 8 nm, the router reached
 # the pins of a west-facing bank through the macro's own supply bars.
 proc place_in_core {inst x y orientation} {
-  global margin dbu
+  global margin dbu core_width
   set pitch 48
   set width [[$inst getMaster] getWidth]
-  set pin_edge [expr {round(($x + $margin) * $dbu) + ($orientation eq "MY" ? $width : 0)}]
+  set flip [expr {$orientation eq "MY" ? $width : 0}]
+  set pin_edge [expr {round(($x + $margin) * $dbu) + $flip}]
   set pin_edge [expr {($pin_edge + $pitch / 2) / $pitch * $pitch}]
-  set left [expr {($pin_edge - ($orientation eq "MY" ? $width : 0)) / double($dbu)}]
+
+  # A macro against the core's edge goes one pitch back inside where the rounding took it out.
+  if {$pin_edge - $flip < round($margin * $dbu)} {
+    incr pin_edge $pitch
+  }
+  if {$pin_edge - $flip + $width > round(($margin + $core_width) * $dbu)} {
+    incr pin_edge -$pitch
+  }
+  set left [expr {($pin_edge - $flip) / double($dbu)}]
   place_macro -macro_name [$inst getName] -location [list $left [expr {$y + $margin}]] -orientation $orientation
   $inst setPlacementStatus FIRM
 }
