@@ -16,14 +16,16 @@ MIN_CLK_ROUTING_LAYER = M4
 
 # FLOORPLAN
 # The core is 416 rows high so that the shrink, which takes 44 rows (11.88 um) off the north edge,
-# raises utilization from 50% to 56%. CORE_GROWTH is the expected growth of the scan netlist's cell
-# area through taps, tree, repair and hold buffers; the core width follows from it unless CORE_SITES
-# gives one.
+# raises utilization from 50% to 56%. The width follows from the scan netlist's cell area times
+# CORE_GROWTH unless CORE_SITES gives one. The cells and taps of the final database over the 2,311 um2
+# of the scan netlist at the floorplan came to 1.32, 1.30 and 1.34 in layout runs 11 to 13, because
+# repair adds a different number of buffers each time. Their mean of 1.32 rounds up to a core of
+# 129.6 um, which stays within 49.6% and 50.2% over that range.
 CORE_UTILIZATION  = 50
 CORE_ROWS         = 416
 SHRINK_ROWS       = 44
 CORE_MARGIN       = 1.08
-CORE_GROWTH       = 1.15
+CORE_GROWTH       = 1.32
 CORE_SITES        =
 FLOWLET_MACROS    = *u_table.g_bank*
 ROUTE_MACROS      = *u_route_*
