@@ -111,7 +111,7 @@ views-part: final-part ## partition abstract, timing views at SS, TT and FF, net
 .PHONY: picture-part
 picture-part: final-part ## the layout picture of the documents, from the routed DEF
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_USE_VT='$(ASAP7_USE_VT)' \
-	    ADDITIONAL_LEFS='$(ADDITIONAL_LEFS)' PICTURE_DEF=$(PART_DIR)/6_final.def PICTURE_POWER=false PICTURE_HIDDEN_LAYERS= \
+	    ADDITIONAL_LEFS='$(ADDITIONAL_LEFS)' PICTURE_DEF=$(PART_DIR)/6_final.def PICTURE_POWER=false PICTURE_WIRES=false PICTURE_HIDDEN_LAYERS= \
 	    PICTURE_RESOLUTION=0.25 PICTURE_FILE=doc/layout_part.png openroad -no_splash -exit $(PART_SCRIPTS)/picture.tcl \
 	    > $(PART_LOGS)/7_picture.log 2>&1
 

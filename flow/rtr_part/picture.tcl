@@ -13,7 +13,13 @@ set options {}
 foreach control {Nets/Power Nets/Ground} {
   lappend options -display_option [list $control $::env(PICTURE_POWER)]
 }
+foreach control {Nets/Signal Nets/Clock} {
+  lappend options -display_option [list $control $::env(PICTURE_WIRES)]
+}
 foreach layer $::env(PICTURE_HIDDEN_LAYERS) {
   lappend options -display_option [list Layers/$layer false]
 }
+
+# Fill cells take every free site, so they are left out to let the placed cells show.
+lappend options -display_option [list {Instances/Physical/Fill cell} false]
 save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_FILE)
