@@ -273,8 +273,9 @@ beside the east-edge pins.
      - Size (um)
      - Contents
    * - partition
-     - 125.28 x 114.48
-     - four in a row, all R0, 102.6 um high in the shrunk revision
+     - 131.76 x 114.48
+     - four in a row, all R0, 102.6 um high in the shrunk revision. The
+       tile's runs 04 to 09 placed the earlier 125.28 um wide partition.
    * - channel
      - 10.37 (12 at most)
      - between partitions and before the east column, with 5 um at the west
@@ -338,8 +339,9 @@ scores.
   through a register before the candidate fields and afford the longer way,
   while the replica's congestion byte is added to the queue depth in stage 5
   (runs 07 and 08).
-- A middle channel of 10.8 um separates the two halves. With the macro rows
-  and channels the core is at least 119.8 um wide, whatever the cell area.
+- A middle channel of at least 10.8 um separates the two halves. With the
+  macro rows and channels the core is at least 119.8 um wide, whatever the
+  cell area. The 129.6 um core leaves 20.6 um for the middle channel.
 - Every SRAM pin edge lies on the 48 nm grid of M4 and M5, and a thin M5
   routing obstruction inside it makes the router reach each pin from its
   channel (runs 03 to 06).
@@ -428,11 +430,12 @@ macros, over the core. The core height of the partition is fixed by the
 shrink. With 416 rows (112.32 um) and 44 rows taken away, utilization rises by
 the factor 416/372 = 1.118, from 50% to 55.9%, which is the 56% of the
 targets. The width follows from the cell area after the flops are swapped for
-scan flops, grown by 15% for taps, clock tree, repair and hold buffers, plus
-the macros, at 50%, and is at least the 119.8 um that the macro rows need.
+scan flops, grown for taps, clock tree, repair and hold buffers, plus the
+macros, at 50%, and is at least the 119.8 um that the macro rows need.
 
-The cell figures below come from the synthesis at commit fe2096a, with six
-candidates.
+The partition's figures below are those that the floorplan of layout run 14
+reads from the netlist of the frozen RTL, with six candidates. The top's come
+from the synthesis at commit fe2096a.
 
 .. list-table::
    :header-rows: 1
@@ -449,44 +452,72 @@ candidates.
    * - master table, 2 x 8.36 x 42.0
      -
      - 702
-   * - standard cells after synthesis
-     - 2,040 (12,772 cells, 3,551 flops)
-     - 2,684 (16,147 cells, 6,852 flops)
-   * - scan flops instead of plain flops, 3,551 x 0.073
-     - 259
-     -
-   * - growth of 15%
-     - 345
+   * - standard cells with scan flops
+     - 2,311 (12,836 cells, 3,567 flops)
+     - 2,684 after synthesis (16,147 cells, 6,852 flops)
+   * - growth of 32%
+     - 740
      -
    * - total
-     - 6,857
+     - 7,264
      -
    * - core at 50%, 112.32 um high
-     - 13,714, so 123.1 um wide
+     - 14,529, so 129.4 um wide, rounded up to 129.6 um (2,400 sites)
      -
    * - shrunk core, 100.44 um high
-     - 55.9%
+     - 55.8%
      -
 
 The macro rows need 4 x 8.36 + 2 x 14.04 um for the flowlet pairs and their
 channels, 10.8 um of middle channel and 2 x 16.72 + 14.04 um for the east
-pairs and their corridor, 119.8 um in all, which the 123.1 um core holds. With
-a 1.08 um margin the partition is 125.28 x 114.48 um. The tile is then about
-5 + 4 x (125.28 + 10.37) + 45 um wide and 32.4 + 114.48 + 8 um high, which
-the placement steps and the rows round to 593.1 x 155.0 um.
+pairs and their corridor, 119.8 um in all, which the 129.6 um core holds. With
+a 1.08 um margin the partition is 131.76 x 114.48 um. The tile is then about
+5 + 4 x (131.76 + 10.37) + 45 = 618.5 um wide and 32.4 + 114.48 + 8 um high.
+With the first partition of 125.28 um the placement steps and the rows gave
+593.1 x 155.0 um.
 
-The first final layout of the partition used that core (123.1 x 112.3 um). It
-came to 49.1% after placement and 51.8% at the end, through the clock tree,
-timing repair and hold buffers, with 20,176 placed cells: 12,811 from
-synthesis, 3,180 taps and the rest buffers. At that figure the shrunk
-partition would come to 51.8% x 1.118 = 57.9%, so the final cell area decides
-how close the shrink comes to its 56%.
+The growth was first planned at 15%, which gave a core of 123.12 um. The
+layouts grew more, mostly by hold buffers (about one a flop, for the SRAMs'
+50 ps of hold and the inputs' minimum delay of 0), and layout run 11 ended at
+52.5%. The growth is therefore measured as the cells and taps of the final
+database over the scan netlist at the floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout run
+     - Core width (um)
+     - Cells and taps (um2)
+     - Growth
+     - Utilization
+   * - 11
+     - 123.12
+     - 3,052
+     - 1.32
+     - 52.5%
+   * - 12 and 14
+     - 129.60
+     - 3,001
+     - 1.30
+     - 49.6%
+   * - 13
+     - 128.52
+     - 3,096
+     - 1.34
+     - 50.6%
+
+Repair adds a different number of buffers in each run, so the growth moves by
+about 2% for the same netlist. The flow takes the mean, 1.32. The core width is
+rounded up to 20 sites, and at 129.6 um the utilization stays between 49.6%
+and 50.2% over the measured range, where the next step down (128.52 um) would
+reach 50.6%. The shrunk partition of run 14 comes to 7,215 / 13,017 um2, or
+55.4%.
 
 The partition was planned at about 20,000 cells of logic, which was high.
 With the planned four candidates its first synthesis gave 11,445 cells. It
 now scores six candidates, the most that the requirements accept, and comes
-to 12,772. Taps and buffers then take the placed count to 20,176, just over
-the planned figure, and that miss is listed as pending.
+to 12,836. Buffers then take the placed count to 20,509 in run 14 (taps not
+counted), just over the planned figure, and that miss is listed as pending.
 The top's own logic is 16,147 cells against the planned 12,000, most of them
 registers that the architecture needs:
 
@@ -535,15 +566,15 @@ where they differ.
      - 1,500 on M4
      - 45
    * - partition south
-     - 125
+     - 132
      - 889
-     - 3,472 on M3, 2,604 on M5
-     - 6.8 on both
+     - 3,660 on M3, 2,745 on M5
+     - 7.2 on both
    * - partition north
-     - 125
+     - 132
      - 98
-     - 2,604 on M5
-     - 26.6
+     - 2,745 on M5
+     - 28.0
 
 The partition's south edge holds, west to east, scan (9), ``ring_out_*``
 (81), ``desc_*`` (178), ``time_now``, ``part_id`` and ``rst_n`` (27),
@@ -787,7 +818,8 @@ utilization.
      - tile layout run 09
 
 At 50% the partition core needs about 14,500 um2, so at the fixed height of 416
-rows (112.32 um) its width is about 129 um. The shrunk core of 372 rows then
+rows (112.32 um) its width is about 129 um. Layout run 14 sets it at 129.6 um
+(see Area and utilization). The shrunk core of 372 rows then
 holds the same area at about 56%.
 
 Changes after the design review
