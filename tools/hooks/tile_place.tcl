@@ -2,3 +2,7 @@
 # sign-off (set_signoff_aim) adds crosstalk terms, which doubled the hold buffers at the tile's
 # inputs.
 set_effort normal
+
+# The tile's rows are mostly free, so repair may spend more area for each step of period. The
+# setting is kept in the database for the later stages.
+set_opt_config -area_per_period 20
