@@ -8,8 +8,8 @@ TILE_SETUP   := $(TILE_SCRIPTS)/setup.tcl $(TILE_SCRIPTS)/config.mk $(TILE_SDC) 
 
 # $(call tile_stage,LOG,SCRIPT) runs one stage's script in a session of its own.
 tile_stage = mkdir -p $(TILE_LOGS) && \
-	PLATFORM_DIR=$(PLATFORM_DIR) TILE_BUILD=$(CURDIR)/$(TILE_DIR) TILE_NETLIST=$(CURDIR)/$(TILE_DIR)/1_synth.v \
-	TILE_SDC=$(CURDIR)/$(TILE_SDC) PART_VIEWS=$(CURDIR)/$(PART_VIEW_DIR) PNR_HOOKS=$(CURDIR)/tools/hooks THREADS=$(THREADS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) TILE_BUILD=$(abspath $(TILE_DIR)) TILE_NETLIST=$(abspath $(TILE_DIR))/1_synth.v \
+	TILE_SDC=$(CURDIR)/$(TILE_SDC) PART_VIEWS=$(abspath $(PART_VIEW_DIR)) PNR_HOOKS=$(CURDIR)/tools/hooks THREADS=$(THREADS) \
 	$(PNR) -log $(TILE_LOGS)/$(1).log $(TILE_SCRIPTS)/$(2).tcl > /dev/null
 
 .PHONY: floorplan-tile
