@@ -46,8 +46,14 @@ CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
 CTS_MAX_SKEW = 25
 CTS_CLUSTER_SIZE = 20
 CTS_CLUSTER_DIAMETER = 40
+# Slew limit at register clock pins, in ps at the slow corner; the tree aims below it.
+CTS_MAX_SLEW = 50
 
 # TIMING REPAIR
+# Setup slack kept in hand, in ps. The flow times both corners in one session, so the register
+# that stands for the mean clock arrival is not the one of a session per corner, and it read
+# port paths up to 17 ps better than that.
+SETUP_SLACK_MARGIN = 20
 # Hold repair pads no end that meets hold already; at 0 it pads those that meet narrowly too.
 HOLD_SLACK_MARGIN = -0.5
 HOLD_BUFFER_PERCENT = 60

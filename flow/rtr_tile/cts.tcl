@@ -18,10 +18,12 @@ foreach memory $memories {
 # port registers are held within 30 ps of their mean arrival, so the tree is built to CTS_MAX_SKEW.
 set_cts_config -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF)
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -max_sink_slew $::env(CTS_MAX_SLEW)
 
-# Each memory joins the leaf net of the nearest register on the free-running clk tree. A leaf
-# behind a clock gate would clock the memory only while that gate is enabled.
+# Each memory gets a clock buffer of its own beside its clock pin, at the level of the leaf
+# buffers of the free-running clk tree: a leaf behind a clock gate would clock the memory only
+# while that gate is enabled, and the memory's 25 fF on a register leaf slowed that leaf's edges
+# past the slew limit. The buffer copies the nearest free leaf buffer and shares its input net.
 proc on_free_clock {net} {
   while {[llength [$net getBTerms]] == 0} {
     set driver [$net getFirstOutput]
@@ -37,33 +39,47 @@ proc on_free_clock {net} {
   return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
 }
 
-set free_clock_pins {}
+set free_leaves {}
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
-  if {[on_free_clock [$clock_pin getNet]]} {
-    lappend free_clock_pins $clock_pin
+  set net [$clock_pin getNet]
+  if {[$net getBTerms] eq "" && [on_free_clock $net]} {
+    dict set free_leaves [[$net getFirstOutput] getInst] 1
   }
 }
 
 foreach memory $memories {
-  lassign [$memory getLocation] memory_x memory_y
+  set clock_pin [$memory findITerm clk]
+  set pin_box [$clock_pin getBBox]
+  set pin_x [$pin_box xMin]
+  set pin_y [$pin_box yMin]
   set best ""
   set best_distance 1e12
-  foreach clock_pin $free_clock_pins {
-    lassign [[$clock_pin getInst] getLocation] x y
-    set distance [expr {abs($x - $memory_x) + abs($y - $memory_y)}]
+  foreach leaf [dict keys $free_leaves] {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best [$clock_pin getNet]
+      set best $leaf
     }
   }
   if {$best eq ""} {
-    error "no register on the free-running clk tree for [$memory getName]"
+    error "no leaf of the free-running clk tree for [$memory getName]"
   }
-  [$memory findITerm clk] connect $best
-  puts "[$memory getName] clocked from [$best getName]"
+  set name clkbuf_[string map {. _} [$memory getName]]
+  set buffer [odb::dbInst_create $block [$best getMaster] $name]
+  set width [[$best getMaster] getWidth]
+  $buffer setLocation [expr {$pin_x - $width - 540}] [expr {$pin_y / 270 * 270}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $block clknet_[string map {. _} [$memory getName]]]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  puts "[$memory getName] clocked by $name, beside [$best getName] [expr {$best_distance / 1000.0}] um away"
 }
+global_connect
 
 # TIMING REPAIR
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again.
@@ -71,7 +87,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_hold
 detailed_placement
 check_placement

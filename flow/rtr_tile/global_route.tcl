@@ -47,7 +47,7 @@ global_route -allow_congestion -congestion_report_file $build/reports/congestion
 # No repair_design here: on global routes it rebuffers the hold chains of the tree stage as long
 # wires, and hold repair then builds them again.
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_hold
 detailed_placement
 global_route -start_incremental
@@ -71,6 +71,8 @@ puts "global route overflow markers: $markers, near the keep-out: $markers_near"
 
 # REPORTS
 estimate_parasitics -global_routing
+report_clock_skew
+report_port_registers
 report_worst_slack -max
 report_tns
 report_worst_slack -min

@@ -40,8 +40,10 @@ proc read_stage {name} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
+  # Estimates follow the extraction rules, so that the tree is balanced and timing repaired on the
+  # delays that the routed wires will have, clock trunks included.
   source $::platform/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_extraction_rules_file $::platform/rcx_patterns.rules
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
@@ -80,7 +82,8 @@ proc report_port_registers {} {
 # tile needs hold delay, and these give it with fewer cells than plain buffers.
 proc repair_hold {} {
   unset_dont_use $::env(HOLD_CELLS)
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   set_dont_use $::env(HOLD_CELLS)
 }
 
