@@ -4,8 +4,8 @@ Own checks on the sign-off layouts
 We ran ``make signoff-checks THREADS=2`` and each of its targets on a clean
 checkout at commit 88e2855, with both levels routed and the sign-off
 parasitics of both levels in place. This was the first run of the checks on a
-complete routed tile. The whole set took 2 min 19 s. The shrunk revision was
-not built.
+complete routed tile. The whole set took 2 min 23 s, and main at 4d2dda5 gave
+the same results. The shrunk revision was not built.
 
 Inputs
 ------
@@ -123,9 +123,12 @@ themselves.
    * - Item
      - Before
      - After
-   * - time for the four flat sessions
-     - about 6 min a session in the standalone timer
-     - 2 min for all four in the layout tool
+   * - time for the whole set
+     - 14 min 19 s, the flat sessions in the standalone timer
+     - 2 min 23 s, the flat sessions in the layout tool
+   * - flat hold in shift at SS
+     - -167.7 ps, as in the tile's sign-off run
+     - -168.1 ps in the layout tool's timer
    * - parasitics read
      - not checked
      - every loaded driver annotated; 1,467 drivers without parasitics are
