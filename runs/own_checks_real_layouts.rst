@@ -1,11 +1,11 @@
 Own checks on the sign-off layouts
 ==================================
 
-We ran ``make signoff-checks THREADS=2`` and each of its targets on a clean
-checkout at commit 88e2855, with both levels routed and the sign-off
-parasitics of both levels in place. This was the first run of the checks on a
-complete routed tile. The whole set took 2 min 23 s, and main at 4d2dda5 gave
-the same results. The shrunk revision was not built.
+We ran ``make signoff-checks THREADS=2`` and each of its targets on the layout
+of a clean checkout at commit 88e2855, with both levels routed and the
+sign-off parasitics of both levels in place. This was the first run of the
+checks on a complete routed tile. The scripts were those committed on main at
+4d2dda5, and the whole set took 2 min 23 s. The shrunk revision was not built.
 
 Inputs
 ------
