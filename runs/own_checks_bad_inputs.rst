@@ -34,8 +34,9 @@ timing and the first run on both levels' sign-off layouts.
      - the same tile with ``flat_bad.spef``, which holds the clock net alone
      - fail: 13 loaded drivers without parasitics, 1 net partly annotated
    * - flat timing, clock arrival
-     - ``flat_clock_tile.v`` with ``flat_clock_tile.spef``,
-       ``flat_clock_part.spef`` and ``flat_clock.sdc``: the input port
+     - ``flat_clock_tile.v`` with ``flat_clock_tile.spef`` and
+       ``flat_clock_part.spef`` (written by ``gen_flat_clock_spef.py``) and
+       ``flat_clock.sdc``: the input port
        register behind ten clock buffers, the output port register and the
        partitions on the clock pin
      - fail at SS: port registers 140.1 ps from their mean, every partition
