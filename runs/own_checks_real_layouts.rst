@@ -104,8 +104,8 @@ The port registers are the first registers reached from the tile's data
 inputs and the last ones before its data outputs, 4,110 in all. The south
 registers of ``u_south3`` arrive latest and the north buffers of ``u_north0``
 earliest. The tile's own sign-off timing at SS gives the same spread for these
-registers (33.4 ps). The route hook at 88e2855 no longer evens out the routed
-tree, so the spread is back above 30 ps.
+registers (33.4 ps). At 88e2855 the route hook no longer evens out the routed
+tree.
 
 The shift-mode hold misses are the time-base Gray synchronizers that the
 tile's sign-off run lists too. The utilization miss is the one of the
@@ -150,9 +150,9 @@ themselves.
      - stopped make before the tile's
      - the tile's is run too
 
-The late arrival counted the 5% late derate and the different early and late
-slews as skew, so the partitions' mean is now taken midway, as for the port
-registers.
+A late arrival carries the 5% late derate and the rest of the timer's early
+and late split, which the sign-off command leaves out by taking the midpoint.
+The partitions' means are now read the same way as the port registers.
 
 Caveats
 -------
