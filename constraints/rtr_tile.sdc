@@ -88,4 +88,19 @@ if {$constraint_mode ne "shift"} {
     # bound, and no hold check.
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tbase_clk]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks tbase_clk]
+} else {
+    set gray [get_cells u_time_base.gray*]
+    set gray_sync [get_pins u_time_base.g_gray_sync*.u_sync.stage1*/D]
+    set tbase_reset [get_cells u_time_base.u_tbase_reset_sync.stage2*]
+    set tbase_reset_sync [get_pins u_time_base.u_tbase_reset_core_sync.stage1*/D]
+
+    # Shift times the two clocks as one, yet the Gray count still reaches the D pins of its clk
+    # synchronizers, which scan_en holds deselected. Those paths keep the functional bound and no
+    # hold check. The chain crosses into clk through the lockup latch and SI pins, and stays timed.
+    set_max_delay 1000 -ignore_clock_latency -from $gray -to $gray_sync
+    set_false_path -hold -from $gray -to $gray_sync
+
+    # The synchronized time-base reset enters its clk synchronizer the same way.
+    set_max_delay 1000 -ignore_clock_latency -from $tbase_reset -to $tbase_reset_sync
+    set_false_path -hold -from $tbase_reset -to $tbase_reset_sync
 }
