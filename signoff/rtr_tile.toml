@@ -79,11 +79,8 @@ from = ["rst_n", "tbase_rst_n"]
 modes = ["func"]
 reason = "Both resets are asynchronous at the pins. Each enters a two-flop synchronizer of its own domain, and the logic behind it is reset synchronously."
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "tbase_rst_n"]
-modes = ["shift"]
-reason = "In shift the synchronizer flops take their scan inputs and the tester holds both reset pins inactive."
+# Shift mode holds scan_en high, so every flop takes its scan input and no function crosses a
+# clock. Sign-off does not search that mode, and an entry for it would match nothing.
 
 [[crossing]]
 scheme = "synchroniser"
