@@ -72,6 +72,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Flops are swapped for scan flops after the floorplan and chained by location after global placement, so the RTL only ties the scan outputs."
 
+[[inserted]]
+hold = { scan_en = 0, "u_part*/scan_in*" = 0 }
+stage = "layout"
+reason = "The RTL joins each partition's scan inputs to the tile's scan_in pins, and stitching puts a segment of the tile's own flops in front of each. With scan_en low a partition ignores its scan inputs, which its own equivalence check proves, so they are held here."
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
