@@ -15,8 +15,8 @@ FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CORE_ROWS) $(SHRINK_ROWS) $(CORE_MARG
                      $(TAP_DISTANCE) $(FLOWLET_MACROS) $(ROUTE_MACROS) $(REPLICA_MACROS)
 PDN_SETTINGS       = $(PDN_STRAP_WIDTH) $(PDN_STRAP_PITCH)
 PLACE_SETTINGS     = $(PLACE_DENSITY) $(PLACE_SEED)
-CTS_SETTINGS       = $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_CLUSTER_DIAMETER) $(CTS_SRAM_BUF) $(SETUP_SLACK_MARGIN) \
-                     $(HOLD_SLACK_MARGIN) $(TNS_END_PERCENT)
+CTS_SETTINGS       = $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_CLUSTER_DIAMETER) $(CTS_SRAM_BUF) $(MACRO_GAP) \
+                     $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(TNS_END_PERCENT)
 
 # $(call part_stage,LOG,SCRIPT[,SETTINGS]) runs one stage's script in a session of its own, with the settings of
 # flow/rtr_part/config.mk in its environment, and then SETTINGS, which may replace some of them.

@@ -27,6 +27,98 @@ clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BU
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 
+# LEAVES ACROSS A MACRO
+# A register that stands across a macro from its leaf buffer is reached by a wire round the macro, which
+# was 97 um long at the replica pair (88 ps of slew at TT, layout run 14). Such a register joins the
+# nearest leaf on its own side instead.
+set dbu [$block getDefUnits]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# The gap between two stacked macros is no passage, so a macro's span counts that much wider.
+proc across_macro {x1 y1 x2 y2} {
+  global macro_boxes dbu
+  set gap [expr {round($::env(MACRO_GAP) * $dbu)}]
+  foreach box $macro_boxes {
+    lassign $box left bottom right top
+    set covers_y [expr {($y1 > $bottom - $gap && $y1 < $top + $gap) || ($y2 > $bottom - $gap && $y2 < $top + $gap)}]
+    set covers_x [expr {($x1 > $left - $gap && $x1 < $right + $gap) || ($x2 > $left - $gap && $x2 < $right + $gap)}]
+    if {$covers_y && min($x1, $x2) <= $left && max($x1, $x2) >= $right} {
+      return 1
+    }
+    if {$covers_x && min($y1, $y2) <= $bottom && max($y1, $y2) >= $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A leaf only takes registers of its own clock, the one at the top of its chain of buffers.
+proc tree_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set leaves {}
+set roots {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaves $net
+      dict set roots $net [tree_root $net]
+      break
+    }
+  }
+}
+
+set moved 0
+foreach net $leaves {
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  foreach iterm [$net getITerms] {
+    if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    if {![across_macro $x $y $sink_x $sink_y]} {
+      continue
+    }
+    set best NULL
+    set best_distance inf
+    foreach other $leaves {
+      if {$other eq $net || [dict get $roots $other] ne [dict get $roots $net]} {
+        continue
+      }
+      lassign [[$other getFirstOutput] getAvgXY] found other_x other_y
+      set distance [expr {abs($other_x - $sink_x) + abs($other_y - $sink_y)}]
+      if {$distance < $best_distance && ![across_macro $other_x $other_y $sink_x $sink_y]} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    if {$best ne "NULL"} {
+      $iterm disconnect
+      $iterm connect $best
+      puts "cts: [[$iterm getInst] getName] from [$net getName] to [$best getName], [expr {$best_distance / $dbu}] um away"
+      incr moved
+    }
+  }
+}
+puts "cts: $moved registers moved to a leaf on their side of a macro"
+
 # SRAM CLOCK BUFFERS
 # A clock pin of these SRAMs loads 25 fF, as much as fifty flops, so each SRAM gets a buffer of its own
 # beside its clock pins. It hangs from the net one level above the leaf of the nearest register on the
@@ -57,7 +149,6 @@ foreach inst [$block getInsts] {
 }
 
 set sram_buffer [[ord::get_db] findMaster $::env(CTS_SRAM_BUF)]
-set dbu [$block getDefUnits]
 dict for {macro pins} $sram_clock_pins {
   lassign [[lindex $pins 0] getAvgXY] found x y
   set best ""
