@@ -67,6 +67,25 @@ foreach name $memories {
   set memory_y [snap [expr {$memory_y + [ord::dbu_to_microns [[$inst getMaster] getHeight]] + 2.0}] $step_y]
 }
 
+# SHRINK AND CHANNEL LIMITS
+# The shrunk revision keeps every macro place, so the memories must lie below its north edge,
+# and the partitions' places give the channels.
+set shrunk_north [expr {$die_height - $margin_y - $shrink_strip}]
+foreach name $memories {
+  set top [ord::dbu_to_microns [[[$block findInst $name] getBBox] yMax]]
+  if {$top > $shrunk_north} {
+    error "$name reaches [format %.2f $top] um, above the shrunk north edge at [format %.2f $shrunk_north] um"
+  }
+}
+foreach west [lrange $part_x 0 end-1] east [lrange $part_x 1 end] {
+  set channel [expr {$east - $west - $part_width}]
+  if {$channel > 12.0 || $channel < $::env(CHANNEL)} {
+    error "channel of [format %.2f $channel] um between partitions, outside $::env(CHANNEL) to 12 um"
+  }
+}
+puts [format "tile %.2f x %.2f um, partitions %.2f x %.2f um, channels %.2f um, shrunk north edge %.2f um" \
+  $die_width $die_height $part_width $part_height [expr {[lindex $part_x 1] - [lindex $part_x 0] - $part_width}] $shrunk_north]
+
 # MONITOR KEEP-OUT
 # It takes no cells and no wires below M6: its rows are cut, and M1 to M5 are blocked over it.
 set part1_east [expr {[lindex $part_x 1] + $part_width}]
@@ -150,6 +169,13 @@ set y $west_low
 foreach port $west_pins {
   place_pin -pin_name $port -layer $pin_layer_ew -location [list 0 $y] -force_to_die_boundary
   set y [expr {$y + $west_step}]
+}
+
+set shrunk_edge [ord::microns_to_dbu [expr {$die_height - $shrink_strip}]]
+foreach port [concat $east_pins $west_pins] {
+  if {[[[$block findBTerm $port] getBBox] yMax] > $shrunk_edge} {
+    error "pin $port lies above the shrunk north edge"
+  }
 }
 
 # SCAN FLOPS
