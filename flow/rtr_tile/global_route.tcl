@@ -45,10 +45,46 @@ source $hooks/tile_route.tcl
 # GLOBAL ROUTE
 global_route -allow_congestion -congestion_report_file $build/reports/congestion.rpt
 # No repair_design here: on global routes it rebuffers the hold chains of the tree stage as long
-# wires, and hold repair then builds them again.
+# wires, and hold repair then builds them again. Sizing alone keeps the setup margin, because
+# buffering spread repeaters over nets that met timing and crowded the routes (391 edges over
+# the adjusted capacity, against 33 without it).
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering
 repair_hold
+
+# SLEW ON LONG NETS
+# A few long spine nets (the ring's return, scan links, the queue-depth enable) break the
+# library's slew limit on their global routes. repair_design would buffer thousands of nets
+# here, so each of these nets gets one buffer halfway to its farthest load instead.
+proc slew_violators {} {
+  sta::with_output_to_variable text { report_check_types -max_slew -violators }
+  lsort -unique [lmap line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} continue
+    get_full_name [get_nets -of_objects [get_pins $pin]]
+  }]
+}
+set slew_buffers 0
+foreach name [slew_violators] {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far_x $driver_x
+  set far_y $driver_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > abs($far_x - $driver_x) + abs($far_y - $driver_y)} {
+      set far_x $x
+      set far_y $y
+    }
+  }
+  insert_buffer -net $name -buffer_cell $::env(SLEW_BUFFER) \
+    -location [list [ord::dbu_to_microns [expr {($driver_x + $far_x) / 2}]] [ord::dbu_to_microns [expr {($driver_y + $far_y) / 2}]]] \
+    -buffer_name slew_buffer -net_name slew_net
+  incr slew_buffers
+}
+puts "slew buffers on long nets: $slew_buffers"
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
@@ -73,6 +109,7 @@ puts "global route overflow markers: $markers, near the keep-out: $markers_near"
 estimate_parasitics -global_routing
 report_clock_skew
 report_port_registers
+report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_tns
 report_worst_slack -min
