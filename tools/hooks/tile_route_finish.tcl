@@ -1,4 +1,6 @@
 # Mend the markers that detailed routing left, then repair setup and hold on extracted wires,
-# routing and extracting again after each round.
+# routing and extracting again after each round. The global route stage has already mended the
+# library's slew limits, and repair_design here buffered over a thousand nets for slew aims of
+# its own in every round, each of which then lost setup and was undone (run 12), so it is left out.
 finish_route
-repair_routed_timing -hold_margin 0 -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+repair_routed_timing -hold_margin 2 -skip_design -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
