@@ -366,6 +366,9 @@ Clocking and resets
   in the partitions' timing views. That delay is 270 ps at the slow corner in
   the partition's first views, and the top's port registers arrive about
   480 ps after the clock pin (tile layout runs 04 and 05).
+- A register of the partition never hangs from a leaf buffer across a macro,
+  because the routed wire round the macro broke the clock slew limit (layout
+  run 14). It joins the nearest leaf of its own clock on its side instead.
 - Each SRAM clock pin loads 25 fF, as much as fifty flops, so each SRAM has a
   clock buffer of its own, fed from one level above the leaf of the nearest
   register (layout run 00). The trees are built of LVT buffers, which take
@@ -433,9 +436,9 @@ targets. The width follows from the cell area after the flops are swapped for
 scan flops, grown for taps, clock tree, repair and hold buffers, plus the
 macros, at 50%, and is at least the 119.8 um that the macro rows need.
 
-The partition's figures below are those that the floorplan of layout run 14
-reads from the netlist of the frozen RTL, with six candidates. The top's come
-from the synthesis at commit fe2096a.
+The partition's figures below are those that the floorplan of layout runs 14
+and 15 reads from the netlist of the frozen RTL, with six candidates. The
+top's come from the synthesis at commit fe2096a.
 
 .. list-table::
    :header-rows: 1
@@ -505,18 +508,23 @@ database over the scan netlist at the floorplan:
      - 3,096
      - 1.34
      - 50.6%
+   * - 15
+     - 129.60
+     - 3,005
+     - 1.30
+     - 49.6%
 
 Repair adds a different number of buffers in each run, so the growth moves by
 about 2% for the same netlist. The flow takes the mean, 1.32. The core width is
 rounded up to 20 sites, and at 129.6 um the utilization stays between 49.6%
 and 50.2% over the measured range, where the next step down (128.52 um) would
-reach 50.6%. The shrunk partition of run 14 comes to 7,215 / 13,017 um2, or
-55.4%.
+reach 50.6%. The shrunk partition of run 15 comes to 7,219 / 13,017 um2, or
+55.5%.
 
 The partition was planned at about 20,000 cells of logic, which was high.
 With the planned four candidates its first synthesis gave 11,445 cells. It
 now scores six candidates, the most that the requirements accept, and comes
-to 12,836. Buffers then take the placed count to 20,509 in run 14 (taps not
+to 12,836. Buffers then take the placed count to 20,329 in run 15 (taps not
 counted), just over the planned figure, and that miss is listed as pending.
 The top's own logic is 16,147 cells against the planned 12,000, most of them
 registers that the architecture needs:
@@ -818,9 +826,9 @@ utilization.
      - tile layout run 09
 
 At 50% the partition core needs about 14,500 um2, so at the fixed height of 416
-rows (112.32 um) its width is about 129 um. Layout run 14 sets it at 129.6 um
-(see Area and utilization). The shrunk core of 372 rows then
-holds the same area at about 56%.
+rows (112.32 um) its width is about 129 um. Layout runs 14 and 15 set it at
+129.6 um (see Area and utilization). The shrunk core of 372 rows then holds the
+same area at about 56%.
 
 Changes after the design review
 -------------------------------
