@@ -142,10 +142,54 @@ over the core. The records hold the paths, the diagnosis and the fix of the runs
      - 0
      - 7,265
      - 52.5%
+   * - 12
+     - 12,836 cells
+     - growth 1.32, 129.6 um core
+     - GDS and views
+     - +18.5
+     - 0
+     - +5.0
+     - 226
+     - 0
+     - 7,215
+     - 49.6%
+   * - 13
+     - 12,836 cells
+     - growth 1.299, 128.52 um core, macro kept inside the core
+     - GDS and views
+     - +6.2
+     - 0
+     - +6.3
+     - 281
+     - 0
+     - 7,309
+     - 50.6%
+   * - 14
+     - 12,836 cells
+     - growth 1.32, the mean of runs 11 to 13 (repeats run 12)
+     - GDS and views
+     - +18.5
+     - 0
+     - +5.0
+     - 226
+     - 0
+     - 7,215
+     - 49.6%
+   * - 15
+     - 12,836 cells
+     - clock-tree leaves kept on their side of a macro
+     - GDS and views
+     - +24.3
+     - 0
+     - +8.1
+     - 194
+     - 0
+     - 7,219
+     - 49.6%
 
 Runs 01 to 05 stopped at detailed routing: their figures are those after repair on global routes, with the
-router's violations at the end. Runs 06, 10 and 11 ran to the end: their figures are from the final
-extraction, and run 11 is the layout in ``build/rtr_part``. Hold at
+router's violations at the end. Runs 06 and 10 to 15 ran to the end: their figures are from the final
+extraction, and run 15 is the current layout. Hold at
 placement is before the clock tree and its repair.
 
 Records:
@@ -156,6 +200,7 @@ Records:
 - ``03_replica_south.rst``: runs 07 and 08, the queue-depth pull.
 - ``04_ci_gate.rst``: the gate's checks, each seen to fail on a bad input.
 - ``05_first_final.rst``: runs 10 and 11, sign-off's port and clock-slew faults, the key paths.
+- ``06_half_utilization.rst``: runs 12 to 15, the core widened to 50% and the clock leaves across a macro.
 
 Layout runs of rtr_tile
 =======================
