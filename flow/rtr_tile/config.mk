@@ -46,7 +46,6 @@ CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
 CTS_MAX_SKEW = 25
 CTS_CLUSTER_SIZE = 20
 CTS_CLUSTER_DIAMETER = 40
-TIME_BASE_ROOT_BUF = BUFx4_ASAP7_75t_L
 # Slew limit at register clock pins, in ps at the slow corner; the tree aims below it.
 CTS_MAX_SLEW = 50
 

@@ -87,34 +87,6 @@ set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# TIME-BASE ROOT DELAY
-# In shift mode the tester drives both clock pins in one phase, and the Gray register reaches
-# the clk synchronizers through a cell or two. The time-base tree is some 250 ps shorter than
-# the clk tree, so hold there missed by about that much. Buffers at its root bring its registers
-# to the synchronizers' arrival. The functional crossings are bounded without clock latency,
-# so they do not see the delay.
-set synchronizer_pins [lmap inst [$block getInsts] {
-  if {![string match *g_gray_sync*.stage1* [$inst getName]]} continue
-  get_pins [$inst getName]/CLK
-}]
-set time_base_pins [all_registers -clock tbase_clk -edge_triggered -clock_pins]
-set root_net [[$block findBTerm tbase_clk] getNet]
-set root_box [[$block findBTerm tbase_clk] getBBox]
-set root_x [expr {[ord::dbu_to_microns [$root_box xMin]] - 4.0}]
-set root_y [ord::dbu_to_microns [$root_box yMin]]
-proc latest {pins} { tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }] }
-proc earliest {pins} { tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin arrival_max_rise }] }
-set root_buffers 0
-while {[earliest $time_base_pins] < [latest $synchronizer_pins] && $root_buffers < 24} {
-  insert_buffer -net [$root_net getName] -buffer_cell $::env(TIME_BASE_ROOT_BUF) \
-    -location [list $root_x $root_y] -buffer_name tbase_root -net_name tbase_root
-  incr root_buffers
-  estimate_parasitics -placement
-}
-puts [format "time-base root: %d buffers, its registers from %.1f ps, the synchronizers up to %.1f ps" \
-  $root_buffers [earliest $time_base_pins] [latest $synchronizer_pins]]
-
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_hold
 detailed_placement

@@ -53,18 +53,23 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering
 repair_hold
 
 # SLEW ON LONG NETS
-# A few long spine nets (the ring's return, scan links, the queue-depth enable) break the
-# library's slew limit on their global routes. repair_design would buffer thousands of nets
-# here, so each of these nets gets one buffer halfway to its farthest load instead.
-proc slew_violators {} {
-  sta::with_output_to_variable text { report_check_types -max_slew -violators }
+# A few long spine nets (the ring's return, scan links, the queue-depth copies and enable) come
+# near the library's slew limit on their global routes, and routing added up to 10% to them
+# (run 13). repair_design would buffer thousands of nets here, so each net whose slew passes
+# 80% of its limit gets one buffer halfway to its farthest load instead.
+proc nets_near_slew_limit {share} {
+  sta::with_output_to_variable text { report_check_types -max_slew -max_count 1000 }
   lsort -unique [lmap line [split $text \n] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} continue
-    get_full_name [get_nets -of_objects [get_pins $pin]]
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)} $line -> pin limit slew]} continue
+    if {$slew < $share * $limit} continue
+    set object [get_pins -quiet $pin]
+    if {$object eq ""} continue
+    get_full_name [get_nets -of_objects $object]
   }]
 }
 set slew_buffers 0
-foreach name [slew_violators] {
+set long_nets [nets_near_slew_limit 0.8]
+foreach name $long_nets {
   set net [$block findNet $name]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
