@@ -13,7 +13,7 @@ tile_stage = mkdir -p $(TILE_LOGS) && \
 	$(PNR) -log $(TILE_LOGS)/$(1).log $(TILE_SCRIPTS)/$(2).tcl > /dev/null
 
 .PHONY: floorplan-tile
-floorplan-tile: synth-tile ## tile floorplan: partitions, master table, keep-out, pins, taps, scan flops, power grid
+floorplan-tile: synth-tile views-part ## tile floorplan: partitions, master table, keep-out, pins, taps, scan flops, power grid
 	$(call stage,$(TILE_DIR)/2_1_floorplan.odb,\
 	    $(TILE_DIR)/1_synth.v $(TILE_SETUP) $(TILE_SCRIPTS)/floorplan.tcl,\
 	    $(PNR_VERSION),\
