@@ -58,7 +58,7 @@ finds none (commit 57b887d). The partition's script already kept to the
 free-running clock. The fix is judged by the next whole sign-off run of the
 tile; until then the gate-level row stays in the pending list.
 
-The equivalence check of that run did not flag the moved clock pins: it
-listed only the partitions' ``scan_in`` pins among the macro inputs that
-differ. We have not found out which comparison leaves a macro's clock pin
-out.
+The equivalence and RTL checks of that run did flag the moved clock pins: the
+two ``clk`` pins of the master table are among the 18 macro inputs that they
+list as different (``equiv/points.txt``), beside the partitions' ``scan_in``
+pins, and only the summary line left them out of view.
