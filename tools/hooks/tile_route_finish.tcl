@@ -2,5 +2,7 @@
 # routing and extracting again after each round. The global route stage has already mended the
 # library's slew limits, and repair_design here buffered over a thousand nets for slew aims of
 # its own in every round, each of which then lost setup and was undone (run 12), so it is left out.
+# Setup repair takes out no buffer, so that every input keeps its own.
 finish_route
-repair_routed_timing -hold_margin 2 -skip_design -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+repair_routed_timing -hold_margin 2 -skip_design -repair_args -skip_buffer_removal \
+  -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
