@@ -89,6 +89,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_hold
+mend_port_buffers
 detailed_placement
 check_placement
 

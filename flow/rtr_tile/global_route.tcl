@@ -90,6 +90,7 @@ foreach name $long_nets {
   incr slew_buffers
 }
 puts "slew buffers on long nets: $slew_buffers"
+mend_port_buffers
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

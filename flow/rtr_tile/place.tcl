@@ -68,6 +68,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 repair_timing -setup
+mend_port_buffers
 detailed_placement
 check_placement
 

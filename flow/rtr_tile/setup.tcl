@@ -98,3 +98,19 @@ proc source_instance {net} {
   }
   return NULL
 }
+
+# Every input drives one buffer alone, as sign-off asks, and repair can take such a buffer out
+# (qd_valid lost its own in run 14). Those that lost it get one at the pin again.
+proc mend_port_buffers {} {
+  set mended 0
+  foreach port [all_inputs -no_clocks] {
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [get_property [get_cells -of_objects $loads] ref_name]]} continue
+    set box [[[ord::get_db_block] findBTerm [get_name $port]] getBBox]
+    insert_buffer -net [get_full_name [get_nets -of_objects $port]] -buffer_cell $::env(PORT_BUFFER) \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name port_buffer -net_name port_net
+    incr mended
+  }
+  puts "input ports given their buffer again: $mended"
+}
