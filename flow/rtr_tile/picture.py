@@ -1,7 +1,15 @@
 import os
+import re
 import pya
 
 platform = os.environ["PLATFORM_DIR"]
+settings_file = os.path.join(os.path.dirname(os.path.abspath(__file__)), "config.mk")
+settings = {}
+with open(settings_file) as lines:
+    for line in lines:
+        match = re.match(r"^([A-Z0-9_]+)\s*=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
 
 options = pya.LoadLayoutOptions()
 lefdef = options.lefdef_config
@@ -12,41 +20,130 @@ lefdef.lef_files = [
     f"{platform}/lef/fakeram7_256x32.lef",
     f"{os.path.abspath(os.environ['PART_VIEWS'])}/rtr_part.lef",
 ]
-# Supply straps alone: signal wires would cover the spine.
 lefdef.produce_routing = False
+lefdef.produce_special_routing = False
 
-view = pya.LayoutView()
-view.load_layout(os.environ["PICTURE_DEF"], options, True)
-view.clear_layers()
-layout = view.cellview(0).layout()
-top = view.cellview(0).cell
+source = pya.Layout()
+source.read(os.environ["PICTURE_DEF"], options)
+source_top = source.top_cell()
+names = {source.get_info(index).name: index for index in source.layer_indexes()}
 
-# The top level alone: the M7 and M6 straps with the M6 gap over the keep-out, the keep-out and the pins.
-top.clear_insts()
-
-shown = {
-    "M7": (0x40a040, 0),
-    "M6": (0xc04040, 0),
-    "PLACEMENT_BLK": (0xe0a000, 0),
-    "M4.PIN": (0x2060c0, 0),
-    "M5.PIN": (0x2060c0, 0),
+# DRAWING
+# A fresh layout holds one box per object, so that the picture shows the floorplan and the
+# placement rather than wires and the supply grid.
+layout = pya.Layout()
+layout.dbu = source.dbu
+top = layout.create_cell("rtr_tile")
+layers = {
+    name: layout.layer(number, 0)
+    for number, name in enumerate(["die", "cells", "partitions", "memories", "band", "keepout", "pins", "labels"], 1)
 }
-names = {layout.get_info(index).name: index for index in layout.layer_indexes()}
-for name, (colour, pattern) in shown.items():
-    if name not in names:
-        continue
-    index = names[name]
-    properties = pya.LayerPropertiesNode()
-    properties.source_layer_index = index
-    properties.fill_color = colour
-    properties.frame_color = colour
-    properties.dither_pattern = pattern
-    properties.width = 2
-    view.insert_layer(view.end_layers(), properties)
 
+# Cell sizes come from the LEF files and places from the DEF's components, since the LEF views
+# of the cells carry no outline shapes.
+sizes = {}
+for lef in lefdef.lef_files:
+    master = None
+    with open(lef) as lines:
+        for line in lines:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                master = words[1]
+            elif words[:1] == ["SIZE"] and master:
+                sizes[master] = (float(words[1]), float(words[3]))
+
+die = source_top.bbox()
+cells = pya.Region()
+partitions = []
+with open(os.environ["PICTURE_DEF"]) as lines:
+    text = lines.read()
+section = text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")]
+placed = re.compile(r"^- \S+ (\S+)\s.*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", re.M | re.S)
+for component in section.split(";"):
+    match = placed.search(component.strip())
+    if not match:
+        continue
+    master, x, y, orient = match.groups()
+    if master not in sizes or re.match(r"^(FILLER|TAPCELL|DECAP)", master):
+        continue
+    width, height = (int(size / layout.dbu) for size in sizes[master])
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    box = pya.Box(int(x), int(y), int(x) + width, int(y) + height)
+    if master == "rtr_part":
+        top.shapes(layers["partitions"]).insert(box)
+        partitions.append(box)
+    elif master.startswith("fakeram"):
+        top.shapes(layers["memories"]).insert(box)
+    else:
+        cells.insert(box)
+top.shapes(layers["cells"]).insert(cells.merged())
+top.shapes(layers["die"]).insert(die)
+
+# Partition names stand in their lower left corners, in the order of their x.
+for number, box in enumerate(sorted(partitions, key=lambda box: box.left)):
+    label = pya.Text(f"u_part{number}", pya.Trans(box.left + int(4 / layout.dbu), box.top - int(14 / layout.dbu)))
+    label.size = int(9 / layout.dbu)
+    top.shapes(layers["labels"]).insert(label)
+
+# Monitor keep-out and the M6 band over it, whose straps are thinned.
+if "PLACEMENT_BLK" in names:
+    keepout = pya.Region(source_top.begin_shapes_rec(names["PLACEMENT_BLK"])).merged()
+    top.shapes(layers["keepout"]).insert(keepout)
+    if not keepout.is_empty():
+        margin = int(float(settings["M6_BAND_MARGIN"]) / layout.dbu)
+        height = int(float(settings["M6_BAND_HEIGHT"]) / layout.dbu)
+        box = keepout.bbox()
+        top.shapes(layers["band"]).insert(pya.Box(box.left - margin, die.bottom, box.right + margin, die.bottom + height))
+
+# Pins, drawn as short marks into the die so that they show at this scale.
+depth = int(3 / layout.dbu)
+for name, index in names.items():
+    if not name.endswith(".PIN"):
+        continue
+    for polygon in pya.Region(source_top.begin_shapes_rec(index)).each():
+        box = polygon.bbox()
+        if box.bottom <= die.bottom:
+            mark = pya.Box(box.left, die.bottom, box.right, die.bottom + depth)
+        elif box.top >= die.top:
+            mark = pya.Box(box.left, die.top - depth, box.right, die.top)
+        elif box.left <= die.left:
+            mark = pya.Box(die.left, box.bottom, die.left + depth, box.top)
+        else:
+            mark = pya.Box(die.right - depth, box.bottom, die.right, box.top)
+        top.shapes(layers["pins"]).insert(mark)
+
+# VIEW
+view = pya.LayoutView()
+view.show_layout(layout, False)
+view.clear_layers()
+styles = {
+    "die": (0xffffff, 0x000000, 1, 1),
+    "cells": (0x7f9fbf, 0x7f9fbf, 0, 0),
+    "partitions": (0xe8e8e8, 0x303030, 0, 2),
+    "band": (0xffffff, 0x2f8f2f, 1, 2),
+    "memories": (0xc07020, 0x603810, 0, 1),
+    "keepout": (0xd03030, 0x801010, 9, 2),
+    "pins": (0x202020, 0x202020, 0, 1),
+    "labels": (0x000000, 0x000000, 0, 1),
+}
+for name in ["die", "partitions", "cells", "band", "memories", "keepout", "pins", "labels"]:
+    fill, frame, pattern, width = styles[name]
+    properties = pya.LayerPropertiesNode()
+    properties.source = f"{list(layers).index(name) + 1}/0"
+    properties.fill_color = fill
+    properties.frame_color = frame
+    properties.dither_pattern = pattern
+    properties.width = width
+    if name == "band":
+        properties.line_style = 2
+    view.insert_layer(view.end_layers(), properties)
 view.set_config("background-color", "#ffffff")
-view.set_config("text-visible", "false")
 view.set_config("grid-visible", "false")
+view.set_config("text-visible", "true")
+view.set_config("apply-text-trans", "true")
+view.set_config("default-text-size", "9")
+view.set_config("text-color", "#000000")
 view.max_hier()
-view.zoom_fit()
-view.save_image(os.environ["PICTURE"], 1600, 420)
+view.zoom_box(die.to_dtype(layout.dbu).enlarged(4, 4))
+view.save_image(os.environ["PICTURE"], 1200, 330)
