@@ -1,0 +1,73 @@
+Tile run 14: final layout on the wider partition
+================================================
+
+Run 13's flow without the time-base root delay, and with a buffer at global route on every net
+past 80% of its slew limit (22 nets). The partition is the one of 131.76 x 114.48 um, and the
+tile 619.06 x 154.98 um. Figures rest on the partition's abstract and the master table's
+typical-only view, and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Port registers (ps)
+     - Notes
+   * - placement
+     - +103.1
+     - +14.5
+     -
+     -
+   * - clock tree
+     - +26.0
+     - +6.6
+     - -23.1 to +16.0
+     -
+   * - global route
+     - +39.0
+     - +0.4
+     - -13.2 to +11.0
+     - 144 edges one track over the adjusted capacity, all with free tracks
+   * - detailed route
+     - +43.0
+     - -3.3
+     -
+     - 0 router markers
+   * - repair on routed wires
+     - +42.9
+     - +6.7
+     -
+     - one round, kept
+   * - final, SPEF per corner
+     - +42.9
+     - +6.7
+     - -15.8 to +10.8
+     - mean 433.8 ps at SS
+
+The route and final stages took 16 minutes. Cells without fill and taps: 29,749 with the
+partitions and memories, of which 9,923 buffers and 3,283 hold buffers. By the flow's own
+extraction two pins stayed over the slew limit, which sign-off's extraction does not read:
+
+.. code-block:: text
+
+   u_qd_copy0.depth_out[10]$_DFF_P_/D    320.00  333.98  -13.98 (VIOLATED)
+   u_qd_copy1.depth_out[136]$_DFF_P_/D   320.00  320.20   -0.20 (VIOLATED)
+
+Sign-off (``--only slack,clocks,electrical,routing``, clean checkout at c53fc24 on this build):
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: qd_valid
+   FAIL  slack        36 of 37 items passed
+         fail pending/setup/func/SS: nothing fails under the pending row rtr_tile:slack:setup/func/SS: remove the row
+   PASS  routing      6 of 6 items passed
+
+Setup and hold pass in every mode and corner, and the slew limits pass. ``qd_valid`` had lost
+its port buffer to the placement stage's repair, so it drove its OR gate straight from the pin.
+The flow now gives any input that lost its buffer a new one at its pin after placement, the
+clock tree and global route, and the repair on routed wires takes out no buffer. A run of the
+stages from placement to global route with that change mended one input (``qd_valid``) after
+placement and none later, and read +35.2 ps of setup, +6.2 ps of hold and the port registers
+from -15.0 to +13.6 ps at global route. That change has not been through sign-off.
