@@ -830,10 +830,10 @@ utilization.
      - 13,829 (123.12 x 112.32 um), 52.4% used
      - the partition's whole sign-off run on its first final layout
    * - ``rtr_tile``
-     - 4,687 of its own (31,709 placed cells)
-     - 702 (2 ``fakeram7_256x32``) and 4 partitions of 14,342 each
-     - 593.1 x 155.0 um
-     - tile layout run 09
+     - 4,584 of its own (29,743 placed cells)
+     - 702 (2 ``fakeram7_256x32``) and 4 partitions of 15,084 each
+     - 619.1 x 155.0 um
+     - tile layout run 14
 
 At 50% the partition core needs about 14,500 um2, so at the fixed height of 416
 rows (112.32 um) its width is about 129 um. Layout runs 14 and 15 set it at
