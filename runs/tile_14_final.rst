@@ -63,6 +63,33 @@ Sign-off (``--only slack,clocks,electrical,routing``, clean checkout at c53fc24 
    FAIL  slack        36 of 37 items passed
          fail pending/setup/func/SS: nothing fails under the pending row rtr_tile:slack:setup/func/SS: remove the row
    PASS  routing      6 of 6 items passed
+   FAIL  clocks       13 of 14 items passed
+         fail pending/slew/*: nothing fails under the pending row rtr_tile:clocks:slew/*: remove the row
+   slew/func/TT: 34.127 ps (at most 60), u_south1.spare_valid$_DFF_P_/CLK; 0 of 6853 pins over
+   port_skew/func/FF/clk: 0.015863 ns (at most 0.05), u_south0.head_valid$_DFF_P_/CLK at 0.2608, mean 0.2449
+   figures: setup_slack_ns=0.049009 hold_slack_ns=0.006292
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Sign-off 01 (run 09's flow)
+     - Run 14
+   * - setup, worst (ps)
+     - -14.1
+     - +49.0
+   * - hold, worst, functional (ps)
+     - met
+     - +6.3
+   * - clock pin slew at TT, worst (ps)
+     - 60.4
+     - 34.1
+   * - port registers, worst from their mean (ps)
+     - not read
+     - 15.9 (FF), 15.5 (TT), 13.1 (SS)
+   * - data slew at SS, worst (ps)
+     - met
+     - 315.5 of 320
 
 Setup and hold pass in every mode and corner, and the slew limits pass. ``qd_valid`` had lost
 its port buffer to the placement stage's repair, so it drove its OR gate straight from the pin.
