@@ -98,3 +98,9 @@ clock tree and global route, and the repair on routed wires takes out no buffer.
 stages from placement to global route with that change mended one input (``qd_valid``) after
 placement and none later, and read +35.2 ps of setup, +6.2 ps of hold and the port registers
 from -15.0 to +13.6 ps at global route. That change has not been through sign-off.
+
+The stages of the committed flow were then run one by one from run 14's floorplan (make would
+first rebuild the partition there). They ended at +50.1 ps of setup, +2.2 ps of hold and the
+port registers from -11.7 to +15.8 ps, with one pin over the slew limit by the flow's own
+extraction (``u_qd_copy2.depth_out[267]$_DFF_P_/SI`` at 328.5 ps). That layout was not taken
+through sign-off.
