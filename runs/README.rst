@@ -314,9 +314,50 @@ partition abstract and the master table's typical-only view, and is an estimate.
      - 26 (1)
      - 0
      - 4,687
+   * - tile 11
+     - 16,340 cells; partition views of run 09
+     - estimates by the extraction rules, memory clock buffers, setup in hand
+     - GDS
+     - +32.2
+     - 0
+     - +3.3
+     - 52
+     - 0
+     - not kept
+   * - tile 12
+     - 16,340 cells; wider partition
+     - the 131.76 um partition, resizing only at global route
+     - GDS
+     - +36.4
+     - 0
+     - -1.0
+     - 33
+     - 0
+     - not kept
+   * - tile 13
+     - 16,508 cells; wider partition
+     - one buffer on each net over its slew limit, repair after routing for setup and hold only
+     - GDS
+     - +41.5
+     - 0
+     - +8.0
+     - not read
+     - 0
+     - not kept
+   * - tile 14
+     - 16,508 cells; wider partition
+     - a buffer on each net past 80% of its slew limit
+     - GDS
+     - +42.9
+     - 0
+     - +6.7
+     - 144
+     - 0
+     - not kept
 
 Tile runs 01 to 04 stopped at global routing and their figures are those after repair on global routes; runs
-05 to 09 went on to the detailed route, and 07 to 09 to the GDS, with the figures of the final extraction.
+05 to 14 went on to the detailed route, and 07 to 14 to the GDS, with the figures of the final extraction.
+Runs 11 to 14 count overflow at the global route after repair, and their cell area was not kept.
 
 Records of the tile:
 
@@ -330,3 +371,18 @@ Records of the tile:
 - ``tile_08_longer_repair.rst``: a longer repair that lost setup at the final extraction.
 - ``tile_09_met_at_final.rst``: timing met on the final extraction.
 - ``tile_10_routed_tree.rst``: the routed tree evened out, tried on run 09's database; the make run stopped.
+- ``tile_11_estimates_by_rules.rst``: clock wires estimated by the extraction rules, and setup at the configuration inputs.
+- ``tile_12_wider_partition.rst``: the tile on the 131.76 um partition, and the slew misses on long spine nets.
+- ``tile_13_route_repair.rst``: repair on routed wires without its own slew aims.
+- ``tile_14_final.rst``: the final layout on the wider partition, with sign-off's timing, clock and electrical checks.
+
+Sign-off runs
+=============
+
+- ``signoff_part_01.rst``: the partition's first whole run from a clean checkout.
+- ``signoff_part_02.rst``: the partition at 49.6%, with its figures recorded in ``signoff.csv``.
+- ``signoff_tile_01.rst``: the tile's first whole run from a clean checkout, stopped before DRC ended.
+- ``signoff_tile_01a_gatesim.rst``: the cause of that run's gate-level failure.
+- ``signoff_tile_01b_constraints.rst``: shift-mode hold, the shift crossing entry and the partitions' scan inputs.
+- ``own_checks_first_layouts.rst``, ``own_checks_real_layouts.rst`` and ``own_checks_bad_inputs.rst``: the
+  project's own checks on the layouts and on bad inputs.
