@@ -1,20 +1,10 @@
 #!/usr/bin/env python3
 import sys
 
-POLY = 0x42F0E1EBA9EA3693
-TUPLE_BITS = 104
+from crc64 import TUPLE_BITS, crc64
+
 INDEX_BITS = 10
 TAG_BITS = 37
-
-
-def crc64(tuple_value):
-    register = 0
-    for bit in range(TUPLE_BITS - 1, -1, -1):
-        feedback = ((register >> 63) ^ (tuple_value >> bit)) & 1
-        register = (register << 1) & (2**64 - 1)
-        if feedback:
-            register ^= POLY
-    return register
 
 
 # The CRC starts at zero, so it is linear: crc(a ^ b) = crc(a) ^ crc(b). A tuple
