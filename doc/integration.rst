@@ -3,9 +3,9 @@ Clarion-RTR integration notes
 
 Clarion-RTR is one hardened tile, ``rtr_tile``, which contains four placements
 of the hardened partition ``rtr_part``. It is delivered in two revisions with
-the same RTL and netlist. The base revision is 593.1 x 155.0 um and goes to
+the same RTL and netlist. The base revision is 619.1 x 155.0 um and goes to
 the stepping already in floorplan. The shrunk revision is 11.88 um lower
-(593.1 x 143.1 um), gives that strip along its north edge to the
+(619.1 x 143.1 um), gives that strip along its north edge to the
 queue-manager tile, and goes to the next stepping. The tile is placed in R0
 and uses M1 to M7. The outline follows from the partition's size and may still
 move by a placement step if the partition grows.
