@@ -384,5 +384,6 @@ Sign-off runs
 - ``signoff_tile_01.rst``: the tile's first whole run from a clean checkout, stopped before DRC ended.
 - ``signoff_tile_01a_gatesim.rst``: the cause of that run's gate-level failure.
 - ``signoff_tile_01b_constraints.rst``: shift-mode hold, the shift crossing entry and the partitions' scan inputs.
+- ``signoff_03_make.rst``: ``make signoff`` from a clean checkout at 0f05201, both levels and the own checks.
 - ``own_checks_first_layouts.rst``, ``own_checks_real_layouts.rst`` and ``own_checks_bad_inputs.rst``: the
   project's own checks on the layouts and on bad inputs.
