@@ -5,7 +5,8 @@ The plan was reviewed by reviewers who had only the requirements and the plan.
 They worked concrete cases through it and reported the faults that they could
 show. Each finding below was checked against the plan and the kit, and the plan
 was then changed as the table states. Rows C1 to C4 are cases found afterwards
-by reading the plan, and were handled in the same way.
+by reading the plan, and C5 by the tile's first gate-level sign-off run. They
+were handled in the same way.
 
 Testbench runs are named by their ``+test=`` argument. Layout runs are named
 by what they check.
@@ -158,9 +159,8 @@ by what they check.
      - The top's static-drop check might leave out the current of the four
        partitions and read too low.
      - serious if confirmed
-     - Open. The sign-off command counts a hardened block at its own run's
-       power by default. The row stays open until the top's report shows the
-       partitions' load.
+     - Open. The sign-off command counts each partition at its own run's
+       power, and with that load the top reads 3.63% against its 1%.
      - top sign-off ir
    * - C4
      - Candidate rotation could land on invalid slots only, score none and
@@ -168,6 +168,15 @@ by what they check.
      - serious
      - Rotation looks only at valid slots.
      - ``candidates``
+   * - C5
+     - The clock-tree stage hung each master-table macro on the leaf net of
+       its nearest register, and that leaf stood behind a clock gate, so the
+       macro was clocked only while the gate was enabled and congestion reads
+       returned the idle-cycle word.
+     - serious
+     - The macros take a leaf of the free-running ``clk`` tree only, each with
+       a buffer of its own.
+     - gate-level simulation of the tile's final netlist in sign-off
 
 Status
 ------
@@ -184,9 +193,14 @@ and are estimates until sign-off:
   and the detailed route of run 06 closed with no marker. In the final layout
   of run 07, 365 signal nets cross the keep-out, all on M6 and M7 and none
   below M6.
-- R13. The first clean tree (tile run 06) held the port registers from -16.0
-  to +13.9 ps about their mean at the slow corner. In the final layout of tile
-  run 07 one register arrives 34.9 ps before the mean, 4.9 ps over the 30 ps,
-  so the row is not yet met. The sign-off clock check has not run yet.
-- C3. The top's static-drop report has not been made yet, so the row stays
-  open.
+- R13. In the tile of the clean ``make signoff`` at 0f05201, the flat run
+  holds the 4,110 port registers within 18.6 ps of their mean at SS and
+  21.2 ps at FF, and the sign-off clock check passes. Tile layout run 07 had
+  missed by 4.9 ps, and run 09 by 2 ps.
+- C3. The same run gives the top's static drop with the partitions' load:
+  3.63% on VDD and 2.86% on VSS, against 1%. The check draws each partition's
+  current into its straps along one row at its centre, and the drop with the
+  current spread over the partition's area is not yet measured, so the row
+  stays open.
+- C5. The same run passes gate-level simulation of the tile's final netlist
+  from every start, where the tile's sign-off 01 had failed it.
