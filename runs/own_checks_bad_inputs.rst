@@ -29,7 +29,9 @@ timing and the first run on both levels' sign-off layouts.
    * - flat timing (``make flat-timing``)
      - ``flat_bad_tile.v`` with four partitions, a 20 ps clock
        (``flat_bad.sdc``)
-     - fail: setup -99.0 ps, hold -16.0 ps
+     - fail: setup -99.0 ps, hold -16.0 ps (hold on a port path; since setup
+       and hold are judged between registers alone, the same case fails setup
+       at -99.0 ps and passes hold at +52.0 ps)
    * - flat timing, parasitics
      - the same tile with ``flat_bad.spef``, which holds the clock net alone
      - fail: 13 loaded drivers without parasitics, 1 net partly annotated
@@ -41,6 +43,11 @@ timing and the first run on both levels' sign-off layouts.
        partitions on the clock pin
      - fail at SS: port registers 140.1 ps from their mean, every partition
        140.1 ps from the top's mean; setup, hold and parasitics pass
+   * - flat timing, hold between registers
+     - the clock case with ``flat_hold.sdc``, which asks 1,000 ps at least
+       from ``in_reg`` to ``out_reg``
+     - fail: hold -654.4 ps from ``in_reg`` to ``out_reg``; setup and
+       parasitics pass
    * - pin revisions, no shrunk layout
      - the base layouts of both levels, with no shrunk revision built
      - fail: both shrunk DEFs reported missing

@@ -70,10 +70,23 @@ set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
 
 # SLACK
-set setup [worst_slack -max]
-set hold [worst_slack -min]
-check setup [expr {$setup >= 0}] [format "worst slack %.1f ps" $setup]
-check hold [expr {$hold >= 0}] [format "worst slack %.1f ps" $hold]
+# Setup and hold are judged between registers. The tile's constraints set the port budgets from the
+# mean clock arrival of every register they see, which here takes in the partitions' registers too,
+# so port paths are timed from another reference than at the tile and are left to its sign-off.
+proc register_slack {delay} {
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+    set from [get_full_name [get_property $path startpoint]]
+    set to [get_full_name [get_property $path endpoint]]
+    if {[string first / $from] >= 0 && [string first / $to] >= 0} {
+      return [list [get_property $path slack] $from $to]
+    }
+  }
+  return [list -1e9 none none]
+}
+lassign [register_slack max] setup setup_from setup_to
+lassign [register_slack min] hold hold_from hold_to
+check setup [expr {$setup >= 0}] [format "worst slack %.1f ps, %s to %s" $setup $setup_from $setup_to]
+check hold [expr {$hold >= 0}] [format "worst slack %.1f ps, %s to %s" $hold $hold_from $hold_to]
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
