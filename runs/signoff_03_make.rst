@@ -113,3 +113,15 @@ at FF is on input paths, which the flat run times against the mean arrival of
 every register, the partitions' included, so their budget starts earlier than
 in the tile's sign-off (+2.9 ps there). The pin comparison fails because the
 shrunk revision is not built.
+
+After this run the flat check was changed to judge setup and hold between
+registers only and to leave port paths to the tile's sign-off (31cae33). Run
+again by hand on this run's layouts and parasitics, it gives:
+
+.. code-block:: text
+
+   PASS  setup/func/SS: worst slack 118.7 ps, u_congestion.average_old[0]$_DFF_P_/QN to u_congestion.write_word[14]$_DFF_P_/D
+   PASS  hold/func/SS: worst slack 21.8 ps
+   PASS  hold/func/FF: worst slack 3.0 ps, u_qd_copy3.depth_out[132]$_DFF_P_/QN to u_time_base.time_now[5]$_DFFE_PP_/SI
+   PASS  hold/shift/FF: worst slack 3.0 ps
+   FLAT TIMING FAIL func SS: 4        (the four partition clock arrivals above)
