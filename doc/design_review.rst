@@ -160,7 +160,8 @@ by what they check.
        partitions and read too low.
      - serious if confirmed
      - Open. The sign-off command counts each partition at its own run's
-       power, and with that load the top reads 3.63% against its 1%.
+       power, and with that load drawn at one row the top reads 3.63%
+       against its 1%; spread over the partition, 0.66%.
      - top sign-off ir
    * - C4
      - Candidate rotation could land on invalid slots only, score none and
@@ -199,8 +200,9 @@ and are estimates until sign-off:
   missed by 4.9 ps, and run 09 by 2 ps.
 - C3. The same run gives the top's static drop with the partitions' load:
   3.63% on VDD and 2.86% on VSS, against 1%. The check draws each partition's
-  current into its straps along one row at its centre, and the drop with the
-  current spread over the partition's area is not yet measured, so the row
-  stays open.
+  current into its straps along one row at its centre. With that current
+  spread over the partition's 780 strap crossings, a run by hand of the same
+  analysis reads 0.66% and 0.68%. The row stays open until a committed check
+  measures the spread load.
 - C5. The same run passes gate-level simulation of the tile's final netlist
   from every start, where the tile's sign-off 01 had failed it.

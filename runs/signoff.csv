@@ -13,3 +13,17 @@ rtr_part,setup_slack_ns,0.086223
 rtr_part,synth_cells,12836
 rtr_part,timed_endpoints,16804
 rtr_part,wire_length_um,177947
+rtr_tile,bench_decisions_per_port_cycle,1
+rtr_tile,bench_latency_cycles,9
+rtr_tile,cell_area_um2,4140.85
+rtr_tile,core_area_um2,95139.7
+rtr_tile,die_area_um2,95941.3
+rtr_tile,excepted_endpoints,112
+rtr_tile,exceptions,12
+rtr_tile,hold_slack_ns,0.002931
+rtr_tile,max_delays_ns,1
+rtr_tile,period_ns,1
+rtr_tile,power_mw,432.672
+rtr_tile,setup_slack_ns,0.02936
+rtr_tile,synth_cells,16521
+rtr_tile,wire_length_um,645591

@@ -80,11 +80,40 @@ The static drop of the tile is the first reading with the partitions' load
 (design review row C3). The current file of the check shows where it comes
 from: the partition's 103.8 mW enters its 30 VDD straps along one row at the
 partition's centre, and about 5 mA of it runs up 0.9 um of each 0.12 um M5
-strap into the single M6 strap above that row. The partition draws the same
-current over its whole area and the 780 crossings of its straps with the
-tile's M6 straps. We tried to measure the drop with the load spread over those
-crossings, as stand-in loads in the analyzer, but the analyzer crashed on load
-cells without a Liberty view, so that figure is still missing.
+strap into the single M6 strap above that row (``ir/VDD.current.csv``, 148 mA
+in the 60 strap pieces at y = 89.64 um in ``u_part0``). The partition draws
+the same current over its whole area and the 780 crossings of its straps with
+the tile's M6 straps.
+
+To see what the tile's grid does with the load where the partition draws it,
+we ran the same analyzer by hand on the check's own database, with the check's
+resistances, feed points and instance powers, once more. The only change was
+the load of each partition: its 103.8 mW was set to zero and spread instead
+over small load cells, one at each of its 774 to 780 strap crossings. A first
+try with load cells added in the same session crashed the analyzer, which
+found no netlist cell for them; written to a database first and read back,
+they ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load of each partition
+     - VDD
+     - VSS
+     - Worst node
+   * - one row at its centre (the check)
+     - 3.63% (25.4 mV)
+     - 2.86% (20.0 mV)
+     - inside ``u_part2`` and ``u_part0``
+   * - spread over its strap crossings (by hand)
+     - 0.66% (4.6 mV)
+     - 0.68% (4.8 mV)
+     - ``clkbuf_3_0_0_clk`` in the channel between ``u_part0`` and ``u_part1``
+
+With the load spread, the worst node is a clock buffer of the tile's own,
+which read 4.9 mV in the check as well, so the tile's grid meets its 1%. The
+row stays open with a reason that starts with 'tool:', and no committed own
+check stands in for it yet.
 
 Own checks
 ----------
