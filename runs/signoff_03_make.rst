@@ -136,8 +136,11 @@ Own checks
 Flat setup passes in both modes (+69.1 ps at SS), and flat hold passes at SS.
 The partitions' registers arrive 35 to 49 ps before the top's mean at SS,
 against the 30 ps that the check allows, although the tile's tree was built
-against the partitions' latency from their views; the partition's tree changed
-in its layout run 15 and the difference has not been traced yet. The hold miss
+against the partitions' latency from their views. Taken by late arrivals
+alone (449.1 ps at the top, 395.4 to 409.8 ps in the partitions) or by early
+ones, the gap is the same or wider, so it is not an effect of taking the
+midway arrival; the top's tree reaches the partitions' clock pins earlier
+than their views ask. The cause has not been traced yet. The hold miss
 at FF is on input paths, which the flat run times against the mean arrival of
 every register, the partitions' included, so their budget starts earlier than
 in the tile's sign-off (+2.9 ps there). The pin comparison fails because the
