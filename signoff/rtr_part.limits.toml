@@ -24,3 +24,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 15250                       # base outline 131.76 x 114.48 um at 50% utilization, 1% for rounding

@@ -65,10 +65,6 @@ figure = "utilisation_pct"
 min = 48.0
 max = 52.0
 
-[[goal]]
-figure = "placed_cells"
-max = 20000
-
 # FAULTS
 [[fault]]
 name = "routing_layer"

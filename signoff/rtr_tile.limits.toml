@@ -74,3 +74,7 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 11
+
+[[goal]]
+figure = "die_area_um2"
+max = 96900                       # base outline 619.06 x 154.98 um, 1% for rounding

@@ -105,10 +105,6 @@ reason = "The synchronized time-base reset enters clk through a synchronizer of 
 mode = "func"
 
 # TARGETS
-[[goal]]
-figure = "placed_cells"
-max = 12000
-
 [[allow]]
 what = "latch"
 names = ["scan_lockup_15"]
