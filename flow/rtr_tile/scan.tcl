@@ -1,50 +1,80 @@
 # SCAN CHAINS
 # Tile chain k runs from scan_in[k] through a segment of the tile's own flops into
-# u_part(k/4).scan_in[k%4], and from that partition's scan_out[k%4] to scan_out[k]. Each flop
-# joins the chains of the partition above or nearest to it, and the four segments of a
-# partition are cut from its flops in serpentine order. The time-base flops open chain 15, behind
-# a lockup latch on their own clock.
+# u_part(k/4).scan_in[k%4], and from that partition's scan_out[k%4] to scan_out[k]. The
+# partition's chains are within a flop of each other, so the tile's flops are dealt out in 16
+# equal shares to make the whole chains equal. The shares are stripes taken from west to east, and
+# since the east column holds more flops than any partition's width of the spine, some stripes
+# feed the partition to their west. The time-base flops open chain 15, behind a lockup latch on
+# their own clock, and count towards its share.
 set block [ord::get_db_block]
 set partitions [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "rtr_part"} continue
   set inst
 }]]
 set time_base_clock [[$block findBTerm tbase_clk] getNet]
-
-set regions {}
-foreach part $partitions {
-  lappend regions [[$part getBBox] xMax]
-}
-lset regions end [[$block getBBox] xMax]
+set chains_per_part 4
+set chain_count [expr {[llength $partitions] * $chains_per_part}]
 
 set time_base_flops {}
-set members {}
+set flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {![string match SDF* $master]} continue
+  if {![string match SDFH* $master]} {
+    error "scan: $master [$inst getName] is not a rising-edge scan flop, and the chains count only those"
+  }
   lassign [$inst getLocation] x y
   if {[[$inst findITerm CLK] getNet] eq $time_base_clock} {
     lappend time_base_flops [list $x $y $inst]
-    continue
+  } else {
+    lappend flops [list $x $y $inst]
   }
-  set region 0
-  while {$x > [lindex $regions $region] + 5000} { incr region }
-  dict lappend members $region [list $x $y $inst]
 }
 
-# Serpentine order: bands of 10 um from south to north, east and west by turns.
-proc serpentine {flops} {
+# SEGMENT SIZES
+set total [expr {[llength $flops] + [llength $time_base_flops]}]
+set share [expr {$total / $chain_count}]
+set sizes {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend sizes [expr {$share + ($chain < $total % $chain_count)}]
+}
+if {[lindex $sizes end] < [llength $time_base_flops]} {
+  error "scan: [llength $time_base_flops] time-base flops exceed chain 15's share of [lindex $sizes end]"
+}
+lset sizes end [expr {[lindex $sizes end] - [llength $time_base_flops]}]
+
+# Serpentine order: bands of 10 um from north to south, east and west by turns, so that a segment
+# ends in the spine. The last band runs towards end_x, where the chain goes on.
+proc serpentine {flops end_x} {
   set band_height 10000
-  set ordered {}
   set bands [dict create]
   foreach flop $flops {
     dict lappend bands [expr {[lindex $flop 1] / $band_height}] $flop
   }
-  foreach band [lsort -integer [dict keys $bands]] {
+  set order [lsort -integer -decreasing [dict keys $bands]]
+  set last [dict get $bands [lindex $order end]]
+  set last_x [expr {[tcl::mathop::+ {*}[lmap flop $last { lindex $flop 0 }]] / [llength $last]}]
+  set westward [expr {($end_x < $last_x) == ([llength $order] % 2)}]
+  set ordered {}
+  foreach band $order {
     set sorted [lsort -integer -index 0 [dict get $bands $band]]
-    if {$band % 2} { set sorted [lreverse $sorted] }
+    if {$westward} { set sorted [lreverse $sorted] }
+    set westward [expr {!$westward}]
     lappend ordered {*}[lmap flop $sorted { lindex $flop 2 }]
   }
   return $ordered
+}
+
+# A synchronizer's first stage must not end a segment, where its scan output would leave for a
+# partition pin or the lockup latch, because the crossing check fails on that. Every synchronizer
+# is the wrapper rtr_sync, whose first register is stage1.
+proc end_clear {order} {
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match *sync*.stage1* [[lindex $order $index] getName]]} {
+      return [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+    }
+  }
+  error "scan: a segment holds only synchronizer first stages"
 }
 
 proc output_net {iterm name} {
@@ -56,48 +86,47 @@ proc output_net {iterm name} {
   return $net
 }
 
-set chains_per_part 4
-foreach part $partitions region {0 1 2 3} {
-  set flops [serpentine [dict get $members $region]]
-  set length [expr {int(ceil([llength $flops] / double($chains_per_part)))}]
+# Joins a segment's flops in order, from the net that feeds it to the pin that it feeds, and
+# returns the net that leaves it.
+proc link_segment {segment feed end_iterm chain} {
+  set previous $feed
+  foreach flop $segment {
+    set scan_in [$flop findITerm SI]
+    if {[$scan_in getNet] ne "NULL"} { $scan_in disconnect }
+    $scan_in connect $previous
+    set previous [output_net [$flop findITerm QN] scan_link_${chain}_[$flop getName]]
+  }
+  $end_iterm disconnect
+  $end_iterm connect $previous
+  return $previous
+}
+
+# STITCH
+set flops [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
+set start 0
+foreach part $partitions {
   for {set i 0} {$i < $chains_per_part} {incr i} {
-    set chain [expr {$region * $chains_per_part + $i}]
-    set segment [lrange $flops [expr {$i * $length}] [expr {($i + 1) * $length - 1}]]
+    set chain [expr {[lsearch $partitions $part] * $chains_per_part + $i}]
+    set members [lrange $flops $start [expr {$start + [lindex $sizes $chain] - 1}]]
+    incr start [llength $members]
+    set part_in [$part findITerm "scan_in\[$i\]"]
+    set segment [end_clear [serpentine $members [[$part_in getBBox] xMin]]]
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
 
-    if {$chain == 15 && [llength $time_base_flops]} {
-      set time_base_order [serpentine $time_base_flops]
-      foreach flop $time_base_order {
-        [$flop findITerm SI] connect $previous
-        set previous [output_net [$flop findITerm QN] scan_link_${chain}_[$flop getName]]
-      }
+    set head 0
+    if {$chain == $chain_count - 1 && [llength $time_base_flops]} {
+      set first_x [lindex [[lindex $segment 0] getLocation] 0]
+      set time_base_order [end_clear [serpentine $time_base_flops $first_x]]
       set lockup [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] scan_lockup_$chain]
       $lockup setLocation {*}[[lindex $time_base_order end] getLocation]
       $lockup setPlacementStatus PLACED
       [$lockup findITerm CLK] connect $time_base_clock
-      [$lockup findITerm D] connect $previous
+      link_segment $time_base_order $previous [$lockup findITerm D] $chain
       set previous [output_net [$lockup findITerm Q] scan_link_${chain}_lockup]
+      set head [llength $time_base_order]
     }
 
-    # A chain must not end on a synchronizer's first stage, whose output feeds one flop alone.
-    set last_net [[[lindex $segment end] findITerm QN] getNet]
-    set loads {}
-    if {$last_net ne "NULL"} {
-      set loads [lmap iterm [$last_net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
-    }
-    if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D" && [llength $segment] > 1} {
-      set last [lindex $segment end]
-      set segment [linsert [lrange $segment 0 end-1] end-1 $last]
-    }
-
-    foreach flop $segment {
-      [$flop findITerm SI] connect $previous
-      set previous [output_net [$flop findITerm QN] scan_link_${chain}_[$flop getName]]
-    }
-
-    set part_in [$part findITerm "scan_in\[$i\]"]
-    $part_in disconnect
-    $part_in connect $previous
+    link_segment $segment $previous $part_in $chain
 
     set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set part_out [$part findITerm "scan_out\[$i\]"]
@@ -112,6 +141,9 @@ foreach part $partitions region {0 1 2 3} {
       $part_out disconnect
       $part_out connect $port_net
     }
-    puts "scan chain $chain: [llength $segment] tile flops into [$part getName]"
+    set xs [lmap flop $members { lindex $flop 0 }]
+    puts [format "scan chain %d: %d tile flops (%d on tbase_clk), x %.1f to %.1f um, into %s" $chain \
+      [expr {$head + [llength $segment]}] $head [expr {[lindex $xs 0] / 1000.0}] [expr {[lindex $xs end] / 1000.0}] \
+      [$part getName]]
   }
 }
