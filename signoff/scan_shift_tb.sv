@@ -9,6 +9,7 @@ module scan_shift_tb;
   wire  [CHAINS-1:0] scan_out;
   logic [CHAINS-1:0] sent [CYCLES];
   logic [CHAINS-1:0] seen [CYCLES];
+  int                lengths [CHAINS];
 
   // Every clock is the shift clock, and the functional inputs are left open.
   `TOP dut (
@@ -29,6 +30,7 @@ module scan_shift_tb;
     int rising;
     int total;
     int failures;
+    int longest;
     if (!$value$plusargs("rising=%d", rising))
       $fatal(1, "no +rising= count of rising-edge scan flops");
 
@@ -70,11 +72,25 @@ module scan_shift_tb;
                invert ? "inverting" : "not inverting", mismatches, CYCLES - length);
       if (mismatches != 0)
         failures++;
+      lengths[chain] = length;
       total += length;
     end
     $display("chains hold %0d rising-edge flops in all, the netlist has %0d", total, rising);
     if (total != rising)
       failures++;
+
+    // BALANCE
+    // The longest chain sets the shift time, so every chain stays within a tenth of the mean.
+    longest = 0;
+    for (int chain = 0; chain < CHAINS; chain++)
+      if (lengths[chain] > longest)
+        longest = lengths[chain];
+    $display("chains shift in %0d cycles, the longest, against a mean of %0.1f", longest, real'(total) / CHAINS);
+    for (int chain = 0; chain < CHAINS; chain++)
+      if (10 * CHAINS * lengths[chain] > 11 * total || 10 * CHAINS * lengths[chain] < 9 * total) begin
+        $display("chain %0d: %0d cycles, more than a tenth off the mean", chain, lengths[chain]);
+        failures++;
+      end
     if (failures == 0)
       $display("SCAN SHIFT PASS");
     else
