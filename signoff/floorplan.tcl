@@ -317,6 +317,9 @@ proc next_stage {net out_name} {
           return [list block $iterm]
         }
         if {[regexp {^(BUF|INV|HB|DLL|DHL)} [$master getName]]} {
+          if {[regexp {^(DLL|DHL)} [$master getName]]} {
+            set ::through_latch 1
+          }
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next [$output getNet]
@@ -333,8 +336,16 @@ proc next_stage {net out_name} {
 proc trace_chain {in_bterm out_name} {
   set net [$in_bterm getNet]
   set flops {}
+  set last_output NULL
   while {$net ne "NULL"} {
+    set ::through_latch 0
     lassign [next_stage $net $out_name] kind object
+    # A synchronizer's first stage must not hand its scan output to a port, a partition or a latch.
+    set last [lindex $flops end]
+    if {$last ne "" && $net eq $last_output && ($kind in {port block} || $::through_latch)
+        && [string match *sync*.stage1* [$last getName]]} {
+      lappend ::synchronizer_ends [$last getName]
+    }
     if {$kind eq "port"} {
       return $flops
     }
@@ -352,6 +363,7 @@ proc trace_chain {in_bterm out_name} {
           set net [$output getNet]
         }
       }
+      set last_output $net
     } else {
       # A partition's chain k runs from its scan_in[k] to its scan_out[k].
       set inst [$object getInst]
@@ -377,6 +389,7 @@ foreach inst $all_flops {
 check scan/flops [expr {[llength $plain] == 0}] "[llength $plain] of [llength $all_flops] flops without scan [lrange $plain 0 4]"
 
 set wanted_chains [expr {$level eq "rtr_part" ? 4 : 16}]
+set synchronizer_ends {}
 set lengths {}
 set chained 0
 set broken {}
@@ -397,6 +410,8 @@ for {set chain 0} {$chain < $wanted_chains} {incr chain} {
 }
 check scan/chains [expr {[llength $broken] == 0}] "$wanted_chains chains wanted, lengths $lengths; broken: $broken"
 check scan/coverage [expr {$chained == [llength $all_flops]}] "$chained of [llength $all_flops] flops on the chains"
+check scan/ends [expr {[llength $synchronizer_ends] == 0}] \
+  "[llength $synchronizer_ends] segments end on a synchronizer's first stage $synchronizer_ends"
 if {$level eq "rtr_part" && [llength $lengths] > 0} {
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
   check scan/balance [expr {$spread <= 0.1 * [tcl::mathfunc::max {*}$lengths]}] "lengths differ by $spread flops, at most a tenth"
