@@ -62,8 +62,22 @@ pin-revisions:
 	python3 signoff/pin_revisions.py build/rtr_part/6_final.def $(SHRUNK_PART_DEF) \
 	  build/rtr_tile/6_final.def $(SHRUNK_TILE_DEF)
 
+# STATIC DROP WITH THE PARTITIONS' LOAD
+# Sign-off draws each partition's power into its straps along one row. This check spreads it over the
+# crossings of the partition's M5 supply pins with the tile's M6 straps, and adds the partition's own drop.
+IR_TILE_DEF     ?= build/rtr_tile/6_final.def
+IR_PART_LEF     ?= build/rtr_part/views/rtr_part.lef
+IR_TILE_SIGNOFF ?= build/signoff/rtr_tile
+IR_PART_SIGNOFF ?= build/signoff/rtr_part
+
+.PHONY: ir-partitions
+ir-partitions:
+	PLATFORM_DIR=$(PLATFORM_DIR) TILE_DEF=$(IR_TILE_DEF) PART_LEF=$(IR_PART_LEF) TILE_SIGNOFF=$(IR_TILE_SIGNOFF) \
+	  PART_SIGNOFF=$(IR_PART_SIGNOFF) IR_OUT=$(OWN_CHECKS)/ir-partitions THREADS=$(THREADS) \
+	  python3 signoff/ir_partitions.py
+
 # Every check runs, and the target fails if any of them did.
-OWN_CHECK_TARGETS = floorplan-final flat-timing scan-shift four-state slvt-share pin-revisions
+OWN_CHECK_TARGETS = floorplan-final flat-timing scan-shift four-state slvt-share pin-revisions ir-partitions
 
 .PHONY: signoff-checks
 signoff-checks:
