@@ -24,7 +24,7 @@ foreach macro {fakeregfile_128x64 fakeram_256x64 fakeram7_256x32} {
   read_lef $platform/lef/$macro.lef
 }
 if {$level eq "rtr_tile"} {
-  read_lef build/rtr_part/views/rtr_part.lef
+  read_lef $::env(PART_LEF)
 }
 read_def $::env(DEF)
 
@@ -51,7 +51,9 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set shrink_rows [setting SHRINK_ROWS]
 set shrink_um [expr {[string is integer -strict $shrink_rows] ? [um [expr {$shrink_rows * $row_height}]] : 0.0}]
 check shrink/setting [expr {abs($shrink_um - 12.0) <= 0.3}] "SHRINK_ROWS $shrink_rows is $shrink_um um, target 12 um within 0.3"
-set shrunk_top [expr {[$core yMax] - $shrink_um * $dbu}]
+# A shrunk layout has lost the strip already, so its own north edge is the limit.
+set shrunk [expr {$::env(REVISION) eq "shrunk"}]
+set shrunk_top [expr {[$core yMax] - ($shrunk ? 0.0 : $shrink_um * $dbu)}]
 
 set macros {}
 set cell_area 0.0
@@ -71,8 +73,9 @@ if {$level eq "rtr_part"} {
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set utilization [expr {100.0 * $cell_area / $core_area}]
   set points $::env(UTILIZATION_POINTS)
-  check utilization [expr {abs($utilization - 50.0) <= $points}] \
-    [format "%.1f%% of %.0f um2, target 50%% within %s points" $utilization $core_area $points]
+  set target $::env(UTILIZATION_TARGET)
+  check utilization [expr {abs($utilization - $target) <= $points}] \
+    [format "%.1f%% of %.0f um2, target %s%% within %s points" $utilization $core_area $target $points]
 }
 
 # PINS

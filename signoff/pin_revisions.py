@@ -23,7 +23,8 @@ def read(path):
         places = tuple(re.findall(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", statement))
         if not places:
             raise SystemExit(f"{path}: pin {name} is not placed")
-        pins[name] = (shapes, places)
+        net = re.search(r"\+\s*NET\s+(\S+)", statement)
+        pins[name] = (shapes, places, net.group(1) if net else None)
     return die, pins
 
 
@@ -52,7 +53,7 @@ for base_path, shrunk_path in zip(sys.argv[1::2], sys.argv[2::2]):
     reordered = [b for (_, b), (_, s) in zip(base_north, shrunk_north) if b != s]
     if len(base_north) != len(shrunk_north):
         reordered.append(f"{len(base_north)} north pins against {len(shrunk_north)}")
-    for label, items in (("south, east and west pins moved", moved), ("pins added", added), ("north pins out of order", reordered)):
+    for label, items in (("south, east and west pins moved or changed", moved), ("pins added", added), ("north pins out of order", reordered)):
         print(f"{'PASS' if not items else 'FAIL'}  {shrunk_path}: {len(items)} {label} {items[:8]}")
         failures += bool(items)
 print("PIN REVISIONS PASS" if failures == 0 else f"PIN REVISIONS FAIL: {failures}")

@@ -11,20 +11,27 @@ signoff-tile: layout-part final-tile
 
 # OWN CHECKS
 OWN_CHECKS      = build/signoff_checks
+BASE_PART_DEF   ?= build/rtr_part/6_final.def
+BASE_TILE_DEF   ?= build/rtr_tile/6_final.def
 SHRUNK_PART_DEF ?= build/rtr_part_shrink/6_final.def
 SHRUNK_TILE_DEF ?= build/rtr_tile_shrink/6_final.def
 
 # FLOORPLAN AND SCAN TARGETS
 # A placed partition may lie 5 points off the utilization target, since the tree and repair buffers come later.
-# The final layout gets the 2 points of the partition's sign-off goal.
+# The final layout gets the 2 points of the partition's sign-off goal. The shrunk revision takes the base's
+# settings, a target of 56% and the shrunk partition's abstract, and has no north strip left to keep clear.
 LEVEL              ?= rtr_part
 DEF                ?= build/$(LEVEL)/3_place.def
 SETTINGS           ?= flow/$(LEVEL)/config.mk
 UTILIZATION_POINTS ?= 5
+REVISION           ?= base
+UTILIZATION_TARGET ?= $(if $(filter shrunk,$(REVISION)),56,50)
+PART_LEF           ?= $(if $(filter shrunk,$(REVISION)),build/rtr_part_shrink,build/rtr_part)/views/rtr_part.lef
 
 .PHONY: floorplan-check
 floorplan-check:
 	LEVEL=$(LEVEL) DEF=$(DEF) SETTINGS=$(SETTINGS) UTILIZATION_POINTS=$(UTILIZATION_POINTS) \
+	  REVISION=$(REVISION) UTILIZATION_TARGET=$(UTILIZATION_TARGET) PART_LEF=$(PART_LEF) \
 	  openroad -exit -no_init signoff/floorplan.tcl
 
 .PHONY: floorplan-final
@@ -32,6 +39,13 @@ floorplan-final:
 	@failed=0; for level in rtr_part rtr_tile; do \
 	  $(MAKE) --no-print-directory floorplan-check LEVEL=$$level DEF=build/$$level/6_final.def UTILIZATION_POINTS=2 \
 	    || failed=1; \
+	done; exit $$failed
+
+.PHONY: floorplan-shrink
+floorplan-shrink:
+	@failed=0; for level in rtr_part rtr_tile; do \
+	  $(MAKE) --no-print-directory floorplan-check LEVEL=$$level DEF=build/$${level}_shrink/6_final.def \
+	    REVISION=shrunk UTILIZATION_POINTS=2 || failed=1; \
 	done; exit $$failed
 
 # FLAT TIMING
@@ -59,8 +73,7 @@ slvt-share:
 	python3 signoff/slvt_share.py build/rtr_part/6_final.def build/rtr_tile/6_final.def
 
 pin-revisions:
-	python3 signoff/pin_revisions.py build/rtr_part/6_final.def $(SHRUNK_PART_DEF) \
-	  build/rtr_tile/6_final.def $(SHRUNK_TILE_DEF)
+	python3 signoff/pin_revisions.py $(BASE_PART_DEF) $(SHRUNK_PART_DEF) $(BASE_TILE_DEF) $(SHRUNK_TILE_DEF)
 
 # STATIC DROP WITH THE PARTITIONS' LOAD
 # Sign-off draws each partition's power into its straps along one row. This check spreads it over the
@@ -77,7 +90,7 @@ ir-partitions:
 	  python3 signoff/ir_partitions.py
 
 # Every check runs, and the target fails if any of them did.
-OWN_CHECK_TARGETS = floorplan-final flat-timing scan-shift four-state slvt-share pin-revisions ir-partitions
+OWN_CHECK_TARGETS = floorplan-final floorplan-shrink flat-timing scan-shift four-state slvt-share pin-revisions ir-partitions
 
 .PHONY: signoff-checks
 signoff-checks:
