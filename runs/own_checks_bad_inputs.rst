@@ -3,8 +3,11 @@ Own checks on bad inputs
 
 Before any layout existed we ran each of our own checks once on a small input
 made to miss its target, to see it fail. The inputs are in ``tests/cases``.
-The last three rows came later, with the parasitics and clock targets of flat
-timing and the first run on both levels' sign-off layouts.
+The three rows before the last came later, with the parasitics and clock
+targets of flat timing and the first run on both levels' sign-off layouts. The
+last row, the static drop with the partitions' load, came with its check on
+the tile of the clean ``make signoff`` at 0f05201, and its other cases are in
+"Static drop with the partitions' load".
 
 .. list-table::
    :header-rows: 1
@@ -51,6 +54,11 @@ timing and the first run on both levels' sign-off layouts.
    * - pin revisions, no shrunk layout
      - the base layouts of both levels, with no shrunk revision built
      - fail: both shrunk DEFs reported missing
+   * - static drop with the partitions' load (``make ir-partitions``)
+     - a copy of the tile's final DEF from ``gen_ir_thin_straps.tcl``, with
+       one M6 strap of 27 per net left over ``u_part0``
+     - fail: tile 3.51% on VDD and 3.96% on VSS (at most 1%), ``u_part0``
+       4.16% and 4.61% with its own drop (at most 3%)
 
 Lines from the scan run::
 
