@@ -30,7 +30,7 @@ PART_LEF           ?= $(if $(filter shrunk,$(REVISION)),build/rtr_part_shrink,bu
 
 .PHONY: floorplan-check
 floorplan-check:
-	LEVEL=$(LEVEL) DEF=$(DEF) SETTINGS=$(SETTINGS) UTILIZATION_POINTS=$(UTILIZATION_POINTS) \
+	FLOW_HOME=$(FLOW_HOME) LEVEL=$(LEVEL) DEF=$(DEF) SETTINGS=$(SETTINGS) UTILIZATION_POINTS=$(UTILIZATION_POINTS) \
 	  REVISION=$(REVISION) UTILIZATION_TARGET=$(UTILIZATION_TARGET) PART_LEF=$(PART_LEF) \
 	  openroad -exit -no_init signoff/floorplan.tcl
 
