@@ -33,7 +33,7 @@ place-tile: floorplan-tile ## tile placement, queue-depth copies under their pin
 .PHONY: cts-tile
 cts-tile: place-tile ## tile clock tree balanced against the partitions' latency, timing and hold repair
 	$(call stage,$(TILE_DIR)/4_cts.odb,\
-	    $(TILE_DIR)/3_place.odb $(TILE_SETUP) $(TILE_SCRIPTS)/cts.tcl,\
+	    $(TILE_DIR)/3_place.odb $(TILE_SETUP) $(TILE_SCRIPTS)/cts.tcl $(PART_VIEW_DIR)/$(PART)_ss.clock,\
 	    $(PNR_VERSION),\
 	    $(call tile_stage,4_cts,cts))
 

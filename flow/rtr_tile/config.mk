@@ -49,6 +49,11 @@ CTS_CLUSTER_DIAMETER = 40
 # Slew limit at register clock pins, in ps at the slow corner; the tree aims below it.
 CTS_MAX_SLEW = 50
 
+# Delay in front of each partition's clock pin: about 25 ps a buffer at SS, six at most.
+PART_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+PART_CLOCK_STEP = 25
+PART_CLOCK_BUFFERS = 6
+
 # TIMING REPAIR
 # Setup slack kept in hand, in ps. The flow times both corners in one session, so the register
 # that stands for the mean clock arrival is not the one of a session per corner, and it read

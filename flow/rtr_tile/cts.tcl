@@ -81,12 +81,43 @@ foreach memory $memories {
 }
 global_connect
 
-# TIMING REPAIR
-# Port budgets count from the mean arrival of the built tree, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# PARTITION CLOCK BALANCE
+# The tree builder reaches each partition's clock pin early enough for the partition's latest register,
+# from its view, which leaves the mean of its registers about 40 ps ahead of the top's port registers
+# at SS. Clock buffers go in front of each partition's pin until the partition's mean register arrival,
+# its pin arrival plus the mean insertion written beside its view, meets the port registers' mean.
+# Late arrivals carry the constraints' 5% derate, which is taken out to compare with the view. The
+# routed partitions came out 4 to 20 ps later against the top than these placement estimates, so a
+# buffer goes in only while the shortfall is more than a whole buffer's delay.
+set insertion [open $::env(PART_VIEWS)/rtr_part_ss.clock]
+regexp -line {^mean_insertion_ps (\S+)} [read $insertion] -> part_insertion
+close $insertion
+set late_derate 1.05
+set target [expr {[report_port_registers] / $late_derate}]
+foreach part [lsort [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rtr_part"} continue
+  $inst getName
+}]] {
+  for {set count 0} {$count <= $::env(PART_CLOCK_BUFFERS)} {incr count} {
+    set pin [get_pins $part/clk]
+    set mean [expr {[get_property $pin arrival_max_rise] / $late_derate + $part_insertion}]
+    set short [expr {$target - $mean}]
+    puts [format "%s: mean register arrival %.1f ps, %.1f ps before the port registers, %d buffers" \
+      $part $mean $short $count]
+    if {$short < $::env(PART_CLOCK_STEP) || $count == $::env(PART_CLOCK_BUFFERS)} break
+    set name [string map {. _} $part]_clk_delay$count
+    insert_buffer -buffer_cell $::env(PART_CLOCK_BUFFER) -load_pins $pin -buffer_name $name -net_name ${name}_net
+    estimate_parasitics -placement
+  }
+}
+
+# TIMING REPAIR
+# Port budgets count from the mean arrival of the built tree.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_hold
 mend_port_buffers

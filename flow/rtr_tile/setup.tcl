@@ -76,6 +76,7 @@ proc report_port_registers {} {
   set late [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
   puts [format "port registers: %d, late arrival mean %.1f ps, from %+.1f to %+.1f ps about it" \
     [llength $arrivals] $mean $early $late]
+  return $mean
 }
 
 # Hold repair alone may use the kit's hold buffers, which are small cells: every input of the
