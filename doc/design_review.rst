@@ -159,10 +159,11 @@ by what they check.
      - The top's static-drop check might leave out the current of the four
        partitions and read too low.
      - serious if confirmed
-     - Open. The sign-off command counts each partition at its own run's
-       power, and with that load drawn at one row the top reads 3.63%
-       against its 1%; spread over the partition, 0.66%.
-     - top sign-off ir
+     - Confirmed for the sign-off command's load model, not for the grid. The
+       command draws each partition's power at one row and reads 3.63%
+       against the top's 1%. Our own check spreads it over the partition's
+       strap crossings and reads 0.66% and 0.68%.
+     - top sign-off ir, and ``make ir-partitions``
    * - C4
      - Candidate rotation could land on invalid slots only, score none and
        report no route while valid paths existed.
@@ -198,11 +199,17 @@ and are estimates until sign-off:
   holds the 4,110 port registers within 18.6 ps of their mean at SS and
   21.2 ps at FF, and the sign-off clock check passes. Tile layout run 07 had
   missed by 4.9 ps, and run 09 by 2 ps.
+  In tile run 16, where the partitions are balanced on their mean register
+  insertion, the flat run holds the port registers within 23.7 ps at SS and
+  20.2 ps at FF.
 - C3. The same run gives the top's static drop with the partitions' load:
   3.63% on VDD and 2.86% on VSS, against 1%. The check draws each partition's
-  current into its straps along one row at its centre. With that current
-  spread over the partition's 780 strap crossings, a run by hand of the same
-  analysis reads 0.66% and 0.68%. The row stays open until a committed check
-  measures the spread load.
+  current into its straps along one row at its centre. The own check
+  ``make ir-partitions`` spreads each partition's power over its 758 to 780
+  strap crossings and reads 0.66% and 0.68% on the same layout. It failed a
+  copy with one M6 strap left over a partition at 3.5% and 4.0%, in a run
+  made before two small changes to the script, which were not run on that
+  copy again (``runs/ir_partition_load.rst``). The sign-off row stays open as a fault of
+  the command's load model, with this check standing in.
 - C5. The same run passes gate-level simulation of the tile's final netlist
   from every start, where the tile's sign-off 01 had failed it.

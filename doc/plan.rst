@@ -406,14 +406,21 @@ Scan and clock gating
 - Full scan. Every flop is a scan flop, and the scan ports stand in the RTL of
   both levels.
 - A partition has four chains, and the tile has sixteen. Tile chain k runs
-  from ``scan_in[k]`` through a segment of the top's own flops near partition
-  k/4 into that partition's chain k mod 4, and from its ``scan_out`` to
-  ``scan_out[k]``.
+  from ``scan_in[k]`` through a segment of the top's own flops into partition
+  k/4's chain k mod 4, and from its ``scan_out`` to ``scan_out[k]``.
 - The chains are stitched by location after the first global placement, in
   serpentine order.
 - The time-base flops open chain 15, behind a lockup latch on their own clock.
-- The partition's chains hold 887 and 888 flops, and the tile's sixteen chains
-  are 1,099 to 1,709 flops long, 21,056 flops in all.
+- The partition's chains hold 892, 892, 892 and 891 flops. The tile's own
+  6,852 flops are dealt out in sixteen segments of 428 or 429, taken as
+  stripes from west to east. The chains into ``u_part2`` and ``u_part3`` take
+  stripes east of their partition, because the east column holds more flops
+  than a partition's width of the spine.
+- The tile's sixteen chains are 1,319 to 1,321 flops long, 21,120 in all, so a
+  load shifts in 1,321 cycles (13.2 us at 100 MHz). Before the segments were
+  balanced the chains were 1,104 to 1,700 flops long and a load took 1,700
+  cycles (tile run 15).
+- No segment ends on a synchronizer's first stage.
 - Flops are swapped for their scan twins after the floorplan, so synthesis
   keeps plain flops (``DFFHQNx1`` becomes ``SDFHx1``).
 - Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper

@@ -354,10 +354,31 @@ partition abstract and the master table's typical-only view, and is an estimate.
      - 144
      - 0
      - not kept
+   * - tile 15
+     - netlist at da602e8; wider partition
+     - scan chains balanced by location at the tile
+     - clock tree
+     - +25.6
+     - 0
+     - +3.8
+     - not run
+     - not run
+     - not kept
+   * - tile 16
+     - netlist at b0b56cb; wider partition
+     - clock buffers before each partition's pin, balanced on its mean register insertion
+     - GDS
+     - +29.0
+     - 0
+     - +4.6
+     - 88
+     - 0
+     - not kept
 
 Tile runs 01 to 04 stopped at global routing and their figures are those after repair on global routes; runs
-05 to 14 went on to the detailed route, and 07 to 14 to the GDS, with the figures of the final extraction.
-Runs 11 to 14 count overflow at the global route after repair, and their cell area was not kept.
+05 to 14 and 16 went on to the detailed route, and 07 to 14 and 16 to the GDS, with the figures of the final
+extraction. Runs 11 to 16 count overflow at the global route after repair, and their cell area was not kept.
+Run 15 stopped at the clock tree.
 
 Records of the tile:
 
@@ -375,6 +396,8 @@ Records of the tile:
 - ``tile_12_wider_partition.rst``: the tile on the 131.76 um partition, and the slew misses on long spine nets.
 - ``tile_13_route_repair.rst``: repair on routed wires without its own slew aims.
 - ``tile_14_final.rst``: the final layout on the wider partition, with sign-off's timing, clock and electrical checks.
+- ``tile_15_scan_balance.rst``: the tile's scan chains balanced, 1,700 to 1,321 shift cycles, and a reorder after placement that cost hold buffers.
+- ``tile_16_partition_clock.rst``: the partitions' clock arrival traced to the latest-register insertion of their views, and balanced on the mean.
 
 Sign-off runs
 =============
@@ -385,5 +408,8 @@ Sign-off runs
 - ``signoff_tile_01a_gatesim.rst``: the cause of that run's gate-level failure.
 - ``signoff_tile_01b_constraints.rst``: shift-mode hold, the shift crossing entry and the partitions' scan inputs.
 - ``signoff_03_make.rst``: ``make signoff`` from a clean checkout at 0f05201, both levels and the own checks.
+- ``ir_partition_load.rst``: the tile's static drop with each partition's load at its strap crossings (0.66% and 0.68%), and the check failing on a copy with one M6 strap left over a partition.
+- ``part_16_hold_by_cause.rst``: hold cells by cause at both levels, and repair without padding plus scan chains stitched by clock leaf, which halve the partition's count in trials that did not land.
+- ``shrink_01_partition.rst``: the shrunk partition in three layouts, and what the frozen check found.
 - ``own_checks_first_layouts.rst``, ``own_checks_real_layouts.rst`` and ``own_checks_bad_inputs.rst``: the
   project's own checks on the layouts and on bad inputs.
