@@ -408,6 +408,7 @@ Sign-off runs
 - ``signoff_tile_01a_gatesim.rst``: the cause of that run's gate-level failure.
 - ``signoff_tile_01b_constraints.rst``: shift-mode hold, the shift crossing entry and the partitions' scan inputs.
 - ``signoff_03_make.rst``: ``make signoff`` from a clean checkout at 0f05201, both levels and the own checks.
+- ``signoff_part_03.rst``: the partition's whole run at b0b56cb, SIGNOFF PASS once the placed-cell goal was removed.
 - ``ir_partition_load.rst``: the tile's static drop with each partition's load at its strap crossings (0.66% and 0.68%), and the check failing on a copy with one M6 strap left over a partition.
 - ``part_16_hold_by_cause.rst``: hold cells by cause at both levels, and repair without padding plus scan chains stitched by clock leaf, which halve the partition's count in trials that did not land.
 - ``shrink_01_partition.rst``: the shrunk partition in three layouts, and what the frozen check found.
