@@ -68,7 +68,7 @@ base's order after placement, which left 499 changes, all cones that repair had 
 WNS is setup at SS and hold at FF from the flow's final extraction. Overflow counts the congestion report's
 entries at the first global route.
 
-On the first layout, ``make eqcheck-shrink`` proved the shrunk final netlist equal to the base's final
+On the first layout, the equivalence target of the shrunk revision (in ``tools/``) proved the shrunk final netlist equal to the base's final
 netlist and both equal to the RTL (EQUIVALENT, exit 0, 10 to 12 s each). Not run on the third layout: the
 proofs, the floorplan check (run 1 passed it at 55.2%, and it failed the base at 49.6% against 56%), and
 the whole sign-off run. The shrunk tile was floorplanned once (619.06 x 143.10 um, 1,807 pins from the base,
