@@ -6,3 +6,6 @@ set_signoff_aim
 
 # Port buffers stay through every repair; under the sign-off aim they would be taken out again.
 set_opt_config -keep_port_buffers 1
+
+# Options of every hold repair.
+source [file dirname [info script]]/hold_options.tcl

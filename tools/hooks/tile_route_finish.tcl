@@ -4,5 +4,5 @@
 # its own in every round, each of which then lost setup and was undone (run 12), so it is left out.
 # Setup repair takes out no buffer, so that every input keeps its own.
 finish_route
-repair_routed_timing -hold_margin 2 -skip_design -repair_args -skip_buffer_removal \
+repair_routed_timing -hold_margin 2 -hold_args $::hold_repair_options -skip_design -repair_args -skip_buffer_removal \
   -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
