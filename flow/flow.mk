@@ -6,7 +6,8 @@ include flow/rtr_part/config.mk
 
 PART_LOGS    := $(PART_DIR)/logs
 PART_SCRIPTS := flow/rtr_part
-PART_SETUP   := $(PART_SCRIPTS)/setup.tcl flow/common/report.tcl tools/layout.mk tools/hooks/part_timing.tcl
+PART_SETUP   := $(PART_SCRIPTS)/setup.tcl flow/common/report.tcl tools/layout.mk tools/hooks/part_timing.tcl \
+                tools/hooks/hold_options.tcl
 
 LIBRARY_SETTINGS   = $(PNR_VERSION) $(ASAP7_USE_VT) $(CORNERS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
                      $(MIN_CLK_ROUTING_LAYER)
@@ -48,7 +49,7 @@ place-part: floorplan-part ## partition placement with stitched scan chains
 .PHONY: cts-part
 cts-part: place-part ## partition clock tree, timing and hold repair
 	$(call stage,$(PART_DIR)/4_cts.odb,\
-	    $(PART_DIR)/3_place.odb $(PART_SETUP) $(PART_SCRIPTS)/cts.tcl,\
+	    $(PART_DIR)/3_place.odb $(PART_SETUP) $(PART_SCRIPTS)/cts.tcl $(PART_SCRIPTS)/scan.tcl,\
 	    $(LIBRARY_SETTINGS) $(CTS_SETTINGS),\
 	    $(call part_stage,4_cts,cts))
 
@@ -106,6 +107,12 @@ views-part: final-part ## partition abstract, timing views at SS, TT and FF, net
 	$(call part_view,ss,$(PART_VIEW_SS))
 	$(call part_view,tt,$(PART_VIEW_TT))
 	$(call part_view,ff,$(PART_VIEW_FF))
+
+# HOLD CELLS BY CAUSE
+.PHONY: hold-cells-part
+hold-cells-part: ## hold cells of the partition's final layout by the class of endpoint that each serves
+	$(call part_stage,7_hold_cells,../common/hold_cells,HOLD_LEVEL=$(PART) HOLD_DB=$(CURDIR)/$(PART_DIR)/6_final.odb \
+	    HOLD_SPEF=$(CURDIR)/$(PART_DIR)/6_final.spef HOLD_REPORT=$(CURDIR)/$(PART_DIR)/reports/hold_cells.rpt)
 
 # PICTURE
 .PHONY: picture-part

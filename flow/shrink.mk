@@ -21,7 +21,7 @@ SHRUNK_PART_SETUP = $(PART_SETUP) flow/common/revision.tcl $(SHRUNK_PART_DIR)/ba
 
 # Repair keeps the base's logic, which the frozen netlist asks for, and only sizes, buffers and clones.
 SHRUNK_TIMING_HOOK = tools/hooks/shrink_timing.tcl
-SHRUNK_TILE_SETUP = $(TILE_SCRIPTS)/setup.tcl $(TILE_SCRIPTS)/config.mk $(TILE_SDC) \
+SHRUNK_TILE_SETUP = $(TILE_SCRIPTS)/setup.tcl $(TILE_SCRIPTS)/config.mk $(TILE_SDC) tools/hooks/hold_options.tcl \
                      $(SHRUNK_VIEW_DIR)/$(PART).lef $(SHRUNK_VIEW_DIR)/$(PART)_ss.lib $(SHRUNK_VIEW_DIR)/$(PART)_ff.lib
 
 # $(call shrunk_part_stage,LOG,SCRIPT[,SETTINGS]) runs a partition script as flow/flow.mk does, in the
@@ -74,7 +74,7 @@ place-part-shrink: floorplan-part-shrink ## shrunk partition placement
 
 cts-part-shrink: place-part-shrink ## shrunk partition clock tree
 	$(call stage,$(SHRUNK_PART_DIR)/4_cts.odb,\
-	    $(SHRUNK_PART_DIR)/3_place.odb $(SHRUNK_PART_SETUP) $(PART_SCRIPTS)/cts.tcl,\
+	    $(SHRUNK_PART_DIR)/3_place.odb $(SHRUNK_PART_SETUP) $(PART_SCRIPTS)/cts.tcl $(PART_SCRIPTS)/scan.tcl,\
 	    $(LIBRARY_SETTINGS) $(CTS_SETTINGS),\
 	    $(call shrunk_part_stage,4_cts,$(PART_SCRIPTS)/cts.tcl))
 

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/rtr_part/setup.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/rtr_part/scan.tcl
 read_db $results/3_place.odb
 load_constraints
 set block [ord::get_db_block]
@@ -178,6 +179,13 @@ dict for {macro pins} $sram_clock_pins {
   $buffer setPlacementStatus PLACED
   puts "cts: $macro clock from [$parent getName], beside [$leaf getName] of [[$best getInst] getName]"
 }
+
+# SCAN CHAINS BY LEAF
+# Chains are stitched again now that each flop has its leaf, so that scan hops seldom cross between
+# leaves (scan.tcl). The shrunk revision keeps the base's scan order, which its placement restores.
+if {![info exists ::env(BASE_TABLE)]} {
+  restitch_scan_chains_by_leaf $block 4
+}
 detailed_placement
 
 # TIMING REPAIR
@@ -190,7 +198,7 @@ report_stage 4_1_cts
 write_db $results/4_1_cts.odb
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::hold_repair_options
 detailed_placement
 check_placement -verbose
 

@@ -16,7 +16,7 @@ report_stage 5_1_grt
 # TIMING REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::hold_repair_options
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
