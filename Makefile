@@ -68,15 +68,18 @@ PART_VIEW_FF   := $(PART_VIEW_DIR)/$(PART)_ff.lib
 # STAGES BY CONTENT
 # $(call stage,OUTPUT,INPUTS,SETTINGS,COMMANDS) runs COMMANDS unless OUTPUT exists and OUTPUT.inputs holds the
 # same sums of INPUTS and the same SETTINGS, so a stage is redone when the content of its inputs changes, not
-# their dates. The sums are written only once COMMANDS succeed.
+# their dates. The sums are written only once COMMANDS succeed. Each make process keeps its sums in a file of its
+# own, since the sign-off target checks the partition's stages from two processes at once.
 define stage
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2) && echo 'settings: $(strip $(3))'; } > $(1).inputs.new
-	@if [ -f $(1) ] && cmp -s $(1).inputs.new $(1).inputs; then \
+	@sums=$(1).inputs.$$$$; \
+	{ sha256sum $(2) && echo 'settings: $(strip $(3))'; } > $$sums || { rm -f $$sums; exit 1; }; \
+	if [ -f $(1) ] && cmp -s $$sums $(1).inputs; then \
 	    echo "$(1) is up to date"; \
-	    rm -f $(1).inputs.new; \
+	    rm -f $$sums; \
 	else \
-	    rm -f $(1).inputs && ( $(4) ) && mv $(1).inputs.new $(1).inputs; \
+	    rm -f $(1).inputs; \
+	    if ( $(4) ); then mv $$sums $(1).inputs; else rm -f $$sums; exit 1; fi; \
 	fi
 endef
 
