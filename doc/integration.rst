@@ -58,10 +58,27 @@ tile's LEF and are not repeated here.
 North pin map
 ~~~~~~~~~~~~~
 
-The north pins face the queue-manager tile. Their map (name, layer, x in each
-revision) is generated from the routed tile of each revision, and the
-neighbour's owner signs it before the shrunk revision is released. The map is
-not built yet.
+The north pins face the queue-manager tile. In the shrunk revision that tile
+takes a strip of 44 rows (11.88 um) along our whole north edge, and every
+north pin moves 11.88 um south with the edge. The pins keep their order from
+west to east, and the neighbour's owner signs their map before the shrunk
+revision is released.
+
+``make north-pin-map`` writes the map to ``doc/north_pins.rst`` from the final
+DEF of each revision, ``build/rtr_tile/6_final.def`` and
+``build/rtr_tile_shrink/6_final.def`` unless ``NORTH_BASE_DEF`` and
+``NORTH_SHRUNK_DEF`` name others. The map lists every north pin from west to
+east with its direction, layer, width and height, and the centre of its shape
+in each revision. The script reads the DEFs as the pin comparison between the
+revisions does. It writes nothing and fails when a pin is missing in one
+revision, when the order differs, when a pin changes its direction, layer or
+size, or when a DEF cannot be read.
+
+The map is committed once the shrunk tile is routed. A trial of the base tile
+of run 16 against the shrunk tile's floorplan listed 392 north pins (98 for
+each of ``dec0_*`` to ``dec3_*``) in the same order, each 0.024 x 0.084 um on
+M5, at the same x in both revisions, and at y = 154.938 um in the base and
+143.058 um in the shrunk floorplan.
 
 Clocks and resets
 -----------------
@@ -87,8 +104,7 @@ Clocks and resets
      - asynchronous at the pin, at least four ``tbase_clk`` periods low
 
 Both resets are synchronized inside and may be asserted together, in any
-order. Their effect is specified in the interface specification, Resets. In
-scan shift every clock runs at 10 ns, with ``scan_en`` high.
+order. Their effect is specified in the interface specification, Resets.
 
 Monitor keep-out and M6 band
 ----------------------------
@@ -108,9 +124,35 @@ Supply
 ------
 
 The supply pins are ``VDD`` and ``VSS`` on M7, on the straps of the tile's
-M6/M7 grid over the whole outline. The tile's static-drop budget of 3% per rail
-is measured from these pins, so the drop of the chip's grid down to them comes
-on top. The budget counts 3 mW for each of the 50 SRAM macros.
+M6/M7 grid over the whole outline. The partition's supply pins are its M5
+straps, which the tile's grid joins from M6. The tile's static-drop budget of
+3% per rail is measured from the M7 pins, so the drop of the chip's grid down
+to them comes on top. The budget counts 3 mW for each of the 50 SRAM macros
+and is shared between the levels, whose drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Level
+     - Share
+     - Measured
+   * - partition, from its M5 straps to its cells
+     - 2%
+     - 0.65% (sign-off 03)
+   * - top, from the M7 pins to the partitions' straps and its own cells
+     - 1%
+     - 0.66% on VDD and 0.68% on VSS with each partition's load spread over
+       its strap crossings (``make ir-partitions``, layouts of sign-off 03)
+   * - tile, the sum at any partition
+     - 3%
+     - 0.84% at most (``u_part3``, VSS)
+
+The sign-off command's own drop check of the tile draws each partition's
+load along one row at its centre and reads 3.63% on VDD and 2.86% on VSS.
+That row is listed as a fault of the command's load model, and our own check
+stands in for it. The power behind these figures rests on the typical-only
+SRAM models, so the drops are estimates.
 
 Shrunk revision
 ---------------
@@ -125,41 +167,197 @@ that one partition.
 Hand-off views
 --------------
 
-Each view is built by make from a clean checkout into ``build/``. None is
-committed to the repository.
+``make handoff`` builds both levels of both revisions from a clean checkout
+and gathers what chip integration reads into ``build/handoff/REVISION/LEVEL``,
+where REVISION is ``base`` or ``shrunk`` and LEVEL is ``rtr_part`` or
+``rtr_tile``. It first brings the four layouts up to date (``layout-part``,
+``final-tile``, ``layout-part-shrink`` and ``final-tile-shrink``).
+``HANDOFF_LAYOUTS=`` takes the build folders as they stand, and each folder
+has a target of its own (``handoff-part``, ``handoff-tile``,
+``handoff-part-shrink`` and ``handoff-tile-shrink``). None of these files is
+committed.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 40 30
 
-   * - View
-     - Partition (``build/rtr_part/``)
-     - Tile (``build/rtr_tile/``)
-   * - GDS
-     - ``views/rtr_part.gds``, by ``make gds-part``
-     - ``6_final.gds``, by ``make final-tile``
-   * - LEF
-     - ``views/rtr_part.lef``, by ``make views-part``
-     - no make target yet
-   * - Liberty (SS, TT, FF)
-     - ``views/rtr_part_ss.lib``, ``_tt.lib``, ``_ff.lib``, by
-       ``make views-part``
-     - no make target yet
-   * - netlist
-     - ``views/rtr_part.v``, by ``make views-part``
-     - ``views/rtr_tile.v``, by ``make final-tile``
-   * - SPEF
-     - ``views/rtr_part.spef``, by ``make views-part``
-     - ``views/rtr_tile.spef``, by ``make final-tile``
-   * - SDC
-     - ``constraints/rtr_part.func.sdc``, ``rtr_part.shift.sdc``
-     - ``constraints/rtr_tile.func.sdc``, ``rtr_tile.shift.sdc``, and
-       ``views/rtr_tile.sdc`` written by ``make final-tile``
+   * - File
+     - Content
+     - Written by
+   * - ``LEVEL.odb``
+     - final database
+     - the final stage
+   * - ``LEVEL.gds``
+     - layout, the tile's with the partitions' layouts merged in
+     - the GDS stage
+   * - ``LEVEL.lef``
+     - abstract: pins, supply straps, and every routing layer that the level
+       uses blocked over its outline
+     - the TT view session
+   * - ``LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model of each corner
+     - one view session a corner
+   * - ``LEVEL_ss.clock``, ``_tt.clock``, ``_ff.clock``
+     - clock insertion of the registers at that corner
+     - the same sessions
+   * - ``LEVEL.v``
+     - final netlist
+     - the final stage
+   * - ``LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - parasitics of the final layout
+     - the final stage, one extraction
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``, ``LEVEL.sdc``
+     - constraints of the two modes, which both read ``LEVEL.sdc`` from
+       their own folder
+     - copied from ``constraints/``
+   * - ``LEVEL.views.sdc``
+     - the constraints that the timing models were written from
+     - copied from ``constraints/``
+   * - ``rtr_tile.layout.sdc``
+     - the tile's constraints as its final stage applied them, written out
+       with every value resolved
+     - the tile's final stage
+   * - ``MANIFEST.tsv`` and ``records/``
+     - the commit, and for each file its sha256, size, source and the
+       record of the stage that wrote it
+     - ``make handoff``
 
-The partition's views were first built in its layout run 06, and the tile's
-GDS, netlist, SPEF and SDC in its layout run 07. None is signed off yet, and
-the tile's LEF and Liberty views have no make target yet. The SRAM timing
-inside the views rests on the kit's typical-only macro models with a 10%
-derate, so every timing figure through a macro is an estimate. Both revisions
-are handed over in the same form, with the databases. The design is not signed
-off until the sign-off command gives SIGNOFF PASS at every level, and no view
-is final before then.
+Timing views
+~~~~~~~~~~~~
+
+Every Liberty view is written in a session that loads its own corner alone,
+because a session with several corners loaded gave the fast view the slow
+clock-to-output. The partition's are written by ``make views-part`` and the
+tile's by ``make views-tile`` (``views-part-shrink`` and ``views-tile-shrink``
+for the shrunk revision). The tile's session reads the partition's view of the
+same corner. Both read the level's views constraints (``LEVEL.views.sdc``),
+which are the functional constraints with no driving cell on any input, the
+clocks included, so that no arc and no insertion figure counts a driving cell
+at the pin. Clocks are propagated on the final extraction.
+
+Note the following for the views:
+
+- The models leave out path exceptions given with ``-to`` or ``-through``.
+  In the tile these are the bounds on the time-base crossings, so the model
+  can be tighter than the layout there.
+- The SRAM macros have typical-only models, which the constraints derate by
+  10% at every corner. All three views of both levels are therefore
+  estimates.
+- The kit has one set of extraction rules, so the SS, TT and FF SPEF files
+  of a level hold the same extraction. The manifest says so where their sums
+  agree.
+- The mode constraints source the sign-off command's ``sdc.tcl`` for
+  ``at_mean_arrival``, which anchors the port budgets on the mean clock
+  arrival of the port registers. ``rtr_tile.layout.sdc`` holds the same
+  budgets resolved to a reference pin, for a tool without that file.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+``clk`` is the only clock that crosses the partition boundary. The
+``.clock`` file beside each view gives the insertion from the level's
+``clk`` pin, midway between the early and late arrival at each register's
+clock pin, with an ideal edge at the pin. The port budgets below count from
+the mean arrival at the tile's port registers, so the chip's tree should take
+that mean as the tile's latency. ``tbase_clk`` feeds only the time-base
+counter in the east column and is not in these files.
+
+.. list-table:: Insertion of ``clk`` in ps, mean (earliest to latest)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level, registers
+     - SS
+     - TT
+     - FF
+     - Run
+   * - ``rtr_part``, all 3,589
+     - 219.6 (201.4 to 250.6)
+     - 163.2 (147.5 to 189.0)
+     - 131.1 (116.4 to 154.0)
+     - partition views of tile run 16
+   * - shrunk ``rtr_part``, all 3,589
+     - 222.7 (210.7 to 250.6)
+     - 164.8 (155.7 to 188.9)
+     - 131.5 (123.9 to 152.8)
+     - third shrunk partition layout
+   * - ``rtr_tile``, 2,574 port registers
+     - 411.0 (388.2 to 427.4)
+     - 308.7 (291.8 to 324.7)
+     - 251.1 (236.7 to 265.9)
+     - hand-off trial on tile run 16
+   * - shrunk ``rtr_tile``
+     - not built
+     - not built
+     - not built
+     -
+
+Port budgets
+~~~~~~~~~~~~
+
+A budget is the share of a path outside the tile, counted from the mean
+arrival of ``clk`` at the port registers. The minimum delay outside is 0 ps
+on every port. Each input is driven by ``BUFx4_ASAP7_75t_R`` and each output
+loads 4 fF. In shift mode the same budgets apply at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 14 34
+
+   * - Ports
+     - Edge
+     - Outside
+     - Inside the tile
+   * - ``descN_valid``, ``descN_data``, ``descN_ready``
+     - south
+     - 400 ps
+     - the input or output register and its wire
+   * - ``decN_valid``, ``decN_data``, ``decN_ready``
+     - north
+     - 450 ps
+     - the same
+   * - ``qd_*``, ``ntf_*``, ``cfg_*``, ``cfg_rsp_*``
+     - east
+     - 550 ps
+     - the same
+   * - ``scan_in``, ``scan_out``
+     - west
+     - 200 ps
+     - the chain's hop to its first or last flop across the tile
+   * - ``scan_en``
+     - west
+     - 0 ps
+     - its buffer tree to every scan flop and clock gate
+   * - ``rst_n``, ``tbase_rst_n``
+     - south, east
+     - asynchronous
+     - at most one ``clk`` period to the first synchronizer stage
+
+Scan and test mode
+~~~~~~~~~~~~~~~~~~
+
+Every flop is a scan flop. In shift mode ``scan_en`` is high, the tester
+drives ``clk`` and ``tbase_clk`` at 100 MHz in one phase, and every clock gate
+is open through its test enable. The tile has 16 chains from ``scan_in[k]`` to
+``scan_out[k]``. Chain k runs through a segment of the top's own flops and
+then through chain k mod 4 of partition ``u_part`` k/4. The chains hold 1,319
+to 1,321 flops, so a load takes 1,321 cycles (13.2 us). The time-base flops
+open chain 15 behind a lockup latch on their own clock. A partition has four
+chains of 891 or 892 flops, which are reached only through the tile's. No test
+patterns are delivered. The chains are checked by a shift simulation through
+every chain on the final netlist.
+
+Open items
+~~~~~~~~~~
+
+- The shrunk tile is floorplanned only, so its hand-off folder, its views and
+  the north pin map wait for its routed layout. ``make handoff`` fails at the
+  shrunk tile's views until then.
+- The design is not signed off, and no view is final until the sign-off
+  command gives SIGNOFF PASS at every level of both revisions.
+- The timing views are estimates wherever an SRAM macro is in the path.
+- The abstracts block every layer that a level routes on over its whole
+  outline, the monitor keep-out included. The monitor is placed by the
+  coordinates given under Monitor keep-out and M6 band, not by a gap in the
+  tile's abstract.
+- The tile's static drop rests on our own check, as described under Supply.
