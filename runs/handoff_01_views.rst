@@ -1,5 +1,5 @@
 Hand-off 01: views and north pin map on the layouts of tile run 16
-=================================================================
+==================================================================
 
 The tile had a GDS, a netlist, parasitics and a written SDC, but no abstract
 and no timing model, and the hand-off had no make target. We added the tile's
