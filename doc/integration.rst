@@ -226,14 +226,14 @@ Timing views
 ~~~~~~~~~~~~
 
 Every Liberty view is written in a session that loads its own corner alone,
-because a session with several corners loaded gave the fast view the slow
-clock-to-output. The partition's are written by ``make views-part`` and the
+so that no arc of another corner can enter it. The partition's are written by ``make views-part`` and the
 tile's by ``make views-tile`` (``views-part-shrink`` and ``views-tile-shrink``
 for the shrunk revision). The tile's session reads the partition's view of the
 same corner. Both read the level's views constraints (``LEVEL.views.sdc``),
-which are the functional constraints with no driving cell on any input, the
-clocks included, so that no arc and no insertion figure counts a driving cell
-at the pin. Clocks are propagated on the final extraction.
+which have the functional clocks and budgets, ``scan_en`` free as in the
+layout flow, and no driving cell on any input, the clocks included. So no arc
+and no insertion figure counts a driving cell at the pin. Clocks are
+propagated on the final extraction.
 
 Note the following for the views:
 
@@ -248,8 +248,9 @@ Note the following for the views:
   agree.
 - The mode constraints source the sign-off command's ``sdc.tcl`` for
   ``at_mean_arrival``, which anchors the port budgets on the mean clock
-  arrival of the port registers. ``rtr_tile.layout.sdc`` holds the same
-  budgets resolved to a reference pin, for a tool without that file.
+  arrival of the port registers. ``rtr_tile.layout.sdc`` holds the
+  constraints of the layout flow (functional clocks, ``scan_en`` free) with
+  the budgets resolved to a reference pin, for a tool without that file.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
