@@ -3,7 +3,7 @@
 # macro. The scripts read their settings from flow/rtr_tile/config.mk themselves.
 TILE_LOGS    := $(TILE_DIR)/logs
 TILE_SCRIPTS := flow/rtr_tile
-TILE_SETUP   := $(TILE_SCRIPTS)/setup.tcl $(TILE_SCRIPTS)/config.mk $(TILE_SDC) \
+TILE_SETUP   := $(TILE_SCRIPTS)/setup.tcl $(TILE_SCRIPTS)/config.mk $(TILE_SDC) tools/hooks/hold_options.tcl \
                 $(PART_VIEW_LEF) $(PART_VIEW_SS) $(PART_VIEW_FF)
 
 # $(call tile_stage,LOG,SCRIPT) runs one stage's script in a session of its own.
@@ -62,6 +62,13 @@ final-tile: route-tile ## tile fill, parasitics, final database, DEF, netlist an
 	    PLATFORM_DIR=$(PLATFORM_DIR) PART_VIEWS=$(PART_VIEW_DIR) LAYOUT_DEF=$(TILE_DIR)/6_final.def \
 	    LAYOUT_GDS=$(TILE_DIR)/6_final.gds klayout -zz -r $(TILE_SCRIPTS)/stream.py > $(TILE_LOGS)/6_gds.log 2>&1 && \
 	    test -s $(TILE_DIR)/6_final.gds)
+
+# HOLD CELLS BY CAUSE
+.PHONY: hold-cells-tile
+hold-cells-tile: ## hold cells of the tile's final layout by the class of endpoint that each serves
+	mkdir -p $(TILE_DIR)/reports
+	export HOLD_LEVEL=$(TILE) HOLD_DB=$(abspath $(TILE_DIR))/6_final.odb HOLD_SPEF=$(abspath $(TILE_DIR))/views/rtr_tile.spef \
+	    HOLD_REPORT=$(abspath $(TILE_DIR))/reports/hold_cells.rpt; $(call tile_stage,7_hold_cells,../common/hold_cells)
 
 .PHONY: picture-tile
 picture-tile: ## doc/layout_tile.png from the tile's final DEF

@@ -12,6 +12,7 @@ set platform $::env(PLATFORM_DIR)
 set build $::env(TILE_BUILD)
 set hooks $::env(PNR_HOOKS)
 set_thread_count $::env(THREADS)
+source $hooks/hold_options.tcl
 
 # LIBRARIES
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -84,7 +85,7 @@ proc report_port_registers {} {
 proc repair_hold {} {
   unset_dont_use $::env(HOLD_CELLS)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
-    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) {*}$::hold_repair_options
   set_dont_use $::env(HOLD_CELLS)
 }
 
