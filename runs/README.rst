@@ -186,6 +186,17 @@ over the core. The records hold the paths, the diagnosis and the fix of the runs
      - 0
      - 7,219
      - 49.6%
+   * - 17
+     - 12,836 cells
+     - scan chains stitched again by clock leaf after the tree, hold repair without padding of met ends
+     - GDS and views
+     - +8.7
+     - 0
+     - +5.2
+     - 295
+     - 0
+     - 7,061
+     - 48.5%
 
 Runs 01 to 05 stopped at detailed routing: their figures are those after repair on global routes, with the
 router's violations at the end. Runs 06 and 10 to 15 ran to the end: their figures are from the final
@@ -374,6 +385,26 @@ partition abstract and the master table's typical-only view, and is an estimate.
      - 88
      - 0
      - not kept
+   * - tile 17
+     - netlist at e0597bf; partition run 17
+     - hold repair without padding of met ends; sign-off missed hold at FF by 1.2 ps
+     - GDS
+     - +33.6
+     - 0
+     - +2.1
+     - 85 (12)
+     - 0
+     - not kept
+   * - tile 18
+     - as run 17
+     - hold margin of 5 ps on routed wires, last marker repair
+     - GDS
+     - +39.8
+     - 0
+     - +5.1
+     - 85 (12)
+     - 0
+     - not kept
 
 Tile runs 01 to 04 stopped at global routing and their figures are those after repair on global routes; runs
 05 to 14 and 16 went on to the detailed route, and 07 to 14 and 16 to the GDS, with the figures of the final
@@ -411,6 +442,7 @@ Sign-off runs
 - ``signoff_part_03.rst``: the partition's whole run at b0b56cb, SIGNOFF PASS once the placed-cell goal was removed.
 - ``ir_partition_load.rst``: the tile's static drop with each partition's load at its strap crossings (0.66% and 0.68%), and the check failing on a copy with one M6 strap left over a partition.
 - ``part_16_hold_by_cause.rst``: hold cells by cause at both levels, and repair without padding plus scan chains stitched by clock leaf, which halve the partition's count in trials that did not land.
+- ``part_17_hold_landed.rst``: hold repair without padding of met ends and the partition's chains stitched by clock leaf, in the flow: 1,603 hold cells in the partition (was 3,498) and 1,849 in the tile (was 3,039), and the tile's sign-off hold miss of run 17 that set its routed hold margin.
 - ``shrink_01_partition.rst``: the shrunk partition in three layouts, and what the frozen check found.
 - ``own_checks_first_layouts.rst``, ``own_checks_real_layouts.rst`` and ``own_checks_bad_inputs.rst``: the
   project's own checks on the layouts and on bad inputs.
