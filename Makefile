@@ -97,20 +97,29 @@ $(LIB_DIR)/%.lib:
 include tools/tools.mk
 -include $(wildcard flow/*.mk) signoff/signoff.mk
 
-# The sign-off make include defines signoff-part, signoff-tile and signoff-checks.
+# The sign-off make includes define signoff-part, signoff-tile, their shrunk twins and signoff-checks.
 .PHONY: signoff
 # Every step runs even after one fails, so that a run shows all that is open, and the target fails at the end.
-# The tile's layout needs only the partition's views, so it is built while the partition's sign-off runs, with
-# that run's output kept in a log and shown once both are done.
-signoff: ## both levels from the RTL through sign-off, partition first, then the project's own checks
+# A tile's layout needs only its partition's views, so it is built while the partition's sign-off runs. Runs
+# that go side by side keep their output in a log, shown once they are done.
+signoff: ## both revisions from the RTL through sign-off and the hand-off views, then the project's own checks
 	@failed=""; \
 	$(MAKE) layout-part || failed="$$failed layout-part"; \
 	mkdir -p $(BUILD); \
 	$(MAKE) signoff-part > $(BUILD)/signoff-part.log 2>&1 & part_run=$$!; \
 	$(MAKE) final-tile || failed="$$failed final-tile"; \
+	$(MAKE) layout-part-shrink || failed="$$failed layout-part-shrink"; \
 	wait $$part_run || failed="$$failed signoff-part"; \
 	cat $(BUILD)/signoff-part.log; \
-	for target in signoff-tile signoff-checks; do \
+	$(MAKE) signoff-part-shrink > $(BUILD)/signoff-part-shrink.log 2>&1 & shrink_run=$$!; \
+	$(MAKE) final-tile-shrink || failed="$$failed final-tile-shrink"; \
+	wait $$shrink_run || failed="$$failed signoff-part-shrink"; \
+	cat $(BUILD)/signoff-part-shrink.log; \
+	$(MAKE) signoff-tile-shrink > $(BUILD)/signoff-tile-shrink.log 2>&1 & tile_shrink_run=$$!; \
+	$(MAKE) signoff-tile || failed="$$failed signoff-tile"; \
+	wait $$tile_shrink_run || failed="$$failed signoff-tile-shrink"; \
+	cat $(BUILD)/signoff-tile-shrink.log; \
+	for target in signoff-checks handoff; do \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi

@@ -172,10 +172,10 @@ final-tile-shrink: route-tile-shrink ## shrunk tile fill, parasitics, final data
 # The shrunk tile judges the partition by the shrunk partition's run, which its configuration reads there.
 .PHONY: signoff-part-shrink signoff-tile-shrink
 signoff-part-shrink: layout-part-shrink ## sign-off run of the shrunk partition
-	signoff run signoff/rtr_part_shrink.toml -j $(THREADS) --out $(SHRUNK_PART_DIR)/so
+	signoff run signoff/rtr_part_shrink.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SHRUNK_PART_DIR)/so
 
 signoff-tile-shrink: layout-part-shrink final-tile-shrink ## sign-off run of the shrunk tile
-	signoff run signoff/rtr_tile_shrink.toml -j $(THREADS) --out $(SHRUNK_TILE_DIR)/so
+	signoff run signoff/rtr_tile_shrink.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SHRUNK_TILE_DIR)/so
 
 # EQUIVALENCE
 include tools/shrink.mk

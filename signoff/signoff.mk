@@ -1,13 +1,15 @@
 # SIGN-OFF RUNS
 # The tile's run judges the partition by the report of the partition's own run, so that one goes first.
-# Each level is built first through its layout stages, which redo only what changed.
+# Each level is built first through its layout stages, which redo only what changed. SIGNOFF_ARGS=--record
+# writes each run's figures to runs/signoff.csv, which the record check then leaves uncompared.
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff-part signoff-tile
 signoff-part: layout-part
-	signoff run signoff/rtr_part.toml -j $(THREADS)
+	signoff run signoff/rtr_part.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff-tile: layout-part final-tile
-	signoff run signoff/rtr_tile.toml -j $(THREADS)
+	signoff run signoff/rtr_tile.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 # OWN CHECKS
 OWN_CHECKS      = build/signoff_checks
