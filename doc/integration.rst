@@ -74,11 +74,13 @@ revisions does. It writes nothing and fails when a pin is missing in one
 revision, when the order differs, when a pin changes its direction, layer or
 size, or when a DEF cannot be read.
 
-The map is committed once the shrunk tile is routed. A trial of the base tile
-of run 16 against the shrunk tile's floorplan listed 392 north pins (98 for
-each of ``dec0_*`` to ``dec3_*``) in the same order, each 0.024 x 0.084 um on
+The map below comes from the routed tiles of both revisions. It lists 392
+north pins (98 for each of ``dec0_*`` to ``dec3_*``), each 0.024 x 0.084 um on
 M5, at the same x in both revisions, and at y = 154.938 um in the base and
-143.058 um in the shrunk floorplan.
+143.058 um in the shrunk revision. It is generated again whenever either tile
+is laid out again.
+
+.. include:: north_pins.rst
 
 Clocks and resets
 -----------------
@@ -278,20 +280,20 @@ counter in the east column and is not in these files.
      - 131.1 (116.4 to 154.0)
      - partition views of tile run 16
    * - shrunk ``rtr_part``, all 3,589
-     - 222.7 (210.7 to 250.6)
-     - 164.8 (155.7 to 188.9)
-     - 131.5 (123.9 to 152.8)
-     - third shrunk partition layout
+     - 222.4 (204.0 to 255.8)
+     - 164.4 (152.1 to 194.3)
+     - 131.1 (121.5 to 158.9)
+     - the shrunk partition under the first routed shrunk tile
    * - ``rtr_tile``, 2,574 port registers
      - 411.0 (388.2 to 427.4)
      - 308.7 (291.8 to 324.7)
      - 251.1 (236.7 to 265.9)
      - hand-off trial on tile run 16
-   * - shrunk ``rtr_tile``
-     - not built
-     - not built
-     - not built
-     -
+   * - shrunk ``rtr_tile``, 2,574 port registers
+     - 427.7 (410.5 to 450.7)
+     - 322.2 (305.8 to 340.5)
+     - 262.4 (247.2 to 277.8)
+     - hand-off trial on the first routed shrunk tile
 
 Port budgets
 ~~~~~~~~~~~~
@@ -351,9 +353,8 @@ every chain on the final netlist.
 Open items
 ~~~~~~~~~~
 
-- The shrunk tile is floorplanned only, so its hand-off folder, its views and
-  the north pin map wait for its routed layout. ``make handoff`` fails at the
-  shrunk tile's views until then.
+- The shrunk tile's views were tried on its first routed layout only, and
+  neither shrunk level has a sign-off run yet.
 - The design is not signed off, and no view is final until the sign-off
   command gives SIGNOFF PASS at every level of both revisions.
 - The timing views are estimates wherever an SRAM macro is in the path.
