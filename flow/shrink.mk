@@ -115,8 +115,7 @@ views-part-shrink: final-part-shrink ## shrunk partition abstract, timing views 
 layout-part-shrink: gds-part-shrink views-part-shrink ## shrunk partition through GDS and views
 
 # TILE
-.PHONY: floorplan-tile-shrink place-tile-shrink cts-tile-shrink grt-tile-shrink route-tile-shrink hold-tile-shrink \
-        final-tile-shrink
+.PHONY: floorplan-tile-shrink place-tile-shrink cts-tile-shrink grt-tile-shrink route-tile-shrink final-tile-shrink
 floorplan-tile-shrink: base-tile-shrink views-part-shrink ## shrunk tile floorplan on the base's netlist and the shrunk partition
 	$(call stage,$(SHRUNK_TILE_DIR)/base.tcl,\
 	    $(BASE_TILE_DIR)/6_final.odb flow/common/base_table.tcl flow/common/revision.tcl,\
@@ -158,15 +157,9 @@ route-tile-shrink: grt-tile-shrink ## shrunk tile detailed route
 	    $(PNR_VERSION),\
 	    $(call shrunk_tile_stage,5_route,$(TILE_SCRIPTS)/route.tcl))
 
-hold-tile-shrink: route-tile-shrink ## shrunk tile hold repair on routed wires in a session of the fast corner
-	$(call stage,$(SHRUNK_TILE_DIR)/5_2_hold.odb,\
-	    $(SHRUNK_TILE_DIR)/5_route.odb $(SHRUNK_TILE_SETUP) $(TILE_SCRIPTS)/hold.tcl tools/hooks/tile_hold.tcl,\
-	    $(PNR_VERSION),\
-	    export TIMING_CORNERS=ff; $(call shrunk_tile_stage,5_2_hold,$(TILE_SCRIPTS)/hold.tcl))
-
-final-tile-shrink: hold-tile-shrink ## shrunk tile fill, parasitics, final database, DEF, netlist and GDS
+final-tile-shrink: route-tile-shrink ## shrunk tile fill, parasitics, final database, DEF, netlist and GDS
 	$(call stage,$(SHRUNK_TILE_DIR)/6_final.def,\
-	    $(SHRUNK_TILE_DIR)/5_2_hold.odb $(SHRUNK_TILE_SETUP) $(TILE_SCRIPTS)/final.tcl,\
+	    $(SHRUNK_TILE_DIR)/5_route.odb $(SHRUNK_TILE_SETUP) $(TILE_SCRIPTS)/final.tcl,\
 	    $(PNR_VERSION),\
 	    $(call shrunk_tile_stage,6_final,$(TILE_SCRIPTS)/final.tcl))
 	$(call stage,$(SHRUNK_TILE_DIR)/6_final.gds,\

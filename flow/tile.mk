@@ -51,17 +51,10 @@ route-tile: grt-tile ## tile detailed route
 	    $(PNR_VERSION),\
 	    $(call tile_stage,5_route,route))
 
-.PHONY: hold-tile
-hold-tile: route-tile ## tile hold repair on routed wires in a session of the fast corner
-	$(call stage,$(TILE_DIR)/5_2_hold.odb,\
-	    $(TILE_DIR)/5_route.odb $(TILE_SETUP) $(TILE_SCRIPTS)/hold.tcl tools/hooks/tile_hold.tcl,\
-	    $(PNR_VERSION),\
-	    export TIMING_CORNERS=ff; $(call tile_stage,5_2_hold,hold))
-
 .PHONY: final-tile
-final-tile: hold-tile ## tile fill, parasitics, final database, DEF, netlist and GDS
+final-tile: route-tile ## tile fill, parasitics, final database, DEF, netlist and GDS
 	$(call stage,$(TILE_DIR)/6_final.def,\
-	    $(TILE_DIR)/5_2_hold.odb $(TILE_SETUP) $(TILE_SCRIPTS)/final.tcl,\
+	    $(TILE_DIR)/5_route.odb $(TILE_SETUP) $(TILE_SCRIPTS)/final.tcl,\
 	    $(PNR_VERSION),\
 	    $(call tile_stage,6_final,final))
 	$(call stage,$(TILE_DIR)/6_final.gds,\

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
-read_stage 5_2_hold
+read_stage 5_route
 file mkdir $build/views $build/reports
 
 # FILL

@@ -22,11 +22,8 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram7_256x32.lef
 read_lef $::env(PART_VIEWS)/rtr_part.lef
 
-# A session of one corner names it in TIMING_CORNERS.
-set corners [expr {[info exists ::env(TIMING_CORNERS)] ? $::env(TIMING_CORNERS) : $::env(CORNERS)}]
-define_corners {*}$corners
-foreach corner $corners {
-  set kit_corner [string toupper $corner]
+define_corners ss ff
+foreach {corner kit_corner} {ss SS ff FF} {
   foreach vt {RVT LVT SLVT} {
     foreach family {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib} {
       read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[string map [list % ${vt}_${kit_corner}_nldm] $family]
