@@ -91,8 +91,9 @@ ir-partitions:
 	  PART_SIGNOFF=$(IR_PART_SIGNOFF) IR_OUT=$(OWN_CHECKS)/ir-partitions THREADS=$(THREADS) \
 	  python3 signoff/ir_partitions.py
 
-# Every check runs, and the target fails if any of them did.
-OWN_CHECK_TARGETS = floorplan-final floorplan-shrink flat-timing scan-shift four-state slvt-share pin-revisions ir-partitions
+# Every check runs, and the target fails if any of them did. The tools' make include adds the proof of
+# the shrunk revision.
+OWN_CHECK_TARGETS += floorplan-final floorplan-shrink flat-timing scan-shift four-state slvt-share pin-revisions ir-partitions
 
 .PHONY: signoff-checks
 signoff-checks:
