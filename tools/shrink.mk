@@ -21,6 +21,9 @@ eqcheck_shrink = $(call stage,$(1)/report.json,\
 	        $(EQCHECK_WALL_S) $(THREADS) $(realpath $(LIBS_SS) $(PART_MACRO_LIBS)) && \
 	    cd $$(realpath $(1)) && $(EQUIVALENCE) --config job.yaml)
 
+# The proofs run among the own checks of make signoff.
+OWN_CHECK_TARGETS += eqcheck-shrink
+
 .PHONY: eqcheck-shrink
 eqcheck-shrink: final-part-shrink $(LIBS_SS) $(PART_MACRO_LIBS) ## prove the shrunk partition equal to the base's final netlist and both to the RTL
 	mkdir -p $(SHRUNK_EQCHECK_DIR) && tclsh tools/drop_unconnected.tcl $(BASE_PART_DIR)/6_final.v $(SHRUNK_EQCHECK_DIR)/base_final.v
