@@ -8,7 +8,7 @@ check=$1
 level=$2
 part_netlist=${PART_NETLIST:-build/signoff/rtr_part/layout/final.v}
 tile_netlist=${TILE_NETLIST:-build/signoff/rtr_tile/layout/final.v}
-out=build/signoff_checks/$check-$level
+out=${SIM_OUT:-build/signoff_checks/$check-$level}
 mkdir -p "$out"
 
 # NETLISTS
