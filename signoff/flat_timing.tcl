@@ -3,10 +3,12 @@ set corner $::env(CORNER)
 proc input {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
-set part_netlist [input PART_NETLIST build/signoff/rtr_part/layout/final.v]
-set tile_netlist [input TILE_NETLIST build/signoff/rtr_tile/layout/final.v]
-set part_spef [input PART_SPEF build/signoff/rtr_part/parasitics/$corner.spef]
-set tile_spef [input TILE_SPEF build/signoff/rtr_tile/parasitics/$corner.spef]
+set part_run [input PART_SIGNOFF build/signoff/rtr_part]
+set tile_run [input TILE_SIGNOFF build/signoff/rtr_tile]
+set part_netlist [input PART_NETLIST $part_run/layout/final.v]
+set tile_netlist [input TILE_NETLIST $tile_run/layout/final.v]
+set part_spef [input PART_SPEF $part_run/parasitics/$corner.spef]
+set tile_spef [input TILE_SPEF $tile_run/parasitics/$corner.spef]
 set sdc [input SDC constraints/rtr_tile.$mode.sdc]
 set failures 0
 

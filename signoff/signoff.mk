@@ -52,14 +52,19 @@ floorplan-shrink:
 
 # FLAT TIMING
 # Both levels' final netlists with each partition's parasitics under its instance, one corner a session. The
-# layout tool times this in under a minute a session, where the standalone timer takes several.
+# layout tool times this in under a minute a session, where the standalone timer takes several. Each
+# revision reads the netlists and parasitics of its own sign-off runs.
+PART_SIGNOFF_DIR ?= build/signoff/rtr_part
+TILE_SIGNOFF_DIR ?= build/signoff/rtr_tile
+FLAT_NAME        ?= flat
+
 .PHONY: flat-timing
 flat-timing:
 	@mkdir -p $(OWN_CHECKS)
 	@failed=0; for mode in func shift; do for corner in SS FF; do \
-	  MODE=$$mode CORNER=$$corner $(PNR) signoff/flat_timing.tcl \
-	    > $(OWN_CHECKS)/flat-$$mode-$$corner.log 2>&1 || failed=1; \
-	  grep -E "^(PASS|FAIL|FLAT|insertion|Error)" $(OWN_CHECKS)/flat-$$mode-$$corner.log; \
+	  MODE=$$mode CORNER=$$corner PART_SIGNOFF=$(PART_SIGNOFF_DIR) TILE_SIGNOFF=$(TILE_SIGNOFF_DIR) \
+	    $(PNR) signoff/flat_timing.tcl > $(OWN_CHECKS)/$(FLAT_NAME)-$$mode-$$corner.log 2>&1 || failed=1; \
+	  grep -E "^(PASS|FAIL|FLAT|insertion|Error)" $(OWN_CHECKS)/$(FLAT_NAME)-$$mode-$$corner.log; \
 	done; done; exit $$failed
 
 # GATE-LEVEL SIMULATION
@@ -72,7 +77,7 @@ scan-shift four-state:
 # CELLS AND PINS
 .PHONY: slvt-share pin-revisions
 slvt-share:
-	python3 signoff/slvt_share.py build/rtr_part/6_final.def build/rtr_tile/6_final.def
+	python3 signoff/slvt_share.py build/rtr_part/6_final.def build/rtr_tile/6_final.def $(SHRUNK_PART_DEF) $(SHRUNK_TILE_DEF)
 
 pin-revisions:
 	python3 signoff/pin_revisions.py $(BASE_PART_DEF) $(SHRUNK_PART_DEF) $(BASE_TILE_DEF) $(SHRUNK_TILE_DEF)
@@ -84,16 +89,42 @@ IR_TILE_DEF     ?= build/rtr_tile/6_final.def
 IR_PART_LEF     ?= build/rtr_part/views/rtr_part.lef
 IR_TILE_SIGNOFF ?= build/signoff/rtr_tile
 IR_PART_SIGNOFF ?= build/signoff/rtr_part
+IR_OUT          ?= $(OWN_CHECKS)/ir-partitions
 
 .PHONY: ir-partitions
 ir-partitions:
 	PLATFORM_DIR=$(PLATFORM_DIR) TILE_DEF=$(IR_TILE_DEF) PART_LEF=$(IR_PART_LEF) TILE_SIGNOFF=$(IR_TILE_SIGNOFF) \
-	  PART_SIGNOFF=$(IR_PART_SIGNOFF) IR_OUT=$(OWN_CHECKS)/ir-partitions THREADS=$(THREADS) \
+	  PART_SIGNOFF=$(IR_PART_SIGNOFF) IR_OUT=$(IR_OUT) THREADS=$(THREADS) \
 	  python3 signoff/ir_partitions.py
+
+# SHRUNK REVISION
+# Flat timing, scan shift, four-state reset and the static drop with the partitions' load, on the shrunk
+# revision's layouts and sign-off runs.
+SHRUNK_PART_SIGNOFF ?= build/rtr_part_shrink/so
+SHRUNK_TILE_SIGNOFF ?= build/rtr_tile_shrink/so
+
+.PHONY: flat-timing-shrink scan-shift-shrink four-state-shrink ir-partitions-shrink
+flat-timing-shrink:
+	@$(MAKE) --no-print-directory flat-timing PART_SIGNOFF_DIR=$(SHRUNK_PART_SIGNOFF) \
+	  TILE_SIGNOFF_DIR=$(SHRUNK_TILE_SIGNOFF) FLAT_NAME=flat-shrunk
+
+scan-shift-shrink four-state-shrink:
+	@failed=0; for level in rtr_part rtr_tile; do \
+	  echo "$@ $$level"; \
+	  PART_NETLIST=$(SHRUNK_PART_SIGNOFF)/layout/final.v TILE_NETLIST=$(SHRUNK_TILE_SIGNOFF)/layout/final.v \
+	  SIM_OUT=$(OWN_CHECKS)/$@-$$level tools/netlist_sim.sh $(if $(filter scan-shift-shrink,$@),scan,reset) $$level \
+	    || failed=1; \
+	done; exit $$failed
+
+ir-partitions-shrink:
+	@$(MAKE) --no-print-directory ir-partitions IR_TILE_DEF=$(SHRUNK_TILE_DEF) \
+	  IR_PART_LEF=build/rtr_part_shrink/views/rtr_part.lef IR_TILE_SIGNOFF=$(SHRUNK_TILE_SIGNOFF) \
+	  IR_PART_SIGNOFF=$(SHRUNK_PART_SIGNOFF) IR_OUT=$(OWN_CHECKS)/ir-partitions-shrunk
 
 # Every check runs, and the target fails if any of them did. The tools' make include adds the proof of
 # the shrunk revision.
-OWN_CHECK_TARGETS += floorplan-final floorplan-shrink flat-timing scan-shift four-state slvt-share pin-revisions ir-partitions
+OWN_CHECK_TARGETS += floorplan-final floorplan-shrink flat-timing scan-shift four-state slvt-share pin-revisions ir-partitions \
+                     flat-timing-shrink scan-shift-shrink four-state-shrink ir-partitions-shrink
 
 .PHONY: signoff-checks
 signoff-checks:
