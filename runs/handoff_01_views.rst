@@ -94,6 +94,34 @@ and the stage record that wrote it, which is copied under ``records/``. The
 three SPEF files of a level have the same sum, and the manifest says that
 they are one extraction.
 
+Shrunk tile
+-----------
+
+Once the first shrunk tile was routed, we copied its final files and the
+shrunk partition it was built on into the same build folder, and ran
+``make views-tile-shrink handoff-part-shrink handoff-tile-shrink``. It passed
+in 54 s. The shrunk tile's port registers read, at their mean (earliest to
+latest):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Base tile, run 16 (ps)
+     - Shrunk tile (ps)
+   * - SS
+     - 411.0 (388.2 to 427.4)
+     - 427.7 (410.5 to 450.7)
+   * - TT
+     - 308.7 (291.8 to 324.7)
+     - 322.2 (305.8 to 340.5)
+   * - FF
+     - 251.1 (236.7 to 265.9)
+     - 262.4 (247.2 to 277.8)
+
+The shrunk tile's port registers lie within 17.2 ps early and 23.0 ps late of
+their mean at SS, against 30 ps.
+
 North pin map
 -------------
 
@@ -102,8 +130,10 @@ The base tile of run 16 against the shrunk tile's floorplan::
    NORTH PIN MAP PASS: 392 north pins in the same order, written to build/handoff_test/north_pins_floorplan.rst
 
 All 392 pins keep their x, on M5, 0.024 x 0.084 um, at y = 154.938 um in the
-base and 143.058 um in the shrunk floorplan. That map is a trial and is not
-committed.
+base and 143.058 um in the shrunk floorplan. That map was a trial and was not
+committed. Against the routed shrunk tile, the base tile of run 16 gave the
+same table as the committed map, which was generated from later base and
+shrunk tiles.
 
 Bad inputs:
 
@@ -141,8 +171,8 @@ the shrunk tile's floorplan.
 Not checked
 -----------
 
-- Nothing of the shrunk tile: its views, its hand-off folder and the final
-  map wait for its routed layout.
+- The shrunk tile's views only on its first routed layout, and no sign-off
+  run of either shrunk level.
 - The timing models were not compared against the flat netlist and
   parasitics, and no tool other than OpenROAD read them.
 - The partition views in the hand-off were not rewritten from the current
