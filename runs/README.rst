@@ -397,11 +397,21 @@ partition abstract and the master table's typical-only view, and is an estimate.
      - not kept
    * - tile 18
      - as run 17
-     - hold margin of 5 ps on routed wires, last marker repair
+     - hold margin of 5 ps on routed wires, last marker repair; the shrunk tile of these scripts missed port hold in sign-off
      - GDS
      - +39.8
      - 0
      - +5.1
+     - 85 (12)
+     - 0
+     - not kept
+   * - tile 19
+     - as run 17
+     - hold margin of 10 ps on routed wires
+     - GDS
+     - +34.9
+     - 0
+     - +9.7
      - 85 (12)
      - 0
      - not kept
@@ -444,5 +454,6 @@ Sign-off runs
 - ``part_16_hold_by_cause.rst``: hold cells by cause at both levels, and repair without padding plus scan chains stitched by clock leaf, which halve the partition's count in trials that did not land.
 - ``part_17_hold_landed.rst``: hold repair without padding of met ends and the partition's chains stitched by clock leaf, in the flow: 1,603 hold cells in the partition (was 3,498) and 1,849 in the tile (was 3,039), and the tile's sign-off hold miss of run 17 that set its routed hold margin.
 - ``shrink_01_partition.rst``: the shrunk partition in three layouts, and what the frozen check found.
+- ``shrink_02_tile.rst``: the shrunk tile's layouts, its router markers, and the port hold that sign-off reads up to 8.5 ps below the flow, which set both tiles' routed hold margin at 10 ps.
 - ``own_checks_first_layouts.rst``, ``own_checks_real_layouts.rst`` and ``own_checks_bad_inputs.rst``: the
   project's own checks on the layouts and on bad inputs.

@@ -10,7 +10,7 @@ The trials of ``part_16_hold_by_cause.rst`` landed in the flow at c91f09e (parti
   that would end on a synchronizer's first stage is rotated. The shrunk revision keeps the base's scan
   order, which its placement restores, and skips this step.
 
-Partition layout run 17 and tile layout runs 17 and 18 were built from these scripts, the tiles on
+Partition layout run 17 and tile layout runs 17 to 19 were built from these scripts, the tiles on
 partition run 17's views. The partition's result equals the trial with both changes to the cell (1,603), so the trial
 repeats.
 
@@ -91,12 +91,16 @@ by 1.2 ps at worst, where the flow had read +2.1 ps:
 The five paths that the report lists are scan hops between port-register entries behind different clock
 gates. In the worst, the capturing
 register's clock arrives 37 ps later. With nothing kept in hand, the routed repair had left these ends at
-its 2 ps margin, and sign-off read them 3.4 ps lower than the router's timer. Run 18 repairs hold on
-routed wires to a 5 ps margin instead, which costs 303 cells: 1,849 in all, 39% fewer than before. The
-flow then reads +39.8 ps setup and +5.1 ps hold. What holds the rest at the tile is the input ports,
-whose registers sit behind clock gates and arrive 40 to 50 ps after the mean, and the scan inputs. The
-tile's scan-input count rose from 164 to 666 while the total fell. Its cause was not traced; the tile's
-own segments follow the balanced stripes of ``tile_15_scan_balance.rst`` and were not stitched by leaf.
+its 2 ps margin, and sign-off read them 3.4 ps lower than the router's timer. Run 18 repairs hold on routed wires to a 5 ps margin instead, which costs 303 cells: 1,849 in all, 39%
+fewer than before, with the flow at +39.8 ps setup and +5.1 ps hold. Sign-off passed its hold.
+
+The shrunk tile of the same scripts then failed hold at FF by 3.4 ps on input ports, where sign-off reads
+8.5 ps below the flow (``shrink_02_tile.rst``). Tile run 19 therefore repairs hold on routed wires to
+10 ps, and holds 3,065 hold cells (11.5% of placed cells: 1,572 at scan inputs, 1,269 from input ports,
+185 at partition pins, 39 at SRAM inputs), as many as before this work. Sign-off's slack passes on it,
+with setup +36.5 ps and hold +7.1 ps. So the tile's count is not halved. What holds it is the gap between
+the router's hold timing at FF and sign-off's, which the margin has to cover at every end. The tile's own
+scan segments were not stitched by leaf either.
 
 Not checked here: the minimum input delay of 30 ps at the partition's ports, which would need the
 specification's input budget raised, and a stitch by leaf of the tile's own segments.
