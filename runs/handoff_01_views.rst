@@ -122,6 +122,40 @@ latest):
 The shrunk tile's port registers lie within 17.2 ps early and 23.0 ps late of
 their mean at SS, against 30 ps.
 
+From a clean checkout
+---------------------
+
+``make handoff THREADS=4`` ran in a clone of the repository, so that every
+layout of both revisions was built by its own prerequisites. Five attempts
+were needed, none of them for a fault of the hand-off rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Result
+   * - 674ea48
+     - fail at the tile's route: its route hook used hold options that the
+       tile's setup did not load yet at that commit
+   * - 81421fb
+     - stopped by a signal from outside the run during the shrunk
+       partition's route
+   * - 81421fb, again
+     - fail at the shrunk tile's final stage: the router left 3 shorts and a
+       cut spacing fault near (530, 27) um, and extraction stops on shorts
+   * - c618d1a
+     - stopped by a signal from outside the run during the tile's route
+   * - 3f55a55
+     - pass in 33 minutes: four folders of 22, 23, 22 and 23 files (227,
+       752, 228 and 749 MB), manifests at 3f55a55
+
+In that last run the port registers' mean insertion at SS read 401.5 ps in
+the base tile and 427.8 ps in the shrunk one. In one make call from a clean
+checkout the tile is synthesized against the partition's RTL as a black box,
+because the choice is made when make reads its files, before the partition's
+view exists. A second call synthesizes it again against the view (16,353
+cells the first time, 16,368 the second).
+
 North pin map
 -------------
 
