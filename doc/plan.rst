@@ -90,7 +90,7 @@ Targets
        contention
    * - Cells
      - at most 40,000 a partition and 24,000 of the top's own; the estimates
-       of 20,000 and 12,000 are replaced by the synthesized 12,836 and 16,521
+       of 20,000 and 12,000 are replaced by the synthesized 12,836 and 16,368
        (see Area and utilization)
 
 Partition
@@ -541,14 +541,17 @@ reach 50.6%. The shrunk partition of run 15 comes to 7,219 / 13,017 um2, or
 
 The specification estimated 20,000 cells a partition and 12,000 of the top's
 own. The frozen RTL with six candidates, the most that the requirements
-accept, synthesizes to 12,836 cells a partition and 16,521 in the top, and
-these measured figures replace the estimates. Neither is a target: the
+accept, synthesizes to 12,836 cells a partition and 16,368 in the top, and
+these measured figures replace the estimates. The top's figure is that of
+sign-off 04, synthesized against the partition's timing view; against the
+partition as a black box it read 16,521. Neither is a target: the
 function sets the size, and only the ceilings of 40,000 and 24,000 bind.
 
 The partition comes in under the estimate because its pipeline holds fewer
 registers than assumed. Its width is set by the six candidates scored side by
-side. Buffers of the tree, repair and hold take the placed count to 20,329 in
-run 15 (taps not counted). The top exceeds its estimate because of registers
+side. Buffers of the tree, repair and hold took the placed count to 20,329 in
+run 15 (taps not counted), and to 18,409 in run 17, where hold repair pads
+only the ends that miss. The top exceeds its estimate because of registers
 that the architecture needs:
 
 - the east queue-depth register and its four copies, 5 x 512 = 2,560 flops

@@ -13,17 +13,47 @@ rtr_part,setup_slack_ns,0.110729
 rtr_part,synth_cells,12836
 rtr_part,timed_endpoints,16804
 rtr_part,wire_length_um,178883
+rtr_part_shrink,bench_decisions_per_port_cycle,1
+rtr_part_shrink,bench_latency_cycles,9
+rtr_part_shrink,cell_area_um2,2801.82
+rtr_part_shrink,core_area_um2,13017
+rtr_part_shrink,die_area_um2,13518.6
+rtr_part_shrink,excepted_endpoints,0
+rtr_part_shrink,exceptions,2
+rtr_part_shrink,hold_slack_ns,0.010246
+rtr_part_shrink,period_ns,1
+rtr_part_shrink,power_mw,103.874
+rtr_part_shrink,setup_slack_ns,0.070879
+rtr_part_shrink,synth_cells,12836
+rtr_part_shrink,timed_endpoints,16804
+rtr_part_shrink,wire_length_um,207763
 rtr_tile,bench_decisions_per_port_cycle,1
 rtr_tile,bench_latency_cycles,9
-rtr_tile,cell_area_um2,4140.85
+rtr_tile,cell_area_um2,4125.8
 rtr_tile,core_area_um2,95139.7
 rtr_tile,die_area_um2,95941.3
 rtr_tile,excepted_endpoints,112
 rtr_tile,exceptions,12
-rtr_tile,hold_slack_ns,0.002931
+rtr_tile,hold_slack_ns,0.007139
 rtr_tile,max_delays_ns,1
 rtr_tile,period_ns,1
-rtr_tile,power_mw,432.672
-rtr_tile,setup_slack_ns,0.02936
-rtr_tile,synth_cells,16521
-rtr_tile,wire_length_um,645591
+rtr_tile,power_mw,432.111
+rtr_tile,setup_slack_ns,0.036536
+rtr_tile,synth_cells,16368
+rtr_tile,timed_endpoints,35014
+rtr_tile,wire_length_um,657571
+rtr_tile_shrink,bench_decisions_per_port_cycle,1
+rtr_tile_shrink,bench_latency_cycles,9
+rtr_tile_shrink,cell_area_um2,4128.28
+rtr_tile_shrink,core_area_um2,87795.6
+rtr_tile_shrink,die_area_um2,88586.9
+rtr_tile_shrink,excepted_endpoints,112
+rtr_tile_shrink,exceptions,12
+rtr_tile_shrink,hold_slack_ns,7.2e-05
+rtr_tile_shrink,max_delays_ns,1
+rtr_tile_shrink,period_ns,1
+rtr_tile_shrink,power_mw,433.2
+rtr_tile_shrink,setup_slack_ns,0.031693
+rtr_tile_shrink,synth_cells,16368
+rtr_tile_shrink,timed_endpoints,35014
+rtr_tile_shrink,wire_length_um,679381
