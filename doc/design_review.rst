@@ -195,21 +195,22 @@ and are estimates until sign-off:
   and the detailed route of run 06 closed with no marker. In the final layout
   of run 07, 365 signal nets cross the keep-out, all on M6 and M7 and none
   below M6.
-- R13. In the tile of the clean ``make signoff`` at 0f05201, the flat run
-  holds the 4,110 port registers within 18.6 ps of their mean at SS and
-  21.2 ps at FF, and the sign-off clock check passes. Tile layout run 07 had
-  missed by 4.9 ps, and run 09 by 2 ps.
-  In tile run 16, where the partitions are balanced on their mean register
-  insertion, the flat run holds the port registers within 23.7 ps at SS and
-  20.2 ps at FF.
-- C3. The same run gives the top's static drop with the partitions' load:
-  3.63% on VDD and 2.86% on VSS, against 1%. The check draws each partition's
-  current into its straps along one row at its centre. The own check
-  ``make ir-partitions`` spreads each partition's power over its 758 to 780
-  strap crossings and reads 0.66% and 0.68% on the same layout. It failed a
-  copy with one M6 strap left over a partition at 3.5% and 4.0%, in a run
-  made before two small changes to the script, which were not run on that
-  copy again (``runs/ir_partition_load.rst``). The sign-off row stays open as a fault of
-  the command's load model, with this check standing in.
-- C5. The same run passes gate-level simulation of the tile's final netlist
-  from every start, where the tile's sign-off 01 had failed it.
+- R13. In sign-off 04 (``make signoff`` from a clean checkout at c3c13ba,
+  ``runs/signoff_04_release.rst``) the sign-off clock check passes at every
+  level, with port-register skew of 17.9 ps in the base tile and 23.5 ps in
+  the shrunk tile. The flat run of the base holds the 4,110 port registers
+  within 13.9 ps of their mean at SS and 16.0 ps at FF, and the partitions'
+  registers arrive within 14 ps of the top's mean.
+- C3. The same run gives the top's static drop with the partitions' load
+  from the sign-off command: 3.63% on VDD and 2.86% on VSS in the base tile,
+  4.25% and 4.01% in the shrunk tile, against 1%. The check draws each
+  partition's current into its straps along one row at its centre. The own
+  check ``make ir-partitions`` spreads each partition's power over its strap
+  crossings and reads 0.70% and 0.66% (base) and 0.63% and 0.58% (shrunk),
+  with partition plus tile at most 0.83% of 3%. It failed a copy with one M6
+  strap left over a partition at 3.5% and 4.0%, in a run made before two
+  small changes to the script, which were not run on that copy again
+  (``runs/ir_partition_load.rst``). The sign-off rows stay open as a fault
+  of the command's load model, with this check standing in.
+- C5. The same run passes gate-level simulation of both tiles' final
+  netlists (24 of 24 items each), where the tile's sign-off 01 had failed it.

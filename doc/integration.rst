@@ -134,27 +134,34 @@ and is shared between the levels, whose drops add.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 48
+   :widths: 40 12 24 24
 
    * - Level
      - Share
-     - Measured
+     - Base
+     - Shrunk
    * - partition, from its M5 straps to its cells
      - 2%
-     - 0.65% (sign-off 03)
-   * - top, from the M7 pins to the partitions' straps and its own cells
+     - 0.64%
+     - 0.64%
+   * - top, from the M7 pins to the partitions' straps and its own cells,
+       with each partition's load spread over its strap crossings
+       (``make ir-partitions``)
      - 1%
-     - 0.66% on VDD and 0.68% on VSS with each partition's load spread over
-       its strap crossings (``make ir-partitions``, layouts of sign-off 03)
+     - 0.70% on VDD, 0.66% on VSS
+     - 0.63% on VDD, 0.58% on VSS
    * - tile, the sum at any partition
      - 3%
-     - 0.84% at most (``u_part3``, VSS)
+     - 0.82% at most (``u_part3``, VSS)
+     - 0.83% at most (``u_part3``, VSS)
 
-The sign-off command's own drop check of the tile draws each partition's
-load along one row at its centre and reads 3.63% on VDD and 2.86% on VSS.
-That row is listed as a fault of the command's load model, and our own check
-stands in for it. The power behind these figures rests on the typical-only
-SRAM models, so the drops are estimates.
+The figures are those of sign-off 04 and its own checks. The sign-off
+command's own drop check of the tile draws each partition's load along one
+row at its centre, and reads 3.63% on VDD and 2.86% on VSS at the base and
+4.25% and 4.01% at the shrunk tile. That row is listed as a fault of the
+command's load model, and our own check stands in for it. The power behind
+these figures rests on the typical-only SRAM models, so the drops are
+estimates.
 
 Shrunk revision
 ---------------
@@ -265,35 +272,30 @@ the mean arrival at the tile's port registers, so the chip's tree should take
 that mean as the tile's latency. ``tbase_clk`` feeds only the time-base
 counter in the east column and is not in these files.
 
-.. list-table:: Insertion of ``clk`` in ps, mean (earliest to latest)
+.. list-table:: Insertion of ``clk`` in ps, mean (earliest to latest), from the views of sign-off 04
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 34 22 22 22
 
    * - Level, registers
      - SS
      - TT
      - FF
-     - Run
    * - ``rtr_part``, all 3,589
-     - 219.6 (201.4 to 250.6)
-     - 163.2 (147.5 to 189.0)
-     - 131.1 (116.4 to 154.0)
-     - partition views of tile run 16
+     - 220.5 (201.8 to 250.6)
+     - 164.0 (147.5 to 189.0)
+     - 131.8 (116.3 to 154.0)
    * - shrunk ``rtr_part``, all 3,589
      - 222.4 (204.0 to 255.8)
      - 164.4 (152.1 to 194.3)
      - 131.1 (121.5 to 158.9)
-     - the shrunk partition under the first routed shrunk tile
    * - ``rtr_tile``, 2,574 port registers
-     - 411.0 (388.2 to 427.4)
-     - 308.7 (291.8 to 324.7)
-     - 251.1 (236.7 to 265.9)
-     - hand-off trial on tile run 16
+     - 401.5 (390.4 to 414.9)
+     - 301.3 (290.7 to 317.2)
+     - 245.0 (231.5 to 262.1)
    * - shrunk ``rtr_tile``, 2,574 port registers
-     - 427.7 (410.5 to 450.7)
-     - 322.2 (305.8 to 340.5)
-     - 262.4 (247.2 to 277.8)
-     - hand-off trial on the first routed shrunk tile
+     - 427.8 (410.6 to 450.8)
+     - 322.2 (305.9 to 340.6)
+     - 262.5 (247.2 to 277.8)
 
 Port budgets
 ~~~~~~~~~~~~
@@ -353,10 +355,11 @@ every chain on the final netlist.
 Open items
 ~~~~~~~~~~
 
-- The shrunk tile's views were tried on its first routed layout only, and
-  neither shrunk level has a sign-off run yet.
-- The design is not signed off, and no view is final until the sign-off
-  command gives SIGNOFF PASS at every level of both revisions.
+- In sign-off 04 (``make signoff`` from a clean checkout at c3c13ba) both
+  partitions signed off, and the base tile is open only on the sign-off
+  command's static-drop row. The shrunk tile failed the frozen check on its
+  logic, because repair rebuilt other cones of logic in the two tile layouts
+  (``runs/signoff_04_release.rst``), so it is not signed off.
 - The timing views are estimates wherever an SRAM macro is in the path.
 - The abstracts block every layer that a level routes on over its whole
   outline, the monitor keep-out included. The monitor is placed by the

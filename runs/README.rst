@@ -451,6 +451,8 @@ Sign-off runs
 - ``signoff_03_make.rst``: ``make signoff`` from a clean checkout at 0f05201, both levels and the own checks.
 - ``signoff_part_03.rst``: the partition's whole run at b0b56cb, SIGNOFF PASS once the placed-cell goal was removed.
 - ``ir_partition_load.rst``: the tile's static drop with each partition's load at its strap crossings (0.66% and 0.68%), and the check failing on a copy with one M6 strap left over a partition.
+- ``signoff_04_release.rst``: ``make signoff`` of both revisions from a clean checkout at c3c13ba: both partitions SIGNOFF PASS, the base tile open only on the listed static-drop row, the shrunk tile failing its frozen logic check; every own check passed, and the hand-off folders were built.
+- ``drc_seeds.rst``: DRC with two further seeds at each level, no marker.
 - ``part_16_hold_by_cause.rst``: hold cells by cause at both levels, and repair without padding plus scan chains stitched by clock leaf, which halve the partition's count in trials that did not land.
 - ``part_17_hold_landed.rst``: hold repair without padding of met ends and the partition's chains stitched by clock leaf, in the flow: 1,603 hold cells in the partition (was 3,498) and 1,849 in the tile (was 3,039), and the tile's sign-off hold miss of run 17 that set its routed hold margin.
 - ``shrink_01_partition.rst``: the shrunk partition in three layouts, and what the frozen check found.
