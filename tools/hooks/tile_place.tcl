@@ -6,3 +6,7 @@ set_effort normal
 # The tile's rows are mostly free, so repair may spend more area for each step of period. The
 # setting is kept in the database for the later stages.
 set_opt_config -area_per_period 20
+
+# Repair keeps the synthesized logic gate for gate, so that both revisions of the tile keep the same
+# register cones: it may size, buffer and clone, and rebuilds no cone.
+set_opt_config -keep_logic 1
