@@ -359,7 +359,10 @@ Open items
   partitions signed off, and the base tile is open only on the sign-off
   command's static-drop row. The shrunk tile failed the frozen check on its
   logic, because repair rebuilt other cones of logic in the two tile layouts
-  (``runs/signoff_04_release.rst``), so it is not signed off.
+  (``runs/signoff_04_release.rst``). The tile's repair now keeps the
+  synthesized logic, and on the tiles laid out so (tile run 20) the shrunk
+  tile's frozen check passes. The hand-off folders of sign-off 04 hold the
+  earlier tile layouts, and no clean ``make signoff`` has been made since.
 - The timing views are estimates wherever an SRAM macro is in the path.
 - The abstracts block every layer that a level routes on over its whole
   outline, the monitor keep-out included. The monitor is placed by the

@@ -415,6 +415,16 @@ partition abstract and the master table's typical-only view, and is an estimate.
      - 85 (12)
      - 0
      - not kept
+   * - tile 20
+     - as run 17
+     - repair keeps the synthesized logic, at both revisions
+     - GDS
+     - +25.3
+     - 0
+     - +9.9
+     - 101 (7)
+     - 0
+     - not kept
 
 Tile runs 01 to 04 stopped at global routing and their figures are those after repair on global routes; runs
 05 to 14 and 16 went on to the detailed route, and 07 to 14 and 16 to the GDS, with the figures of the final

@@ -98,7 +98,7 @@ The shrunk tile of the same scripts then failed hold at FF by 3.4 ps on input po
 8.5 ps below the flow (``shrink_02_tile.rst``). Tile run 19 therefore repairs hold on routed wires to
 10 ps, and holds 3,065 hold cells (11.5% of placed cells: 1,572 at scan inputs, 1,269 from input ports,
 185 at partition pins, 39 at SRAM inputs), as many as before this work. Sign-off's slack passes on it,
-with setup +36.5 ps and hold +7.1 ps. So the tile's count is not halved. What holds it is the gap between
+with setup +36.5 ps and hold +7.1 ps. Tile run 20, whose repair keeps the synthesized logic so that the shrunk tile keeps the base's register cones (``signoff_04_release.rst``), holds 2,416 (9.3% of placed cells: 1,052 at scan inputs, 1,226 from input ports), 21% fewer than before. So the tile's count is not halved. What holds it is the gap between
 the router's hold timing at FF and sign-off's, which the margin has to cover at every end. The tile's own
 scan segments were not stitched by leaf either.
 

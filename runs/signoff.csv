@@ -29,31 +29,31 @@ rtr_part_shrink,timed_endpoints,16804
 rtr_part_shrink,wire_length_um,207763
 rtr_tile,bench_decisions_per_port_cycle,1
 rtr_tile,bench_latency_cycles,9
-rtr_tile,cell_area_um2,4125.8
+rtr_tile,cell_area_um2,4067.21
 rtr_tile,core_area_um2,95139.7
 rtr_tile,die_area_um2,95941.3
 rtr_tile,excepted_endpoints,112
 rtr_tile,exceptions,12
-rtr_tile,hold_slack_ns,0.007139
+rtr_tile,hold_slack_ns,0.006677
 rtr_tile,max_delays_ns,1
 rtr_tile,period_ns,1
-rtr_tile,power_mw,432.111
-rtr_tile,setup_slack_ns,0.036536
+rtr_tile,power_mw,432.136
+rtr_tile,setup_slack_ns,0.034708
 rtr_tile,synth_cells,16368
 rtr_tile,timed_endpoints,35014
-rtr_tile,wire_length_um,657571
+rtr_tile,wire_length_um,657128
 rtr_tile_shrink,bench_decisions_per_port_cycle,1
 rtr_tile_shrink,bench_latency_cycles,9
-rtr_tile_shrink,cell_area_um2,4128.28
+rtr_tile_shrink,cell_area_um2,4110.7
 rtr_tile_shrink,core_area_um2,87795.6
 rtr_tile_shrink,die_area_um2,88586.9
 rtr_tile_shrink,excepted_endpoints,112
 rtr_tile_shrink,exceptions,12
-rtr_tile_shrink,hold_slack_ns,7.2e-05
+rtr_tile_shrink,hold_slack_ns,0.007013
 rtr_tile_shrink,max_delays_ns,1
 rtr_tile_shrink,period_ns,1
-rtr_tile_shrink,power_mw,433.2
-rtr_tile_shrink,setup_slack_ns,0.031693
+rtr_tile_shrink,power_mw,433.228
+rtr_tile_shrink,setup_slack_ns,0.033623
 rtr_tile_shrink,synth_cells,16368
 rtr_tile_shrink,timed_endpoints,35014
-rtr_tile_shrink,wire_length_um,679381
+rtr_tile_shrink,wire_length_um,677221

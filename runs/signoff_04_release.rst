@@ -42,8 +42,8 @@ The shrunk tile failed its frozen check on logic:
 
 Repair on the tile may rebuild cones of logic, and it rebuilt different ones in the two layouts: the base
 tile's netlist holds 130 references to rebuilt cells (``remap*``), the shrunk tile's 38. The shrunk
-partition, whose repair keeps the logic, passed the same check. A trial with the tile's repair kept from
-rebuilding logic at both revisions is described in the closing section.
+partition, whose repair keeps the logic, passed the same check. The fix that followed is described under
+Tile run 20.
 
 Figures
 -------
@@ -132,6 +132,44 @@ Every own check passed, on both revisions:
                     shrunk: tile 0.63% VDD and 0.58% VSS, partition and tile at most 0.83% of 3%
 
 ``make handoff`` then wrote all four hand-off folders with their manifests (22 and 23 files a level).
+
+Tile run 20
+-----------
+
+After this run the tile's place hook keeps the synthesized logic through every repair (a67d4ed), as the
+shrunk partition's does, and both tiles were laid out again on the partitions of this run (tile run 20, in a
+checkout of a67d4ed whose partition layouts, GDS and sign-off runs are this run's, byte for byte in the
+DEFs). Neither tile netlist holds a rebuilt cell any more. The shrunk tile's frozen check then passes:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 315 s
+
+Whole sign-off runs of both tiles of run 20 (``--record``, so the record check was not compared) gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN rtr_tile (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF FAIL rtr_tile_shrink (not signed off): 27 passed; failed: frozen; open: ir; not applicable: lock, antenna, rebuilt, faults, record
+
+In the shrunk tile's whole run, which read the pending list of a67d4ed, the frozen check failed only on the
+row that this run had listed (``fail pending/logic: nothing fails under the pending row
+rtr_tile_shrink:frozen:logic: remove the row``), and its logic item passed. The row was taken out, and the
+frozen check alone, run again on the same layouts with that list, passed (above).
+
+The checkout lay outside the project's folder, so the lock check had no locked limits beside it and was
+not applicable. Figures of run 20, base and shrunk: setup at SS +34.7 ps and +33.6 ps, hold at FF +6.7 ps
+and +7.0 ps, placed cells 26,091 and 26,327, clock slew 25.1 and 25.4 ps, port-register skew 16.0 and
+15.4 ps, DRC and router markers 0, and the command's drop 3.63%/2.86% and 4.25%/4.01% (listed).
+``runs/signoff.csv`` holds these runs' tile figures.
+
+Run 20 holds 2,416 hold cells in the tile, against 3,065 in run 19. The own checks that read layouts alone
+passed on run 20 (floorplan at both revisions, SLVT share, pin revisions and the north pin map, unchanged).
+The checks on the sign-off outputs passed too: flat timing in both modes at SS and FF (hold at FF +6.7 ps
+base and +7.0 ps shrunk, port registers within 15.9 and 15.5 ps of their mean), the scan shift and
+four-state simulations at both levels of both revisions, and ``make ir-partitions`` (tile 0.71% VDD and
+0.67% VSS base, 0.53% and 0.50% shrunk, partition plus tile at most 0.82% and 0.83% of 3%). ``make handoff`` was not run again, and no ``make signoff`` from a clean checkout has been made at
+a67d4ed or later.
 
 Not checked
 -----------
