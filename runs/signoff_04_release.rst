@@ -119,7 +119,7 @@ Every own check passed, on both revisions:
 
 .. code-block:: text
 
-   eqcheck-shrink   shrunk final netlist against the base's, and each against the RTL: 3 x EQUIVALENT (exit 0)
+   equivalence      shrunk final netlist against the base's, and each against the RTL: 3 x EQUIVALENT (exit 0)
    floorplan        utilization 48.5% (base) and 54.6% (shrunk) of the core, channels 10.37 um,
                     tile chains of 428 or 429 own flops, no chain end on a synchronizer's first stage
    flat timing      base: setup +118.2 ps at SS, hold +7.7 ps at FF, partitions within 15 ps of the
