@@ -74,3 +74,16 @@ hold-cells-tile: ## hold cells of the tile's final layout by the class of endpoi
 picture-tile: ## doc/layout_tile.png from the tile's final DEF
 	PLATFORM_DIR=$(PLATFORM_DIR) PART_VIEWS=$(PART_VIEW_DIR) PICTURE_DEF=$(TILE_DIR)/6_final.def \
 	    PICTURE=doc/layout_tile.png klayout -zz -r $(TILE_SCRIPTS)/picture.py
+
+# EXTRACTION PROBE
+.PHONY: extraction-probe-tile
+extraction-probe-tile: ## the final tile's worst hold at FF on the flow's parasitics and on sign-off's, and the two extractions net by net
+	@test -f $(TILE_SIGNOFF_DIR)/parasitics/FF.spef || { echo "extraction probe: run signoff-tile first"; exit 1; }
+	mkdir -p $(TILE_LOGS)
+	for spef in flow:$(abspath $(TILE_DIR))/views/rtr_tile.spef sign-off:$(abspath $(TILE_SIGNOFF_DIR))/parasitics/FF.spef; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PART_VIEWS=$(abspath $(PART_VIEW_DIR)) PROBE_DB=$(abspath $(TILE_DIR))/6_final.odb \
+	  FUNC_SDC=$(CURDIR)/constraints/rtr_tile.func.sdc PROBE_LABEL=$${spef%%:*} PROBE_SPEF=$${spef#*:} \
+	  $(PNR) -log $(TILE_LOGS)/7_extraction_probe_$${spef%%:*}.log $(TILE_SCRIPTS)/extraction_probe.tcl | grep '^extraction probe' \
+	  || exit 1; \
+	done
+	python3 flow/common/spef_compare.py $(TILE_DIR)/views/rtr_tile.spef $(TILE_SIGNOFF_DIR)/parasitics/FF.spef
