@@ -467,6 +467,7 @@ Sign-off runs
 - ``part_17_hold_landed.rst``: hold repair without padding of met ends and the partition's chains stitched by clock leaf, in the flow: 1,603 hold cells in the partition (was 3,498) and 1,849 in the tile (was 3,039), and the tile's sign-off hold miss of run 17 that set its routed hold margin.
 - ``shrink_01_partition.rst``: the shrunk partition in three layouts, and what the frozen check found.
 - ``shrink_02_tile.rst``: the shrunk tile's layouts, its router markers, and the port hold that sign-off reads up to 8.5 ps below the flow, which set both tiles' routed hold margin at 10 ps.
+- ``extraction_probe.rst``: the tile's hold at FF on the flow's parasitics and on sign-off's (+9.93 and +6.70 ps on tile run 20), the capacitance that sets them apart, and the via resistance that was suspected and ruled out.
 - ``handoff_01_views.rst``: the tile's views, the hand-off folders and the north pin map on copies of tile run 16 and the first shrunk tile, the map failing on swapped and missing pins, and ``make handoff`` from a clean checkout passing at 3f55a55.
 - ``own_checks_first_layouts.rst``, ``own_checks_real_layouts.rst`` and ``own_checks_bad_inputs.rst``: the
   project's own checks on the layouts and on bad inputs.
