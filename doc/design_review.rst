@@ -162,7 +162,7 @@ by what they check.
      - Confirmed for the sign-off command's load model, not for the grid. The
        command draws each partition's power at one row and reads 3.63%
        against the top's 1%. Our own check spreads it over the partition's
-       strap crossings and reads 0.66% and 0.68%.
+       strap crossings and reads 0.71% and 0.67% (release 1.0).
      - top sign-off ir, and ``make ir-partitions``
    * - C4
      - Candidate rotation could land on invalid slots only, score none and
@@ -186,8 +186,8 @@ Status
 At commit 352c9a0 every testbench run in the table passes on the RTL in the
 four-state simulator, with seed 1.
 
-The layout rows rest on the tile's layout runs, on the partition's abstract,
-and are estimates until sign-off:
+The layout rows rest on the tile's layout runs and on sign-off 05, the run of
+release 1.0:
 
 - R12. In tile runs 05 and 06, 517 nets took the M6 band over the keep-out and
   180 passed beside it. Global routing left 0 and then 9 gcell edges over
@@ -195,18 +195,19 @@ and are estimates until sign-off:
   and the detailed route of run 06 closed with no marker. In the final layout
   of run 07, 365 signal nets cross the keep-out, all on M6 and M7 and none
   below M6.
-- R13. In sign-off 04 (``make signoff`` from a clean checkout at c3c13ba,
-  ``runs/signoff_04_release.rst``) the sign-off clock check passes at every
-  level, with port-register skew of 17.9 ps in the base tile and 23.5 ps in
-  the shrunk tile. The flat run of the base holds the 4,110 port registers
-  within 13.9 ps of their mean at SS and 16.0 ps at FF, and the partitions'
-  registers arrive within 14 ps of the top's mean.
+- R13. In sign-off 05, the ``make signoff`` of release 1.0 from a clean
+  checkout at 292d4ed (``runs/signoff_05_release.rst``), the sign-off clock
+  check passes at every level, with port-register skew of 16.0 ps in the base
+  tile and 15.4 ps in the shrunk tile. The flat run of the base holds the
+  4,110 port registers within 12.3 ps of their mean at SS and 15.9 ps at FF,
+  and the partitions' registers arrive on a mean within 17.4 ps of the port
+  registers' (shrunk: 12.7, 15.5 and 12.8 ps).
 - C3. The same run gives the top's static drop with the partitions' load
   from the sign-off command: 3.63% on VDD and 2.86% on VSS in the base tile,
   4.25% and 4.01% in the shrunk tile, against 1%. The check draws each
   partition's current into its straps along one row at its centre. The own
   check ``make ir-partitions`` spreads each partition's power over its strap
-  crossings and reads 0.70% and 0.66% (base) and 0.63% and 0.58% (shrunk),
+  crossings and reads 0.71% and 0.67% (base) and 0.53% and 0.50% (shrunk),
   with partition plus tile at most 0.83% of 3%. It failed a copy with one M6
   strap left over a partition at 3.5% and 4.0%, in a run made before two
   small changes to the script, which were not run on that copy again

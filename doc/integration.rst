@@ -61,8 +61,8 @@ North pin map
 The north pins face the queue-manager tile. In the shrunk revision that tile
 takes a strip of 44 rows (11.88 um) along our whole north edge, and every
 north pin moves 11.88 um south with the edge. The pins keep their order from
-west to east, and the neighbour's owner signs their map before the shrunk
-revision is released.
+west to east. The map below is for the neighbour's owner to sign; no
+signature is on record here.
 
 ``make north-pin-map`` writes the map to ``doc/north_pins.rst`` from the final
 DEF of each revision, ``build/rtr_tile/6_final.def`` and
@@ -148,14 +148,14 @@ and is shared between the levels, whose drops add.
        with each partition's load spread over its strap crossings
        (``make ir-partitions``)
      - 1%
-     - 0.70% on VDD, 0.66% on VSS
-     - 0.63% on VDD, 0.58% on VSS
+     - 0.71% on VDD, 0.67% on VSS
+     - 0.53% on VDD, 0.50% on VSS
    * - tile, the sum at any partition
      - 3%
      - 0.82% at most (``u_part3``, VSS)
      - 0.83% at most (``u_part3``, VSS)
 
-The figures are those of sign-off 04 and its own checks. The sign-off
+The figures are those of sign-off 05 (release 1.0) and its own checks. The sign-off
 command's own drop check of the tile draws each partition's load along one
 row at its centre, and reads 3.63% on VDD and 2.86% on VSS at the base and
 4.25% and 4.01% at the shrunk tile. That row is listed as a fault of the
@@ -272,7 +272,7 @@ the mean arrival at the tile's port registers, so the chip's tree should take
 that mean as the tile's latency. ``tbase_clk`` feeds only the time-base
 counter in the east column and is not in these files.
 
-.. list-table:: Insertion of ``clk`` in ps, mean (earliest to latest), from the views of sign-off 04
+.. list-table:: Insertion of ``clk`` in ps, mean (earliest to latest), from the views of sign-off 05
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -289,13 +289,13 @@ counter in the east column and is not in these files.
      - 164.4 (152.1 to 194.3)
      - 131.1 (121.5 to 158.9)
    * - ``rtr_tile``, 2,574 port registers
-     - 401.5 (390.4 to 414.9)
-     - 301.3 (290.7 to 317.2)
-     - 245.0 (231.5 to 262.1)
+     - 395.0 (388.9 to 409.8)
+     - 300.1 (294.5 to 313.5)
+     - 246.6 (241.3 to 260.8)
    * - shrunk ``rtr_tile``, 2,574 port registers
-     - 427.8 (410.6 to 450.8)
-     - 322.2 (305.9 to 340.6)
-     - 262.5 (247.2 to 277.8)
+     - 387.6 (379.4 to 398.2)
+     - 294.9 (286.9 to 307.2)
+     - 242.5 (232.7 to 255.0)
 
 Port budgets
 ~~~~~~~~~~~~
@@ -355,14 +355,11 @@ every chain on the final netlist.
 Open items
 ~~~~~~~~~~
 
-- In sign-off 04 (``make signoff`` from a clean checkout at c3c13ba) both
-  partitions signed off, and the base tile is open only on the sign-off
-  command's static-drop row. The shrunk tile failed the frozen check on its
-  logic, because repair rebuilt other cones of logic in the two tile layouts
-  (``runs/signoff_04_release.rst``). The tile's repair now keeps the
-  synthesized logic, and on the tiles laid out so (tile run 20) the shrunk
-  tile's frozen check passes. The hand-off folders of sign-off 04 hold the
-  earlier tile layouts, and no clean ``make signoff`` has been made since.
+- Release 1.0 is commit 292d4ed. Its ``make signoff`` from a clean checkout
+  (sign-off 05, ``runs/signoff_05_release.rst``) signed off both partitions
+  (SIGNOFF PASS), and left both tiles open only on the sign-off command's
+  static-drop row, where our own check stands in. The hand-off folders of
+  that run are the ones described here.
 - The timing views are estimates wherever an SRAM macro is in the path.
 - The abstracts block every layer that a level routes on over its whole
   outline, the monitor keep-out included. The monitor is placed by the

@@ -543,7 +543,7 @@ The specification estimated 20,000 cells a partition and 12,000 of the top's
 own. The frozen RTL with six candidates, the most that the requirements
 accept, synthesizes to 12,836 cells a partition and 16,368 in the top, and
 these measured figures replace the estimates. The top's figure is that of
-sign-off 04, synthesized against the partition's timing view; against the
+sign-off 05 (release 1.0), synthesized against the partition's timing view; against the
 partition as a black box it read 16,521. Neither is a target: the
 function sets the size, and only the ceilings of 40,000 and 24,000 bind.
 

@@ -199,8 +199,8 @@ over the core. The records hold the paths, the diagnosis and the fix of the runs
      - 48.5%
 
 Runs 01 to 05 stopped at detailed routing: their figures are those after repair on global routes, with the
-router's violations at the end. Runs 06 and 10 to 15 ran to the end: their figures are from the final
-extraction, and run 15 is the current layout. Hold at
+router's violations at the end. Runs 06 and 10 to 17 ran to the end: their figures are from the final
+extraction, and run 17 is the layout of release 1.0. Hold at
 placement is before the clock tree and its repair.
 
 Records:
@@ -429,7 +429,7 @@ partition abstract and the master table's typical-only view, and is an estimate.
 Tile runs 01 to 04 stopped at global routing and their figures are those after repair on global routes; runs
 05 to 14 and 16 went on to the detailed route, and 07 to 14 and 16 to the GDS, with the figures of the final
 extraction. Runs 11 to 16 count overflow at the global route after repair, and their cell area was not kept.
-Run 15 stopped at the clock tree.
+Run 15 stopped at the clock tree. Run 20 is the tile layout of release 1.0 (``signoff_05_release.rst``).
 
 Records of the tile:
 
@@ -462,6 +462,7 @@ Sign-off runs
 - ``signoff_part_03.rst``: the partition's whole run at b0b56cb, SIGNOFF PASS once the placed-cell goal was removed.
 - ``ir_partition_load.rst``: the tile's static drop with each partition's load at its strap crossings (0.66% and 0.68%), and the check failing on a copy with one M6 strap left over a partition.
 - ``signoff_04_release.rst``: ``make signoff`` of both revisions from a clean checkout at c3c13ba: both partitions SIGNOFF PASS, the base tile open only on the listed static-drop row, the shrunk tile failing its frozen logic check; every own check passed, and the hand-off folders were built.
+- ``signoff_05_release.rst``: release 1.0, ``make signoff`` of both revisions from a clean checkout at 292d4ed: both partitions SIGNOFF PASS, both tiles open only on the listed static-drop row with our own drop check passing, every own check passed, the hand-off folders built.
 - ``drc_seeds.rst``: DRC with two further seeds at each level, no marker.
 - ``part_16_hold_by_cause.rst``: hold cells by cause at both levels, and repair without padding plus scan chains stitched by clock leaf, which halve the partition's count in trials that did not land.
 - ``part_17_hold_landed.rst``: hold repair without padding of met ends and the partition's chains stitched by clock leaf, in the flow: 1,603 hold cells in the partition (was 3,498) and 1,849 in the tile (was 3,039), and the tile's sign-off hold miss of run 17 that set its routed hold margin.

@@ -68,3 +68,6 @@ reduced, and the shrunk tile's hold at FF is met with 0.07 ps to spare.
 
 Not checked: whether the 10 ps margin also covers the ports of a later layout. A repair that reads
 sign-off's own parasitics and clock arrivals would close the gap at its cause.
+
+Later, on tile run 20, the probe of ``extraction_probe.rst`` put the gap at that layout (3.2 ps) in the
+two extractions' capacitance.
