@@ -12,8 +12,15 @@ tile_stage = mkdir -p $(TILE_LOGS) && \
 	TILE_SDC=$(CURDIR)/$(TILE_SDC) PART_VIEWS=$(abspath $(PART_VIEW_DIR)) PNR_HOOKS=$(CURDIR)/tools/hooks THREADS=$(THREADS) \
 	$(PNR) -log $(TILE_LOGS)/$(1).log $(TILE_SCRIPTS)/$(2).tcl > /dev/null
 
+# The tile is synthesized against the partition's slow view. make decides between that view and the
+# partition as a black box when it reads its files, so the view is built first and the synthesis runs in a
+# make call of its own, which sees it; make synth-tile alone, with no view yet, takes the black box.
+.PHONY: synth-tile-views
+synth-tile-views: views-part
+	$(MAKE) --no-print-directory synth-tile
+
 .PHONY: floorplan-tile
-floorplan-tile: synth-tile views-part ## tile floorplan: partitions, master table, keep-out, pins, taps, scan flops, power grid
+floorplan-tile: synth-tile-views views-part ## tile floorplan: partitions, master table, keep-out, pins, taps, scan flops, power grid
 	$(call stage,$(TILE_DIR)/2_1_floorplan.odb,\
 	    $(TILE_DIR)/1_synth.v $(TILE_SETUP) $(TILE_SCRIPTS)/floorplan.tcl,\
 	    $(PNR_VERSION),\
