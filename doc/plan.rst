@@ -887,3 +887,15 @@ The sign-off command does not measure these, so project scripts do:
 - a four-state simulation in which no control output is unknown after reset
 - the cell count against the ceilings of 40,000 a partition and 24,000 in
   the top
+
+Status
+------
+
+Release 1.0 is commit 292d4ed. Its ``make signoff`` from a clean checkout
+(sign-off 05) meets every target of the table above at both levels of both
+revisions, by the sign-off command and the checks of our own, with one
+exception in judgement: the top's static drop of 1% is met by our own check
+(0.71% base, 0.53% shrunk), while the sign-off command, which draws each
+partition's power along one row of its straps, reads 3.63% and 4.25% and
+leaves both tiles open on that row. The README gives every figure with its
+run.
