@@ -50,3 +50,50 @@ Both levels found no marker in any further window. The SRAMs have no layout and 
 pins, so nothing inside them is checked. The windows of the three draws were not compared with each other,
 so the share of the die that the three runs cover together is not known. The tile's runs took long
 because they ran beside the layout runs on two cores each.
+
+Seeds on the layouts of release 1.0
+-----------------------------------
+
+After sign-off 05 the same runs were made on its build (tile run 20 at both revisions, and the shrunk
+partition, which had no further seed before), four at a time on 3 or 4 cores each, for example:
+
+.. code-block:: text
+
+   signoff run signoff/rtr_tile.toml --only drc --seed 2 -j 4 --out build/s5/drc_tile_s2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Seed
+     - Windows
+     - Result
+     - Markers in rules that stock blocks break too (not judged)
+     - Time
+   * - rtr_tile
+     - 2
+     - 199 of 992
+     - PASS, 0 violations
+     - 113,495
+     - 61 min
+   * - rtr_tile
+     - 3
+     - 199 of 992
+     - PASS, 0 violations
+     - 112,915
+     - 60 min
+   * - rtr_tile_shrink
+     - 2
+     - 186 of 930
+     - PASS, 0 violations
+     - 109,701
+     - 57 min
+   * - rtr_part_shrink
+     - 2
+     - 36 of 154
+     - PASS, 0 violations
+     - 12,833
+     - 12 min
+
+The base partition of release 1.0 is partition run 17, whose seeds 2 and 3 are above. No further seed was
+run on the shrunk tile beyond 2, nor seed 3 on the shrunk partition.

@@ -149,6 +149,7 @@ The tile views' insertion of ``clk`` at the port registers (mean, in ps): base 3
 Not checked
 -----------
 
-The static drop of the tiles rests on our own check. DRC covers the windows that the deck draws
-(``drc_seeds.rst`` adds two seeds a level, on earlier tile layouts). The tile's hold cells (2,416) are 21%
+The static drop of the tiles rests on our own check. DRC covers the windows that the deck draws;
+``drc_seeds.rst`` adds two seeds at each base level and one at each shrunk level on these layouts, all
+clean. The tile's hold cells (2,416) are 21%
 fewer than before the closure work, not half.
