@@ -873,6 +873,126 @@ the interface:
 - Candidate rotation looks only at valid slots, so a valid path is never
   passed over for invalid ones (interface specification, Decision rule).
 
+ECO 1: SRAM clock gating
+------------------------
+
+Release 1.0 spends most of its power in the SRAM clocks. On the workload run
+of sign-off 05 the partition draws 103.6 mW, of which 60.9 mW is the SRAM
+views' own power and 36 mW the 3 mW per SRAM that the sign-off command adds to
+each macro. The views charge 1.345 pJ on every edge of every clock pin,
+enabled or not, so a clock pin costs 2.69 mW at 1 GHz whatever its traffic. ECO
+1 gates each sparse SRAM clock with its own enable, as a late change on the
+routed databases of release 1.0, and is released as 1.1.
+
+Enable duty
+~~~~~~~~~~~
+
+The duty is the share of the 5,089 ``clk`` cycles of the workload run in which
+the port's enable pin is high (``make eco1-duty``, record ``eco1_duty``). A
+pin whose enable is low in most cycles is gated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Enable
+     - Duty in ``u_part0`` (four partitions)
+     - Gated
+   * - flowlet bank read clock, 8 a partition
+     - ``bank_read``
+     - 1.9 to 10.9% (0.8 to 11.5%)
+     - yes
+   * - flowlet bank write clock, 8 a partition
+     - ``bank_write``, clear included
+     - 7.5 to 16.5% (6.4 to 17.1%)
+     - yes
+   * - replica write clock, 2 a partition
+     - ``replica_store``, clear included
+     - 12.2 and 15.8%
+     - yes
+   * - replica read clock, 2 a partition
+     - ``replica_read``
+     - 8.2 and 35.1% (8.2 to 35.1%)
+     - yes
+   * - route table clock, 2 a partition
+     - ``route_enable``
+     - 49.5%
+     - no
+   * - master table clock, 2 in the top
+     - ``chip_enable``
+     - 23.1 and 25.6%
+     - yes
+
+The route tables stay ungated. Their enable is high in every cycle that
+carries a descriptor, so the 49.5% is the share of the run with traffic, and
+at the specification's rate of one descriptor a cycle it is 100%. The replica
+reads were expected to be busy, but each replica serves only the groups of its
+half, and both are low in most cycles on every partition.
+
+The gate
+~~~~~~~~
+
+- Each gated pin gets a clock gate of its own in the SRAM wrapper
+  (``rtr_sram_clock_gate``), with the enable that drives the pin's enable
+  today and ``scan_en`` on its test input, so every gate is open in shift.
+  The macro's enable pins keep their signals.
+- In release 1.0 each SRAM's clock pins hang on one buffer beside them
+  (``clkbuf_sram_*``, ``BUFx12`` in the partition, ``BUFx4`` for the master
+  table), which the tree fed from one level above a register leaf. A flowlet
+  bank's gates take its buffer's place, one for each pin, and a replica's
+  read and write gates take the place of its buffer in the same way. Each
+  gate is sized to drive its pin as the buffer did, so the SRAM clock
+  arrives at SS and FF within 10 ps of release 1.0 and its slew stays within
+  the views' limit. The arrival table is in the record ``eco1_partition``.
+- Equivalence treats a clock gate as an enable, so the final netlist is
+  proved against the patched RTL like any other.
+
+Enable timing budget
+~~~~~~~~~~~~~~~~~~~~
+
+The gate checks its enable at its own clock pin, one gate delay ahead of the
+SRAM clock, and needs a longer setup than the macro's enable pin. The worst
+read enable reaches the bank through the CRC fold of the stage-2 descriptor
+and the bank decode, and sign-off gives it 152 ps of setup at the macro (bank
+4), so about 70 ps remain at the gate. Hold on the enables gets easier, since
+the gate's clock comes earlier. The ECO repairs timing on the sign-off run's
+extracted parasitics of release 1.0, because the layout's own timer reads
+these enable and data pins about 140 to 160 ps worse than sign-off (record
+``timer_correlation``).
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+Gating saves (1 - duty) of each gated pin's 2.69 mW. In ``u_part0`` that is
+20.4 mW on the bank reads, 19.2 mW on the bank writes and 8.8 mW on the
+replicas, so the partition falls from 103.6 to about 55 mW, of which 36 mW is
+the sign-off allowance. The master table saves 4.1 mW, and the tile falls from
+432.1 to about 234 mW. The goals are 70 mW a partition and 300 mW a tile at
+both revisions.
+
+Layout of the ECO
+~~~~~~~~~~~~~~~~~
+
+- Release 1.0's RTL, constraints and scripts stay, so make still rebuilds
+  release 1.0. The RTL change is the patch ``eco/eco1.patch``, which make
+  applies to a copy under ``build/``, and the ECO configurations' design
+  files name that copy.
+- The ECO is a scripted stage on each revision's routed database of release
+  1.0. The buffers come out, the gates are placed in free sites beside their
+  SRAM's clock pins with every other cell held in place, the changed nets are
+  rerouted incrementally, and setup and hold are repaired, followed by fill,
+  GDS and views.
+- The tile's ECO takes the ECO partition's views and gates the master table
+  in the same way.
+- Each ECO configuration (``rtr_part_eco1``, ``rtr_part_shrink_eco1``,
+  ``rtr_tile_eco1``, ``rtr_tile_shrink_eco1``) includes limits identical to
+  its base's and holds ports, pins, pin order, outline and placement of
+  release 1.0's layout of the same revision. The removed buffers are the only
+  exceptions.
+- The final netlists are proved equal to the resynthesized patched RTL and to
+  the patched RTL, and the shrunk ECO partition equal to the base ECO
+  partition.
+
 Checks of our own
 -----------------
 
