@@ -853,7 +853,8 @@ utilization.
 At 50% the partition core needs about 14,500 um2, so at the fixed height of 416
 rows (112.32 um) its width is about 129 um. Layout runs 14 and 15 set it at
 129.6 um (see Area and utilization). The shrunk core of 372 rows then holds the
-same area at about 56%.
+same area at about 56%. The layouts of release 1.0 come to 48.5% and 54.6%,
+lower because hold cells were recovered after the outline was fixed.
 
 Changes after the design review
 -------------------------------
