@@ -163,6 +163,16 @@ command's load model, and our own check stands in for it. The power behind
 these figures rests on the typical-only SRAM models, so the drops are
 estimates.
 
+The power run of sign-off 05 (release 1.0) reads 432.1 mW for the tile and
+103.6 mW a partition at TT on the workload run (shrunk 433.2 and 103.9 mW).
+Both include the 3 mW per SRAM that the sign-off command adds to each macro's
+own power, which is 36 mW in a partition and 6 mW more at the top, or 150 mW of
+the tile's figure. The rest of the tile's power is 249.0 mW of SRAM views,
+25.0 mW of registers and logic, and 8.1 mW of clock tree. In a partition it is
+60.8 mW of SRAM views, 5.2 mW of registers and logic, and 1.6 mW of clock
+tree. The plan gives both revisions under Power. These figures also rest on
+the typical-only SRAM models and are estimates.
+
 Shrunk revision
 ---------------
 

@@ -440,6 +440,54 @@ Power
 - Over the keep-out the top's M6 straps are thinned to leave the M6 band to
   signals.
 
+The power run of sign-off 05 (release 1.0) reads 103.6 mW a partition and
+432.1 mW for the tile, at TT on the activity of the ``+test=workload`` run.
+Both figures include the 3 mW per SRAM that the sign-off command adds to each
+macro's own power, so 36 mW in a partition and 6 mW more at the top for the
+master table. The tile counts each partition at its own run's figure, so its
+432.1 mW carries 150 mW of that allowance. The rest is split as follows, from
+the runs' instance power and totals.
+
+.. list-table:: Power of release 1.0 in mW, sign-off 05, TT
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Part
+     - Partition
+     - Shrunk partition
+     - Tile
+     - Shrunk tile
+   * - SRAM views' own power
+     - 60.8
+     - 60.8
+     - 249.0
+     - 249.1
+   * - 3 mW per SRAM added by sign-off
+     - 36.0
+     - 36.0
+     - 150.0
+     - 150.0
+   * - registers and logic
+     - 5.2
+     - 5.4
+     - 25.0
+     - 25.9
+   * - clock tree
+     - 1.6
+     - 1.6
+     - 8.1
+     - 8.3
+   * - total
+     - 103.6
+     - 103.9
+     - 432.1
+     - 433.2
+
+The tile's columns hold its four partitions and the top's own share. The top
+alone adds 5.7 mW of master-table views, the 6 mW allowance of its two SRAMs,
+4.1 mW of registers and logic and 1.8 mW of clock tree (shrunk 5.7, 6, 4.2
+and 1.9 mW). The SRAM views are typical-only, so every figure is an estimate.
+
 Derivations
 -----------
 
