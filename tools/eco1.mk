@@ -24,6 +24,31 @@ eco1-duty: ## enable duty of every SRAM port on the workload run of release 1.0'
 eco1-duty-patched: eco1-rtl ## the same on the patched RTL, with the clock edges that reach each SRAM pin
 	$(call eco1_duty,$(ECO1_DUTY_DIR)/patched,$(ECO1_ALL_RTL) $(ECO1_SIM_MODELS))
 
+# TESTBENCH ON THE PATCHED RTL
+# Poppy runs the locked testbench on the patched copy in seconds, beside sign-off's bench check.
+ECO1_BENCH_DIR   := $(BUILD)/eco1/bench
+ECO1_BENCH_TESTS ?= workload forward replica ecc collide backpressure route notify tbase wrap reset candidates
+
+.PHONY: eco1-bench
+eco1-bench: eco1-rtl ## the testbench's runs on the patched RTL (ECO1_BENCH_TESTS) in the simulator
+	mkdir -p $(ECO1_BENCH_DIR)
+	printf '%s\n' +incdir+tb +incdir+tests/cases $(ECO1_ALL_RTL) $(sort $(wildcard models/*.v)) $(ECO1_SIM_MODELS) \
+	    model/rtr_model_pkg.sv tb/rtr_tile_tb.sv > $(ECO1_BENCH_DIR)/files.f
+	@status=0; \
+	for test in $(ECO1_BENCH_TESTS); do \
+	  log=$(ECO1_BENCH_DIR)/$$test.log; \
+	  poppy sim -f $(ECO1_BENCH_DIR)/files.f --top rtr_tile_tb --seed 1 --threads $(THREADS) +test=$$test +period_ns=1 \
+	      > $$log 2>&1; \
+	  code=$$?; \
+	  if [ $$code -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    echo "$$test: PASS"; \
+	  else \
+	    echo "$$test: FAIL ($$log)"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # SYNTHESIS
 # The release's script and settings on the patched RTL. The tile reads the ECO partition's views once they
 # exist, and release 1.0's before, whose pins are the same.
