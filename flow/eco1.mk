@@ -1,0 +1,114 @@
+# ECO 1: SRAM CLOCK GATES
+# Each revision's routed database of release 1.0 gets its SRAM clock gates by a scripted stage, timed on the
+# parasitics that sign-off extracted from that database. The ECO folders then take GDS and views as the
+# release's stages make them.
+ECO1_PART_DIR        := $(BUILD)/$(PART)_eco1
+ECO1_SHRUNK_PART_DIR := $(BUILD)/$(PART)_shrink_eco1
+ECO1_SCRIPTS         := flow/rtr_part_eco1
+ECO1_BASE_SPEF_DIR   ?= $(BUILD)/signoff/$(PART)/parasitics
+ECO1_SHRUNK_SPEF_DIR ?= $(BUILD)/$(PART)_shrink/so/parasitics
+ECO1_TIMING_HOOK     := tools/hooks/eco_timing.tcl
+
+# The release's stages are brought up to date first. ECO1_BASE= or ECO1_SHRUNK_BASE= take them as they stand.
+ECO1_BASE        ?= final-part
+ECO1_SHRUNK_BASE ?= final-part-shrink
+
+# The gate takes the place of the release's BUFx12 on the clock leaf. An ICGx8DC loads the leaf with 5.7 fF of clock
+# pin, against the buffer's 1.2, and put the SRAM clocks up to 21 ps late at SS; an ICGx5 loads it with 2.2 fF, and in
+# SLVT its arrival stays within 8 ps of the release's at SS and FF.
+ECO1_GATE_CELL := ICGx5_ASAP7_75t_SL
+
+ECO1_SETTINGS = $(LIBRARY_SETTINGS) $(ROUTE_SETTINGS) $(ECO1_GATE_CELL)
+ECO1_INPUTS   = $(PART_SETUP) $(PART_FUNC_SDC) $(PART_SDC) $(ECO1_SCRIPTS)/eco.tcl $(ECO1_TIMING_HOOK)
+
+# $(call eco1_stage,FOLDER,LOG,SCRIPT[,SETTINGS]) runs a script on an ECO folder, as part_stage does on the base's.
+eco1_stage = mkdir -p $(1)/logs && \
+	env $(foreach name,$(PART_SETTINGS),$(name)='$($(name))') FLOW_DIR=$(CURDIR)/flow \
+	    RESULTS_DIR=$(abspath $(1)) REPORTS_DIR=$(abspath $(1))/reports SDC_FILE=$(CURDIR)/$(PART_SDC) $(4) \
+	    $(PNR) -log $(1)/logs/$(2).log $(3) > /dev/null
+
+# $(call eco1_run,FOLDER,START FOLDER,PARASITICS FOLDER)
+eco1_run = $(call stage,$(1)/6_final.odb,\
+	    $(2)/6_final.odb $(3)/SS.spef $(3)/FF.spef $(ECO1_INPUTS),\
+	    $(ECO1_SETTINGS),\
+	    $(call eco1_stage,$(1),6_eco,$(ECO1_SCRIPTS)/eco.tcl,\
+	        ECO_START_DB=$(abspath $(2))/6_final.odb ECO_SPEF_DIR=$(abspath $(3)) \
+	        ECO_SDC_FILE=$(CURDIR)/$(PART_FUNC_SDC) ECO_TIMING_HOOK=$(CURDIR)/$(ECO1_TIMING_HOOK) \
+	        ECO_GATE_CELL=$(ECO1_GATE_CELL)))
+
+# $(call eco1_gds,FOLDER)
+eco1_gds = $(call stage,$(1)/6_final.gds,\
+	    $(1)/6_final.def $(PART_SCRIPTS)/merge_gds.py,\
+	    $(KLAYOUT_VERSION) $(PART_CELL_GDS),\
+	    klayout -zz -rd def=$(1)/6_final.def -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	        -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(PART_MACRO_LEFS)" -rd gds="$(PART_CELL_GDS)" \
+	        -rd allow_empty='fake.*' -rd out=$(1)/6_final.gds -r $(PART_SCRIPTS)/merge_gds.py \
+	        > $(1)/logs/6_gds.log 2>&1 && \
+	    mkdir -p $(1)/views && cp $(1)/6_final.gds $(1)/views/$(PART).gds)
+
+# $(call eco1_view,FOLDER,CORNER), one corner a session
+eco1_view = $(call stage,$(1)/views/$(PART)_$(2).lib,\
+	    $(1)/6_final.odb $(1)/6_final.spef $(PART_VIEWS_SDC) $(PART_SDC) $(PART_SCRIPTS)/setup.tcl \
+	    $(PART_SCRIPTS)/views.tcl,\
+	    $(PNR_VERSION) $(ASAP7_USE_VT),\
+	    $(call eco1_stage,$(1),7_views_$(2),$(PART_SCRIPTS)/views.tcl,CORNERS=$(2) VIEWS_SDC_FILE=$(CURDIR)/$(PART_VIEWS_SDC)))
+
+# BASE REVISION
+.PHONY: eco-part-eco1 gds-part-eco1 views-part-eco1 layout-part-eco1
+eco-part-eco1: $(ECO1_BASE) ## ECO 1 on the base partition's release database: SRAM clock gates, repair, route, fill
+	$(call eco1_run,$(ECO1_PART_DIR),$(PART_DIR),$(ECO1_BASE_SPEF_DIR))
+
+gds-part-eco1: eco-part-eco1 ## GDS of the base ECO partition
+	$(call eco1_gds,$(ECO1_PART_DIR))
+
+views-part-eco1: eco-part-eco1 ## abstract and SS, TT and FF timing views of the base ECO partition
+	$(call eco1_view,$(ECO1_PART_DIR),ss)
+	$(call eco1_view,$(ECO1_PART_DIR),tt)
+	$(call eco1_view,$(ECO1_PART_DIR),ff)
+
+layout-part-eco1: gds-part-eco1 views-part-eco1 ## base ECO partition through GDS and views
+
+# SHRUNK REVISION
+.PHONY: eco-part-shrink-eco1 gds-part-shrink-eco1 views-part-shrink-eco1 layout-part-shrink-eco1
+eco-part-shrink-eco1: $(ECO1_SHRUNK_BASE) ## ECO 1 on the shrunk partition's release database, with the base's edits
+	$(call eco1_run,$(ECO1_SHRUNK_PART_DIR),$(SHRUNK_PART_DIR),$(ECO1_SHRUNK_SPEF_DIR))
+
+gds-part-shrink-eco1: eco-part-shrink-eco1 ## GDS of the shrunk ECO partition
+	$(call eco1_gds,$(ECO1_SHRUNK_PART_DIR))
+
+views-part-shrink-eco1: eco-part-shrink-eco1 ## abstract and SS, TT and FF timing views of the shrunk ECO partition
+	$(call eco1_view,$(ECO1_SHRUNK_PART_DIR),ss)
+	$(call eco1_view,$(ECO1_SHRUNK_PART_DIR),tt)
+	$(call eco1_view,$(ECO1_SHRUNK_PART_DIR),ff)
+
+layout-part-shrink-eco1: gds-part-shrink-eco1 views-part-shrink-eco1 ## shrunk ECO partition through GDS and views
+
+# SRAM CLOCK ARRIVAL
+# Each SRAM clock pin's arrival and slew at SS and FF, on release 1.0's layout and on the ECO's, each read on
+# parasitics that sign-off extracted from it. The target fails where a pin moved by more than 10 ps or its
+# slew is over the register file view's limit.
+ECO1_BASE_SIGNOFF_DIR   ?= $(BUILD)/signoff/$(PART)_eco1
+ECO1_SHRUNK_SIGNOFF_DIR ?= $(ECO1_SHRUNK_PART_DIR)/so
+ECO1_SRAM_SLEW_LIMIT_PS := 227
+
+# $(call eco1_clock_table,DATABASE,PARASITICS FOLDER,CORNER,TABLE)
+eco1_clock_table = $(call eco1_stage,$(dir $(4)),clocks_$(basename $(notdir $(4))),$(ECO1_SCRIPTS)/sram_clocks.tcl,\
+	    CORNERS=$(3) CLOCK_DB=$(abspath $(1)) CLOCK_SPEF=$(abspath $(2))/$(if $(filter ss,$(3)),SS,FF).spef CLOCK_SDC=$(CURDIR)/$(PART_FUNC_SDC) \
+	    CLOCK_TABLE=$(abspath $(4)) ECO_TIMING_HOOK=$(CURDIR)/$(ECO1_TIMING_HOOK))
+
+# $(call eco1_clocks,ECO FOLDER,START FOLDER,START PARASITICS,ECO PARASITICS)
+eco1_clocks = mkdir -p $(1)/clocks && \
+	$(call eco1_clock_table,$(2)/6_final.odb,$(3),ss,$(1)/clocks/release_ss.tsv) && \
+	$(call eco1_clock_table,$(2)/6_final.odb,$(3),ff,$(1)/clocks/release_ff.tsv) && \
+	$(call eco1_clock_table,$(1)/6_final.odb,$(4),ss,$(1)/clocks/eco_ss.tsv) && \
+	$(call eco1_clock_table,$(1)/6_final.odb,$(4),ff,$(1)/clocks/eco_ff.tsv) && \
+	python3 $(ECO1_SCRIPTS)/sram_clocks.py --before $(1)/clocks/release_ss.tsv $(1)/clocks/release_ff.tsv \
+	    --after $(1)/clocks/eco_ss.tsv $(1)/clocks/eco_ff.tsv --slew-limit-ps $(ECO1_SRAM_SLEW_LIMIT_PS) \
+	    --out $(1)/clocks/sram_clocks.rst
+
+.PHONY: sram-clocks-part-eco1 sram-clocks-part-shrink-eco1
+sram-clocks-part-eco1: ## SRAM clock arrival and slew of the base partition before and after ECO 1, on sign-off's parasitics
+	$(call eco1_clocks,$(ECO1_PART_DIR),$(PART_DIR),$(ECO1_BASE_SPEF_DIR),$(ECO1_BASE_SIGNOFF_DIR)/parasitics)
+
+sram-clocks-part-shrink-eco1: ## the same for the shrunk partition
+	$(call eco1_clocks,$(ECO1_SHRUNK_PART_DIR),$(SHRUNK_PART_DIR),$(ECO1_SHRUNK_SPEF_DIR),$(ECO1_SHRUNK_SIGNOFF_DIR)/parasitics)
