@@ -18,7 +18,13 @@ ECO1_SHRUNK_BASE ?= final-part-shrink
 # SLVT its arrival stays within 8 ps of the release's at SS and FF.
 ECO1_GATE_CELL := ICGx5_ASAP7_75t_SL
 
-ECO1_SETTINGS = $(LIBRARY_SETTINGS) $(ROUTE_SETTINGS) $(ECO1_GATE_CELL)
+# The gates load the clock tree's upper nets a little more than the buffers did, which took 1.3 ps off the
+# partition's worst hold at FF in sign-off (to +4.7 ps at fields4[11], against +5.9 at release 1.0). Flat
+# timing reads hold inside the partition up to 6 ps worse than the partition alone, so the ECO's repair keeps
+# 7 ps at the ends that it pads.
+ECO1_HOLD_MARGIN := 7
+
+ECO1_SETTINGS = $(LIBRARY_SETTINGS) $(ROUTE_SETTINGS) $(ECO1_GATE_CELL) $(ECO1_HOLD_MARGIN)
 ECO1_INPUTS   = $(PART_SETUP) $(PART_FUNC_SDC) $(PART_SDC) $(ECO1_SCRIPTS)/eco.tcl $(ECO1_TIMING_HOOK)
 
 # $(call eco1_stage,FOLDER,LOG,SCRIPT[,SETTINGS]) runs a script on an ECO folder, as part_stage does on the base's.
@@ -34,7 +40,7 @@ eco1_run = $(call stage,$(1)/6_final.odb,\
 	    $(call eco1_stage,$(1),6_eco,$(ECO1_SCRIPTS)/eco.tcl,\
 	        ECO_START_DB=$(abspath $(2))/6_final.odb ECO_SPEF_DIR=$(abspath $(3)) \
 	        ECO_SDC_FILE=$(CURDIR)/$(PART_FUNC_SDC) ECO_TIMING_HOOK=$(CURDIR)/$(ECO1_TIMING_HOOK) \
-	        ECO_GATE_CELL=$(ECO1_GATE_CELL)))
+	        ECO_GATE_CELL=$(ECO1_GATE_CELL) HOLD_SLACK_MARGIN=$(ECO1_HOLD_MARGIN)))
 
 # $(call eco1_gds,FOLDER)
 eco1_gds = $(call stage,$(1)/6_final.gds,\
