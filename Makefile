@@ -97,31 +97,43 @@ $(LIB_DIR)/%.lib:
 include tools/tools.mk
 -include $(wildcard flow/*.mk) signoff/signoff.mk
 
-# The sign-off make includes define signoff-part, signoff-tile, their shrunk twins and signoff-checks.
+# The sign-off make includes define signoff-part, signoff-tile, their shrunk and ECO 1 twins and signoff-checks.
 .PHONY: signoff
 # Every step runs even after one fails, so that a run shows all that is open, and the target fails at the end.
 # A tile's layout needs only its partition's views, so it is built while the partition's sign-off runs. Runs
-# that go side by side keep their output in a log, shown once they are done.
-signoff: ## both revisions from the RTL through sign-off and the hand-off views, then the project's own checks
+# that go side by side keep their output in a log, shown once they are done. Each ECO stage times its repair
+# on the extraction of the release run of its start, so it follows that run.
+signoff: ## release 1.0 and ECO 1 at both revisions from the RTL through sign-off and hand-off, then the own checks
 	@failed=""; \
-	$(MAKE) layout-part || failed="$$failed layout-part"; \
+	run() { $(MAKE) $$1 || failed="$$failed $$1"; }; \
+	background() { $(MAKE) $$1 > $(BUILD)/$$1.log 2>&1; }; \
+	collect() { wait $$2 || failed="$$failed $$1"; cat $(BUILD)/$$1.log; }; \
+	run layout-part; \
 	mkdir -p $(BUILD); \
-	$(MAKE) signoff-part > $(BUILD)/signoff-part.log 2>&1 & part_run=$$!; \
-	$(MAKE) final-tile || failed="$$failed final-tile"; \
-	$(MAKE) layout-part-shrink || failed="$$failed layout-part-shrink"; \
-	wait $$part_run || failed="$$failed signoff-part"; \
-	cat $(BUILD)/signoff-part.log; \
-	$(MAKE) signoff-part-shrink > $(BUILD)/signoff-part-shrink.log 2>&1 & shrink_run=$$!; \
-	$(MAKE) final-tile-shrink || failed="$$failed final-tile-shrink"; \
-	wait $$shrink_run || failed="$$failed signoff-part-shrink"; \
-	cat $(BUILD)/signoff-part-shrink.log; \
-	$(MAKE) signoff-tile-shrink > $(BUILD)/signoff-tile-shrink.log 2>&1 & tile_shrink_run=$$!; \
-	$(MAKE) signoff-tile || failed="$$failed signoff-tile"; \
-	wait $$tile_shrink_run || failed="$$failed signoff-tile-shrink"; \
-	cat $(BUILD)/signoff-tile-shrink.log; \
-	for target in signoff-checks handoff; do \
-	  $(MAKE) $$target || failed="$$failed $$target"; \
-	done; \
+	background signoff-part & part_run=$$!; \
+	run final-tile; \
+	run layout-part-shrink; \
+	run synth-part-eco1; \
+	collect signoff-part $$part_run; \
+	background signoff-part-shrink & shrink_run=$$!; \
+	run final-tile-shrink; \
+	run layout-part-eco1; \
+	collect signoff-part-shrink $$shrink_run; \
+	background signoff-part-eco1 & eco_part_run=$$!; \
+	run layout-part-shrink-eco1; \
+	run signoff-part-shrink-eco1; \
+	collect signoff-part-eco1 $$eco_part_run; \
+	background signoff-tile-shrink & tile_shrink_run=$$!; \
+	run signoff-tile; \
+	collect signoff-tile-shrink $$tile_shrink_run; \
+	run synth-tile-eco1; \
+	run final-tile-eco1; \
+	run final-tile-shrink-eco1; \
+	background signoff-tile-shrink-eco1 & eco_tile_shrink_run=$$!; \
+	run signoff-tile-eco1; \
+	collect signoff-tile-shrink-eco1 $$eco_tile_shrink_run; \
+	run signoff-checks; \
+	run handoff; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 # HELP

@@ -132,3 +132,64 @@ signoff-checks:
 	  echo "=== $$target"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+# ECO 1
+# Sign-off runs of the four ECO configurations, and every own check of release 1.0 on the ECO layouts and
+# their sign-off runs. Each tile judges its partition by the ECO partition's run of the same revision.
+ECO1_PART_SIGNOFF        := $(ECO1_PART_DIR)/so
+ECO1_SHRUNK_PART_SIGNOFF := $(ECO1_SHRUNK_PART_DIR)/so
+ECO1_TILE_SIGNOFF        := $(ECO1_TILE_DIR)/so
+ECO1_SHRUNK_TILE_SIGNOFF := $(ECO1_SHRUNK_TILE_DIR)/so
+
+.PHONY: signoff-part-eco1 signoff-part-shrink-eco1
+signoff-part-eco1: layout-part-eco1 synth-part-eco1 ## sign-off run of the base ECO partition
+	signoff run signoff/rtr_part_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO1_PART_SIGNOFF)
+
+signoff-part-shrink-eco1: layout-part-shrink-eco1 synth-part-eco1 ## sign-off run of the shrunk ECO partition
+	signoff run signoff/rtr_part_shrink_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO1_SHRUNK_PART_SIGNOFF)
+
+.PHONY: floorplan-eco1 flat-timing-eco1 scan-shift-eco1 four-state-eco1 slvt-share-eco1 pin-revisions-eco1 ir-partitions-eco1
+floorplan-eco1:
+	@failed=0; for revision in base shrunk; do for level in rtr_part rtr_tile; do \
+	  folder=$(BUILD)/$$level$$([ $$revision = shrunk ] && echo _shrink)_eco1; \
+	  $(MAKE) --no-print-directory floorplan-check LEVEL=$$level DEF=$$folder/6_final.def REVISION=$$revision \
+	    UTILIZATION_POINTS=2 || failed=1; \
+	done; done; exit $$failed
+
+flat-timing-eco1:
+	@failed=0; \
+	$(MAKE) --no-print-directory flat-timing PART_SIGNOFF_DIR=$(ECO1_PART_SIGNOFF) TILE_SIGNOFF_DIR=$(ECO1_TILE_SIGNOFF) \
+	  FLAT_NAME=flat-eco1 || failed=1; \
+	$(MAKE) --no-print-directory flat-timing PART_SIGNOFF_DIR=$(ECO1_SHRUNK_PART_SIGNOFF) \
+	  TILE_SIGNOFF_DIR=$(ECO1_SHRUNK_TILE_SIGNOFF) FLAT_NAME=flat-shrunk-eco1 || failed=1; \
+	exit $$failed
+
+scan-shift-eco1 four-state-eco1:
+	@failed=0; for revision in base shrunk; do for level in rtr_part rtr_tile; do \
+	  echo "$@ $$revision $$level"; \
+	  if [ $$revision = base ]; then part=$(ECO1_PART_SIGNOFF); tile=$(ECO1_TILE_SIGNOFF); \
+	  else part=$(ECO1_SHRUNK_PART_SIGNOFF); tile=$(ECO1_SHRUNK_TILE_SIGNOFF); fi; \
+	  PART_NETLIST=$$part/layout/final.v TILE_NETLIST=$$tile/layout/final.v SIM_OUT=$(OWN_CHECKS)/$@-$$revision-$$level \
+	    tools/netlist_sim.sh $(if $(filter scan-shift-eco1,$@),scan,reset) $$level || failed=1; \
+	done; done; exit $$failed
+
+slvt-share-eco1:
+	python3 signoff/slvt_share.py $(ECO1_PART_DIR)/6_final.def $(ECO1_TILE_DIR)/6_final.def \
+	  $(ECO1_SHRUNK_PART_DIR)/6_final.def $(ECO1_SHRUNK_TILE_DIR)/6_final.def
+
+pin-revisions-eco1:
+	python3 signoff/pin_revisions.py $(ECO1_PART_DIR)/6_final.def $(ECO1_SHRUNK_PART_DIR)/6_final.def \
+	  $(ECO1_TILE_DIR)/6_final.def $(ECO1_SHRUNK_TILE_DIR)/6_final.def
+
+ir-partitions-eco1:
+	@failed=0; \
+	$(MAKE) --no-print-directory ir-partitions IR_TILE_DEF=$(ECO1_TILE_DIR)/6_final.def \
+	  IR_PART_LEF=$(ECO1_PART_DIR)/views/rtr_part.lef IR_TILE_SIGNOFF=$(ECO1_TILE_SIGNOFF) \
+	  IR_PART_SIGNOFF=$(ECO1_PART_SIGNOFF) IR_OUT=$(OWN_CHECKS)/ir-partitions-eco1 || failed=1; \
+	$(MAKE) --no-print-directory ir-partitions IR_TILE_DEF=$(ECO1_SHRUNK_TILE_DIR)/6_final.def \
+	  IR_PART_LEF=$(ECO1_SHRUNK_PART_DIR)/views/rtr_part.lef IR_TILE_SIGNOFF=$(ECO1_SHRUNK_TILE_SIGNOFF) \
+	  IR_PART_SIGNOFF=$(ECO1_SHRUNK_PART_SIGNOFF) IR_OUT=$(OWN_CHECKS)/ir-partitions-shrunk-eco1 || failed=1; \
+	exit $$failed
+
+OWN_CHECK_TARGETS += eqcheck-part-eco1 eqcheck-shrink-eco1 floorplan-eco1 flat-timing-eco1 scan-shift-eco1 four-state-eco1 \
+                     slvt-share-eco1 pin-revisions-eco1 ir-partitions-eco1
