@@ -1,5 +1,7 @@
 // Enable duty and clock edges of each SRAM port, counted against the tile clock.
-module eco1_duty_counter (
+module eco1_duty_counter #(
+  parameter int WINDOW = 2000                   // the workload test's window of sustained traffic
+) (
   input logic port_clock,
   input logic port_enable
 );
@@ -8,12 +10,19 @@ module eco1_duty_counter (
   longint unsigned high;
   longint unsigned unknown;
   longint unsigned edges;
+  longint unsigned window_cycles;
+  longint unsigned window_high;
+  longint unsigned high_so_far [$];             // high after each of the last WINDOW + 1 edges
+  logic            traffic;
 
   initial begin
-    cycles  = 0;
-    high    = 0;
-    unknown = 0;
-    edges   = 0;
+    cycles        = 0;
+    high          = 0;
+    unknown       = 0;
+    edges         = 0;
+    window_cycles = 0;
+    window_high   = 0;
+    traffic       = 1'b0;
   end
 
   // The enable is sampled at the tile clock's edge, before that edge's updates.
@@ -28,8 +37,24 @@ module eco1_duty_counter (
   always @(posedge port_clock)
     edges <= edges + 1;
 
+  // SUSTAINED WINDOW
+  // The workload test stops its generators right after the rising edge that ends its window, so the window is
+  // the last WINDOW edges seen at the first falling edge with the generators off. Read at the falling edge,
+  // both counts have settled.
+  always @(negedge rtr_tile_tb.clk) begin
+    high_so_far.push_back(high);
+    if (high_so_far.size() > WINDOW + 1)
+      void'(high_so_far.pop_front());
+    if (rtr_tile_tb.env.generator_on[0])
+      traffic = 1'b1;
+    else if (traffic && window_cycles == 0 && high_so_far.size() == WINDOW + 1) begin
+      window_cycles = WINDOW;
+      window_high   = high_so_far[WINDOW] - high_so_far[0];
+    end
+  end
+
   final
-    $display("DUTY %m %0d %0d %0d %0d", cycles, high, unknown, edges);
+    $display("DUTY %m %0d %0d %0d %0d %0d %0d", cycles, high, unknown, edges, window_cycles, window_high);
 
 endmodule
 

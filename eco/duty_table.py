@@ -13,7 +13,7 @@ PARTITION_PORTS = (
 )
 TILE_PORTS = [(f"u_congestion.u_ram_{half}", port, pin)
               for half in ("low", "high") for port, pin in (("enable", "ce_in"), ("write", "we_in"))]
-LINE = re.compile(r"^DUTY rtr_tile_tb\.dut\.(\S+)\.u_macro\.u_duty_(\w+) (\d+) (\d+) (\d+) (\d+)$")
+LINE = re.compile(r"^DUTY rtr_tile_tb\.dut\.(\S+)\.u_macro\.u_duty_(\w+) (\d+) (\d+) (\d+) (\d+) (\d+) (\d+)$")
 
 
 def fail(message):
@@ -38,7 +38,7 @@ def read_log(path):
                 key = (match.group(1), match.group(2))
                 if key in counts:
                     fail(f"{path}: {key[0]} {key[1]} counted twice")
-                counts[key] = tuple(int(field) for field in match.group(3, 4, 5, 6))
+                counts[key] = tuple(int(field) for field in match.group(3, 4, 5, 6, 7, 8))
     if not passed:
         fail(f"{path}: no BENCH PASS")
     return counts
@@ -59,6 +59,10 @@ def main():
     if len(cycles) != 1 or 0 in cycles:
         fail(f"ports counted different numbers of cycles: {sorted(cycles)}")
     cycles = cycles.pop()
+    windows = {value[4] for value in counts.values()}
+    if len(windows) != 1 or 0 in windows:
+        fail(f"ports saw different sustained windows, or none: {sorted(windows)}")
+    window = windows.pop()
 
     def duty(key):
         return 100.0 * counts[key][1] / cycles
@@ -66,20 +70,25 @@ def main():
     def edges(key):
         return 100.0 * counts[key][3] / cycles
 
-    rows = [("Macro", "Port", "Pin", "High", "Duty %", "Four partitions %", "Clock edges %")]
+    def sustained(key):
+        return 100.0 * counts[key][5] / window
+
+    rows = [("Macro", "Port", "Pin", "High", "Duty %", "Four partitions %", "Sustained %", "Clock edges %")]
     for macro, port, pin in PARTITION_PORTS:
         keys = [(f"{part}.{macro}", port) for part in PARTITIONS]
         spread = [duty(key) for key in keys]
         rows.append((macro, port, pin, str(counts[keys[0]][1]), f"{duty(keys[0]):.1f}",
-                     f"{min(spread):.1f} to {max(spread):.1f}", f"{edges(keys[0]):.1f}"))
+                     f"{min(spread):.1f} to {max(spread):.1f}", f"{sustained(keys[0]):.1f}", f"{edges(keys[0]):.1f}"))
     for macro, port, pin in TILE_PORTS:
         key = (macro, port)
-        rows.append((macro, port, pin, str(counts[key][1]), f"{duty(key):.1f}", "", f"{edges(key):.1f}"))
+        rows.append((macro, port, pin, str(counts[key][1]), f"{duty(key):.1f}", "", f"{sustained(key):.1f}",
+                     f"{edges(key):.1f}"))
 
     widths = [max(len(row[i]) for row in rows) for i in range(len(rows[0]))]
     rule = "  ".join("=" * width for width in widths)
     print(f"Workload run of {cycles} clock cycles. Partition rows give u_part0, the partition that the power")
-    print("check reads, and the range over the four partitions.")
+    print("check reads, and the range over the four partitions. Sustained gives the share of the test's")
+    print(f"{window}-cycle window of sustained traffic.")
     print()
     print(rule)
     for index, row in enumerate(rows):
