@@ -1,0 +1,100 @@
+include = "signoff/rtr_part_eco1.limits.toml"
+design = "designs/rtr_part_eco1.json"
+
+# The layout is release 1.0's with the SRAM clock gates put in by ECO. The synthesized netlist is that of
+# the patched RTL, against which the final netlist is proved.
+[files]
+synth = "build/rtr_part_eco1/1_synth.v"
+def = "build/rtr_part_eco1/6_final.def"
+gds = "build/rtr_part_eco1/6_final.gds"
+
+# FROZEN DESIGN
+[frozen]
+start = "build/rtr_part/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = [
+    "clkbuf_sram_u_flowlet_pipe.u_table.g_bank[*].u_ram.u_macro",
+    "clkbuf_sram_u_path_select.g_replica[*].u_ram.u_macro",
+]
+reason = "ECO 1 gates each register file's read and write clocks by their enables. The two gates take the place of the SRAM's own clock buffer, which is removed; every other cell of release 1.0 keeps its place."
+
+# MEMORIES
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+# The tile's master table, met only in the testbench's tile around the partition.
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rtr_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rtr_part.shift.sdc"]
+
+# PORT BUDGETS
+# The plan's budgets across the partition boundary. qd_depth has no input register inside, so its outside
+# share is short; scan_en is held in functional mode and gets the whole shift period.
+[[timing.port]]
+name = "qd_depth*"
+input_ns = [0.0, 0.20]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Flops are swapped for scan flops after the floorplan and chained by location after global placement, so the RTL only ties the scan outputs."
+
+# POWER
+# The supplies are fed at the block's own M5 straps, where the plan places the level's supply pins.
+[power]
+mode = "func"
+
+# TARGETS
+[[goal]]
+figure = "utilisation_pct"
+min = 48.0
+max = 52.0
+
+# Release 1.0 read 103.6 mW on the workload run, 96.8 of it in the SRAMs, whose clocks ran every cycle.
+[[goal]]
+figure = "power_mw"
+max = 70.0
+
+# OWN BENCHES
+# The locked testbench with a checker bound to every SRAM's clock pins: each rising edge comes with one of clk,
+# and in functional mode a gated pin has an edge in exactly the cycles in which its port's enable is high.
+[[extra_bench]]
+top = "rtr_tile_tb"
+files = ["build/eco1/rtl/tile/*.sv", "model/rtr_model_pkg.sv", "tb/rtr_tile_tb.sv", "eco/sram_clock_check.sv"]
+inc = ["tb", "tests/cases"]
+plusargs = ["+test=workload", "+test=reset"]
+
+# FAULTS
+# Review row E2: the replica write clocks gated by the ring's updates alone leave the replicas uncleared, which
+# the reset run of the locked testbench on the patched RTL must show.
+[[fault]]
+patch = "tests/faults/eco1_replica_gate.patch"
+command = "make eco1-bench BUILD=build_fault ECO1_BENCH_TESTS=reset THREADS=2"
+says = "reset: FAIL"
