@@ -49,6 +49,32 @@ eco1-bench: eco1-rtl ## the testbench's runs on the patched RTL (ECO1_BENCH_TEST
 	done; \
 	exit $$status
 
+# SRAM CLOCK CHECKS
+# The same runs with eco/sram_clock_check.sv bound to every SRAM, as the extra bench of the ECO partition. Its
+# totals print after BENCH PASS, so a run passes on the exit code, a BENCH PASS and no BENCH FAIL.
+ECO1_CLOCK_CHECK_DIR   := $(BUILD)/eco1/clock_check
+ECO1_CLOCK_CHECK_TESTS ?= workload reset
+
+.PHONY: eco1-clock-check
+eco1-clock-check: eco1-rtl ## the SRAM clock checks on the patched RTL (ECO1_CLOCK_CHECK_TESTS) in the simulator
+	mkdir -p $(ECO1_CLOCK_CHECK_DIR)
+	printf '%s\n' +incdir+tb +incdir+tests/cases $(ECO1_ALL_RTL) $(sort $(wildcard models/*.v)) $(ECO1_SIM_MODELS) \
+	    model/rtr_model_pkg.sv tb/rtr_tile_tb.sv eco/sram_clock_check.sv > $(ECO1_CLOCK_CHECK_DIR)/files.f
+	@status=0; \
+	for test in $(ECO1_CLOCK_CHECK_TESTS); do \
+	  log=$(ECO1_CLOCK_CHECK_DIR)/$$test.log; \
+	  poppy sim -f $(ECO1_CLOCK_CHECK_DIR)/files.f --top rtr_tile_tb --seed 1 --threads $(THREADS) +test=$$test +period_ns=1 \
+	      > $$log 2>&1; \
+	  code=$$?; \
+	  if [ $$code -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "$$test: PASS ($$(grep '^SRAM clock checks' $$log))"; \
+	  else \
+	    echo "$$test: FAIL ($$log)"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # SYNTHESIS
 # The release's script and settings on the patched RTL. The tile reads the ECO partition's views once they
 # exist, and release 1.0's before, whose pins are the same.
