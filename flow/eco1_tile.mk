@@ -90,3 +90,25 @@ sram-clocks-tile-eco1: ## master table clock arrival and slew at SS and FF, rele
 	$(call eco1_tile_clocks,$(ECO1_TILE_DIR),$(ECO1_TILE_PART_VIEWS),$(ECO1_TILE_DIR)/6_final.odb,\
 	    $(if $(wildcard $(ECO1_TILE_DIR)/so/parasitics/SS.spef),$(ECO1_TILE_DIR)/so/parasitics/@.spef,$(ECO1_TILE_DIR)/views/$(TILE).spef),\
 	    $(ECO1_TILE_DIR)/reports/sram_clocks_eco1)
+
+# SHRUNK REVISION
+.PHONY: eco-tile-shrink-eco1 final-tile-shrink-eco1 views-tile-shrink-eco1 signoff-tile-shrink-eco1 sram-clocks-tile-shrink-eco1
+eco-tile-shrink-eco1: $(ECO1_SHRUNK_TILE_BASE) $(ECO1_SHRUNK_TILE_PARTS) ## ECO 1 on the shrunk tile's release database
+	$(call eco1_tile_run,$(ECO1_SHRUNK_TILE_DIR),$(SHRUNK_TILE_DIR),$(ECO1_SHRUNK_TILE_SPEF_DIR),$(ECO1_SHRUNK_TILE_PART_VIEWS),\
+	    $(SHRUNK_VIEW_DIR))
+
+final-tile-shrink-eco1: eco-tile-shrink-eco1 ## shrunk ECO tile through GDS
+	$(call eco1_tile_gds,$(ECO1_SHRUNK_TILE_DIR),$(ECO1_SHRUNK_TILE_PART_VIEWS))
+
+views-tile-shrink-eco1: final-tile-shrink-eco1 ## abstract and SS, TT and FF timing views of the shrunk ECO tile
+	$(call eco1_tile_views,$(ECO1_SHRUNK_TILE_DIR),$(ECO1_SHRUNK_TILE_PART_VIEWS))
+
+signoff-tile-shrink-eco1: final-tile-shrink-eco1 ## sign-off run of the shrunk ECO tile
+	signoff run signoff/rtr_tile_shrink_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO1_SHRUNK_TILE_DIR)/so
+
+sram-clocks-tile-shrink-eco1: ## master table clock arrival and slew at SS and FF, release and ECO, of the shrunk tile
+	$(call eco1_tile_clocks,$(ECO1_SHRUNK_TILE_DIR),$(SHRUNK_VIEW_DIR),$(SHRUNK_TILE_DIR)/6_final.odb,\
+	    $(ECO1_SHRUNK_TILE_SPEF_DIR)/@.spef,$(ECO1_SHRUNK_TILE_DIR)/reports/sram_clocks_release)
+	$(call eco1_tile_clocks,$(ECO1_SHRUNK_TILE_DIR),$(ECO1_SHRUNK_TILE_PART_VIEWS),$(ECO1_SHRUNK_TILE_DIR)/6_final.odb,\
+	    $(if $(wildcard $(ECO1_SHRUNK_TILE_DIR)/so/parasitics/SS.spef),$(ECO1_SHRUNK_TILE_DIR)/so/parasitics/@.spef,$(ECO1_SHRUNK_TILE_DIR)/views/$(TILE).spef),\
+	    $(ECO1_SHRUNK_TILE_DIR)/reports/sram_clocks_eco1)

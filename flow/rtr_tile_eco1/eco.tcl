@@ -168,6 +168,7 @@ close $channel
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog $build/views/rtr_tile.v
+write_sdc $build/views/rtr_tile.sdc
 
 # EXTRACTION
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
