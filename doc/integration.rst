@@ -225,20 +225,24 @@ committed.
    * - ``LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - parasitics of the final layout
      - the final stage, one extraction
-   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``, ``LEVEL.sdc``
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - constraints of the two modes, which both read ``LEVEL.sdc`` from
        their own folder
      - copied from ``constraints/``
    * - ``LEVEL.views.sdc``
      - the constraints that the timing models were written from
      - copied from ``constraints/``
+   * - ``LEVEL.sdc``
+     - the level's constraints, with the port budgets' reference pin of
+       each corner written out
+     - ``make handoff``, from ``constraints/LEVEL.sdc`` and this layout
    * - ``rtr_tile.layout.sdc``
      - the tile's constraints as its final stage applied them, written out
        with every value resolved
      - the tile's final stage
    * - ``MANIFEST.tsv`` and ``records/``
-     - the commit, and for each file its sha256, size, source and the
-       record of the stage that wrote it
+     - the release and commit, and for each file its sha256, size, source
+       and the record of the stage that wrote it
      - ``make handoff``
 
 Timing views
@@ -265,11 +269,10 @@ Note the following for the views:
 - The kit has one set of extraction rules, so the SS, TT and FF SPEF files
   of a level hold the same extraction. The manifest says so where their sums
   agree.
-- The mode constraints source the sign-off command's ``sdc.tcl`` for
-  ``at_mean_arrival``, which anchors the port budgets on the mean clock
-  arrival of the port registers. ``rtr_tile.layout.sdc`` holds the
-  constraints of the layout flow (functional clocks, ``scan_en`` free) with
-  the budgets resolved to a reference pin, for a tool without that file.
+- The hand-off constraints need no file outside their folder. See Port
+  budgets for the corner that they must be told. ``rtr_tile.layout.sdc``
+  holds the constraints of the layout flow (functional clocks, ``scan_en``
+  free) as its final stage applied them at SS.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -314,6 +317,20 @@ A budget is the share of a path outside the tile, counted from the mean
 arrival of ``clk`` at the port registers. The minimum delay outside is 0 ps
 on every port. Each input is driven by ``BUFx4_ASAP7_75t_R`` and each output
 loads 4 fF. In shift mode the same budgets apply at 10 ns.
+
+Our own runs anchor the budgets with the sign-off command's
+``at_mean_arrival``, which takes as reference the register clock pin nearest
+the mean arrival at the session's corner. The hand-off's ``LEVEL.sdc`` has
+those pins written out for each corner and mode, as the command chose them on
+the hand-off netlist and parasitics, so it needs no file of the command. Set
+``view_corner`` to ``ss``, ``tt`` or ``ff`` and read one of the mode files
+(``LEVEL.func.sdc``, ``LEVEL.shift.sdc`` or ``LEVEL.views.sdc``). Any other
+use stops with an error, because a pin of the wrong corner would move every
+budget by the gap between the two pins. ``make handoff`` reads each mode file
+of the folder alone at each corner, with the folder's netlist and parasitics,
+and fails unless the read gives no message, every port but the clocks has a
+minimum and a maximum delay, and the constraints come out the same as with
+``at_mean_arrival``.
 
 .. list-table::
    :header-rows: 1

@@ -3,6 +3,7 @@
 # in HANDOFF_LAYOUTS are brought up to date first, and HANDOFF_LAYOUTS= takes the build folders as they stand.
 HANDOFF_DIR      = $(BUILD)/handoff
 HANDOFF_LAYOUTS ?= layout-part final-tile layout-part-shrink final-tile-shrink
+HANDOFF_RELEASE ?= 1.0
 HANDOFF_COMMIT  := $(shell git describe --always --dirty 2>/dev/null)
 VIEW_CORNERS    := ss tt ff
 TILE_VIEWS_SDC  := constraints/$(TILE).views.sdc
@@ -31,7 +32,8 @@ views-tile-shrink: $(filter final-tile-shrink,$(HANDOFF_LAYOUTS)) ## shrunk tile
 # FILES OF A LEVEL
 # Each entry is NAME:SOURCE:RECORD, where RECORD is the record of the stage that wrote SOURCE. The kit has one
 # set of extraction rules, so the SPEF of every corner is the one extraction of the final stage.
-committed_sdc = $(foreach file,$(1).func.sdc $(1).shift.sdc $(1).sdc $(1).views.sdc,$(file):constraints/$(file):committed)
+committed_sdc = $(foreach file,$(1).func.sdc $(1).shift.sdc $(1).views.sdc,$(file):constraints/$(file):committed)
+standalone_sdc = $(1).sdc:$(HANDOFF_SDC_DIR)/$(2)/$(1)/$(1).sdc:$(HANDOFF_SDC_DIR)/$(2)/$(1)/$(1).sdc.inputs
 
 part_files = \
 	$(PART).odb:$(1)/6_final.odb:$(1)/6_final.odb.inputs \
@@ -42,7 +44,8 @@ part_files = \
 	    $(PART)_$(corner).lib:$(1)/views/$(PART)_$(corner).lib:$(1)/views/$(PART)_$(corner).lib.inputs \
 	    $(PART)_$(corner).clock:$(1)/views/$(PART)_$(corner).clock:$(1)/views/$(PART)_$(corner).lib.inputs \
 	    $(PART)_$(corner).spef:$(1)/6_final.spef:$(1)/6_final.odb.inputs) \
-	$(call committed_sdc,$(PART))
+	$(call committed_sdc,$(PART)) \
+	$(call standalone_sdc,$(PART),$(2))
 
 tile_files = \
 	$(TILE).odb:$(1)/6_final.odb:$(1)/6_final.def.inputs \
@@ -54,28 +57,88 @@ tile_files = \
 	    $(TILE)_$(corner).clock:$(1)/views/$(TILE)_$(corner).clock:$(1)/views/$(TILE)_$(corner).lib.inputs \
 	    $(TILE)_$(corner).spef:$(1)/views/$(TILE).spef:$(1)/6_final.def.inputs) \
 	$(TILE).layout.sdc:$(1)/views/$(TILE).sdc:$(1)/6_final.def.inputs \
-	$(call committed_sdc,$(TILE))
+	$(call committed_sdc,$(TILE)) \
+	$(call standalone_sdc,$(TILE),$(2))
 
 # $(call handoff,REVISION,LEVEL,FILES) copies the files into the level's folder and writes its manifest, with
 # each file's sum, its source and the record of its stage, which is copied beside it.
 handoff_sources = $(sort $(foreach file,$(1),$(filter-out committed,$(wordlist 2,3,$(subst :, ,$(file))))))
 handoff = $(call stage,$(HANDOFF_DIR)/$(1)/$(2)/MANIFEST.tsv,\
 	    $(call handoff_sources,$(3)) flow/handoff.py,\
-	    $(HANDOFF_COMMIT),\
-	    python3 flow/handoff.py $(HANDOFF_DIR)/$(1)/$(2) '$(HANDOFF_COMMIT)' $(3))
+	    $(HANDOFF_RELEASE) $(HANDOFF_COMMIT),\
+	    python3 flow/handoff.py $(HANDOFF_DIR)/$(1)/$(2) '$(HANDOFF_RELEASE)' '$(HANDOFF_COMMIT)' $(3))
+
+# STANDALONE CONSTRAINTS
+# The committed LEVEL.sdc takes its port budgets' reference pin from the sign-off command's at_mean_arrival,
+# which chip integration does not have. It is run on the hand-off netlist and parasitics in one session
+# per mode and corner, and the hand-off gets LEVEL.sdc with the pins it chose written out. The hand-off's
+# own mode files are then read alone in sessions of the same kind and must give the same effective
+# constraints.
+HANDOFF_SDC_DIR   = $(HANDOFF_DIR)/sdc
+HANDOFF_SDC_MODES := func shift views
+PART_SDC_LEFS      = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+PART_SDC_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+TILE_SDC_LEFS      = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+TILE_SDC_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# $(call sdc_sessions,LEVEL,SDC FOLDER,NETLIST,SPEF,LEFS,LIBS,OUTPUT FOLDER); LIBS may hold CORNER.
+sdc_sessions = for mode in $(HANDOFF_SDC_MODES); do for corner in $(VIEW_CORNERS); do \
+	  session=$(7)/$${mode}_$${corner}; rm -rf $$session; mkdir -p $$session; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) VIEW_CORNER=$$corner SDC_OUT=$$session \
+	  SDC_LEVEL=$(1) SDC_FILE=$(strip $(2))/$(1).$$mode.sdc SDC_NETLIST=$(strip $(3)) SDC_SPEF=$(strip $(4)) \
+	  SDC_LEFS="$(strip $(5))" \
+	  SDC_LIBS="$(strip $(subst CORNER,$$corner,$(6)))" openroad -no_init -no_splash -exit flow/handoff_sdc.tcl \
+	    > $$session/session.log 2>&1 || { echo "$$session failed, see its session.log"; exit 1; }; \
+	done; done
+
+# $(call standalone,REVISION,LEVEL,NETLIST,SPEF,LEFS,LIBS)
+standalone = $(call stage,$(HANDOFF_SDC_DIR)/$(1)/$(2)/$(2).sdc,\
+	    $(3) $(4) $(5) $(filter-out %CORNER.lib,$(6)) $(subst CORNER,ss,$(filter %CORNER.lib,$(6))) \
+	    $(subst CORNER,tt,$(filter %CORNER.lib,$(6))) $(subst CORNER,ff,$(filter %CORNER.lib,$(6))) \
+	    $(foreach mode,$(HANDOFF_SDC_MODES),constraints/$(2).$(mode).sdc) constraints/$(2).sdc \
+	    flow/handoff_sdc.tcl flow/handoff_sdc.py,\
+	    $(HANDOFF_RELEASE) $(HANDOFF_COMMIT) $(HANDOFF_SDC_MODES),\
+	    $(call sdc_sessions,$(2),constraints,$(3),$(4),$(5),$(6),$(HANDOFF_SDC_DIR)/$(1)/$(2)/measured) && \
+	    python3 flow/handoff_sdc.py write constraints/$(2).sdc $(HANDOFF_SDC_DIR)/$(1)/$(2)/$(2).sdc \
+	      '$(HANDOFF_RELEASE)' '$(HANDOFF_COMMIT)' $(HANDOFF_SDC_DIR)/$(1)/$(2)/measured/*/reference.tsv)
+
+# $(call standalone_check,REVISION,LEVEL,LEFS,LIBS): the hand-off folder's own files, read alone.
+standalone_check = $(call stage,$(HANDOFF_SDC_DIR)/$(1)/$(2)/compare.tsv,\
+	    $(HANDOFF_DIR)/$(1)/$(2)/MANIFEST.tsv flow/handoff_sdc.tcl flow/handoff_sdc.py,\
+	    $(HANDOFF_SDC_MODES),\
+	    $(call sdc_sessions,$(2),$(HANDOFF_DIR)/$(1)/$(2),$(HANDOFF_DIR)/$(1)/$(2)/$(2).v,\
+	      $(HANDOFF_DIR)/$(1)/$(2)/$(2)_ss.spef,$(3),$(4),$(HANDOFF_SDC_DIR)/$(1)/$(2)/standalone) && \
+	    python3 flow/handoff_sdc.py compare $(HANDOFF_SDC_DIR)/$(1)/$(2)/measured \
+	      $(HANDOFF_SDC_DIR)/$(1)/$(2)/standalone \
+	      $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner))) \
+	      | tee $(HANDOFF_SDC_DIR)/$(1)/$(2)/compare.tsv.partial && \
+	    mv $(HANDOFF_SDC_DIR)/$(1)/$(2)/compare.tsv.partial $(HANDOFF_SDC_DIR)/$(1)/$(2)/compare.tsv)
 
 .PHONY: handoff handoff-part handoff-tile handoff-part-shrink handoff-tile-shrink
 handoff-part: $(filter layout-part,$(HANDOFF_LAYOUTS)) ## hand-off folder of the partition
-	$(call handoff,base,$(PART),$(call part_files,$(PART_DIR)))
+	$(call standalone,base,$(PART),$(PART_DIR)/6_final.v,$(PART_DIR)/6_final.spef,$(PART_SDC_LEFS),$(PART_SDC_LIBS))
+	$(call handoff,base,$(PART),$(call part_files,$(PART_DIR),base))
+	$(call standalone_check,base,$(PART),$(PART_SDC_LEFS),$(PART_SDC_LIBS))
 
-handoff-tile: views-tile ## hand-off folder of the tile
-	$(call handoff,base,$(TILE),$(call tile_files,$(TILE_DIR)))
+handoff-tile: views-tile handoff-part ## hand-off folder of the tile
+	$(call standalone,base,$(TILE),$(TILE_DIR)/views/$(TILE).v,$(TILE_DIR)/views/$(TILE).spef,\
+	  $(TILE_SDC_LEFS) $(PART_VIEW_LEF),$(TILE_SDC_LIBS) $(PART_VIEW_DIR)/$(PART)_CORNER.lib)
+	$(call handoff,base,$(TILE),$(call tile_files,$(TILE_DIR),base))
+	$(call standalone_check,base,$(TILE),$(TILE_SDC_LEFS) $(HANDOFF_DIR)/base/$(PART)/$(PART).lef,\
+	  $(TILE_SDC_LIBS) $(HANDOFF_DIR)/base/$(PART)/$(PART)_CORNER.lib)
 
 handoff-part-shrink: $(filter layout-part-shrink,$(HANDOFF_LAYOUTS)) ## hand-off folder of the shrunk partition
-	$(call handoff,shrunk,$(PART),$(call part_files,$(SHRUNK_PART_DIR)))
+	$(call standalone,shrunk,$(PART),$(SHRUNK_PART_DIR)/6_final.v,$(SHRUNK_PART_DIR)/6_final.spef,\
+	  $(PART_SDC_LEFS),$(PART_SDC_LIBS))
+	$(call handoff,shrunk,$(PART),$(call part_files,$(SHRUNK_PART_DIR),shrunk))
+	$(call standalone_check,shrunk,$(PART),$(PART_SDC_LEFS),$(PART_SDC_LIBS))
 
-handoff-tile-shrink: views-tile-shrink ## hand-off folder of the shrunk tile
-	$(call handoff,shrunk,$(TILE),$(call tile_files,$(SHRUNK_TILE_DIR)))
+handoff-tile-shrink: views-tile-shrink handoff-part-shrink ## hand-off folder of the shrunk tile
+	$(call standalone,shrunk,$(TILE),$(SHRUNK_TILE_DIR)/views/$(TILE).v,$(SHRUNK_TILE_DIR)/views/$(TILE).spef,\
+	  $(TILE_SDC_LEFS) $(SHRUNK_VIEW_DIR)/$(PART).lef,$(TILE_SDC_LIBS) $(SHRUNK_VIEW_DIR)/$(PART)_CORNER.lib)
+	$(call handoff,shrunk,$(TILE),$(call tile_files,$(SHRUNK_TILE_DIR),shrunk))
+	$(call standalone_check,shrunk,$(TILE),$(TILE_SDC_LEFS) $(HANDOFF_DIR)/shrunk/$(PART)/$(PART).lef,\
+	  $(TILE_SDC_LIBS) $(HANDOFF_DIR)/shrunk/$(PART)/$(PART)_CORNER.lib)
 
 handoff: $(HANDOFF_LAYOUTS) handoff-part handoff-tile handoff-part-shrink handoff-tile-shrink ## hand-off folders of both levels and revisions, with manifests
 

@@ -13,12 +13,14 @@ def digest(path):
 
 
 def main():
-    if len(sys.argv) < 4:
-        raise SystemExit("usage: handoff.py FOLDER COMMIT NAME:SOURCE:RECORD ...")
-    folder, commit = sys.argv[1:3]
+    if len(sys.argv) < 5:
+        raise SystemExit("usage: handoff.py FOLDER RELEASE COMMIT NAME:SOURCE:RECORD ...")
+    folder, release, commit = sys.argv[1:4]
+    if not release:
+        raise SystemExit("handoff: no release given")
     if not commit:
         raise SystemExit("handoff: no commit given; the hand-off is made from a git checkout")
-    files = [entry.split(":") for entry in sys.argv[3:]]
+    files = [entry.split(":") for entry in sys.argv[4:]]
     for entry in files:
         if len(entry) != 3:
             raise SystemExit(f"handoff: {':'.join(entry)} is not NAME:SOURCE:RECORD")
@@ -46,7 +48,7 @@ def main():
             raise SystemExit(f"handoff: {source} changed while it was copied")
 
     # NOTES
-    notes = [f"Made from commit {commit} by make handoff."]
+    notes = [f"Release {release}, made from commit {commit} by make handoff."]
     spefs = sorted(name for name, _, _ in rows if name.endswith(".spef"))
     if len(spefs) > 1 and len({sums[name] for name in spefs}) == 1:
         notes.append(f"{', '.join(spefs)} hold one extraction: the kit has a single set of extraction rules, "
@@ -56,8 +58,9 @@ def main():
                      "driving cells. Arcs through the SRAM macros rest on typical-only models with a 10% derate "
                      "and are estimates.")
     if any(name.endswith(".func.sdc") for name, _, _ in rows):
-        notes.append("The mode constraints (.func.sdc, .shift.sdc) source the level's .sdc from their own "
-                     "folder, which sources the sign-off command's sdc.tcl for at_mean_arrival.")
+        notes.append("The mode constraints (.func.sdc, .shift.sdc, .views.sdc) source the level's .sdc from their "
+                     "own folder, which needs no other file. Its port budgets name the register clock pin nearest "
+                     "the mean clock arrival at each corner, so view_corner (ss, tt or ff) is set before it is read.")
 
     with open(os.path.join(folder, "MANIFEST.tsv"), "w") as manifest:
         for note in notes:
