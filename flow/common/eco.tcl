@@ -6,6 +6,25 @@ proc read_signoff_parasitics {folder} {
   }
 }
 
+# ROUTED PARASITICS
+# The flow's extraction FLOW_SPEF for every net, then for each corner sign-off's extraction of the start in
+# FOLDER without the nets in NETS, written to SCRATCH, so that only those nets read the flow's values.
+proc read_merged_parasitics {flow_spef folder nets scratch} {
+  file mkdir $scratch
+  set listing [open $scratch/flow_nets.txt w]
+  puts $listing [join $nets \n]
+  close $listing
+  foreach corner $::corners {
+    read_spef -corner $corner $flow_spef
+  }
+  foreach corner $::corners {
+    set tag [dict get $::corner_tag $corner]
+    puts [exec python3 $::env(FLOW_DIR)/common/spef_without.py $scratch/flow_nets.txt $folder/$tag.spef \
+      $scratch/$tag.spef]
+    read_spef -corner $corner $scratch/$tag.spef
+  }
+}
+
 # START STATE
 # Each net's pins and their places, and each cell's master and placement status, to find what the ECO changed.
 proc net_pins {net} {
@@ -86,8 +105,8 @@ proc legalize_new_cells {} {
 }
 
 # CHANGED NETS
-# Wires of every signal net whose pins changed or moved since the start are taken off for the router, and the
-# start state moves on to the present one. Returns the names of those nets.
+# Wires of every signal net whose pins changed or moved since the start are taken off for the router.
+# Returns the names of those nets.
 proc destroy_changed_wires {} {
   set changed {}
   set block [ord::get_db_block]

@@ -89,6 +89,7 @@ set scan_leaves [scan_enable_leaves [$block findNet scan_en]]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set new_cells {}
 set removed_cells {}
+set removed_nets {}
 set macros [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_256x32"} continue
   set inst
@@ -105,6 +106,7 @@ foreach macro $macros {
   set prefix [string range [$macro getName] 0 end-[string length .u_macro]]
   lassign [$pin getAvgXY] found x y
   lappend removed_cells "[$buffer getName] [[$buffer getMaster] getName]"
+  lappend removed_nets [$buffer_net getName]
   odb::dbInst_destroy $buffer
 
   set gate [odb::dbInst_create $block $gate_master $prefix.u_clock_gate.u_icg]
@@ -139,24 +141,59 @@ report_stage 6_2_repair
 report_partition_hold 6_2_repair
 
 # PLACEMENT AND ROUTING
-legalize_new_cells
-set rerouted [destroy_changed_wires]
-puts "eco: [llength $rerouted] nets to route again"
-global_route -end_incremental
-detailed_route -output_drc $reports/6_3_route_drc.rpt \
-  -bottom_routing_layer M1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
+# New cells are legalized around the locked release, and every net whose pins changed is routed again.
+proc route_changed_nets {name} {
+  legalize_new_cells
+  set changed [destroy_changed_wires]
+  puts "eco: [llength $changed] nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $::reports/${name}_drc.rpt \
+    -bottom_routing_layer M1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
+  filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+  global_connect
+  check_placement
+  return $changed
+}
+set rerouted [route_changed_nets 6_3_route]
+
+# TIMING ON ROUTED WIRES
+# The flow's extraction times the nets that were routed again, and sign-off's extraction of the start
+# every other net. The removed buffers' nets leave sign-off's files too.
+proc read_routed_parasitics {} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::build/views/rtr_tile.spef
+  set unchanged [concat $::removed_nets [lmap name $::rerouted {
+    if {![dict exists $::eco_start_pins $name]} continue
+    set name
+  }]]
+  puts "eco: [llength $::rerouted] nets on the flow's extraction, [llength $unchanged] of them taken out of sign-off's"
+  read_merged_parasitics $::build/views/rtr_tile.spef $::env(ECO_SPEF_DIR) $unchanged $::build/parasitics
+}
+read_routed_parasitics
+report_stage 6_4_routed
+report_partition_hold 6_4_routed
+
+# One more round where the reroute left a miss: repair, legalize and route those nets again.
+if {[worst_slack -max -corner ss] < 0 || [worst_slack -min -corner ff] < 0} {
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence {buffer vt_swap}
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -match_cell_footprint {*}$::hold_repair_options
+  set_dont_use $::env(HOLD_CELLS)
+  set rerouted [lsort -unique [concat $rerouted [route_changed_nets 6_5_route]]]
+  read_routed_parasitics
+  report_stage 6_5_routed
+  report_partition_hold 6_5_routed
+}
 
 # GATE CONNECTIONS
 foreach macro $macros {
   set prefix [string range [$macro getName] 0 end-[string length .u_macro]]
   check_clock_gate [$block findInst $prefix.u_clock_gate.u_icg] [$macro findITerm clk] [$macro findITerm ce_in]
 }
-
-# FILL
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-global_connect
-check_placement
 
 # CHANGES
 write_changes $reports/6_eco_changes.rpt $removed_cells
@@ -169,13 +206,6 @@ write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog $build/views/rtr_tile.v
 write_sdc $build/views/rtr_tile.sdc
-
-# EXTRACTION
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/views/rtr_tile.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/views/rtr_tile.spef
-}
 
 # REPORTS
 report_stage 6_final
