@@ -94,9 +94,10 @@ def effective(path):
 def delayed_ports(lines):
     found = {}
     for line in lines:
-        match = re.match(r"set_(input|output)_delay .* -(min|max) .*\[get_ports \{(.+)\}\]$", line)
+        match = re.match(r"set_(input|output)_delay (.*)\[get_ports \{(.+)\}\]$", line)
         if match:
-            found.setdefault(match.group(3), set()).add(match.group(2))
+            sides = {side for side in ("min", "max") if f" -{side} " in f" {match.group(2)} "}
+            found.setdefault(match.group(3), set()).update(sides or {"min", "max"})
     return found
 
 
