@@ -473,6 +473,5 @@ Sign-off runs
 - ``eco1_partition.rst``: ECO 1 on the routed partition databases of both revisions: each register file's clock buffer replaced by a read and a write gate (``ICGx5`` in SLVT, chosen over ``ICGx8DC``, whose clock pin load put the SRAM clocks up to 21 ps late), timed on sign-off's parasitics; the base partition from 103.6 to 55.0 mW and passing every sign-off check but the record row, the SRAM clock arrival table at SS and FF, and the shrunk revision's figures.
 - ``handoff_01_views.rst``: the tile's views, the hand-off folders and the north pin map on copies of tile run 16 and the first shrunk tile, the map failing on swapped and missing pins, and ``make handoff`` from a clean checkout passing at 3f55a55.
 - ``handoff_02_standalone_sdc.rst``: the hand-off's ``LEVEL.sdc`` with the port budgets' reference pins written out per corner and mode, read alone on the hand-off netlist and parasitics of release 1.0 and compared with ``at_mean_arrival`` in every session, failing first on the propagated clock that the call sets and then on a pin of the wrong corner.
-- ``handoff_02_standalone_sdc.rst``: the hand-off's ``LEVEL.sdc`` with the port budgets' reference pins written out per corner and mode, read alone on the hand-off netlist and parasitics of release 1.0 and compared with ``at_mean_arrival`` in every session, failing first on the propagated clock that the call sets and then on a pin of the wrong corner.
 - ``own_checks_first_layouts.rst``, ``own_checks_real_layouts.rst`` and ``own_checks_bad_inputs.rst``: the
   project's own checks on the layouts and on bad inputs.
