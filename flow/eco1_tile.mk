@@ -83,13 +83,17 @@ views-tile-eco1: final-tile-eco1 ## abstract and SS, TT and FF timing views of t
 signoff-tile-eco1: final-tile-eco1 ## sign-off run of the base ECO tile
 	signoff run signoff/rtr_tile_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO1_TILE_DIR)/so
 
-# The ECO tile is read on its own sign-off run's extraction once that has run, else on the flow's.
+# The ECO tiles are read on their own sign-off run's extraction once that has run, else on the flow's; @ stands
+# for the corner's SS or FF.
+eco1_tile_clock_spef = $(if $(wildcard $(1)/so/parasitics/SS.spef),$(1)/so/parasitics/@.spef,$(1)/views/$(TILE).spef)
+ECO1_TILE_CLOCK_SPEF        ?= $(call eco1_tile_clock_spef,$(ECO1_TILE_DIR))
+ECO1_SHRUNK_TILE_CLOCK_SPEF ?= $(call eco1_tile_clock_spef,$(ECO1_SHRUNK_TILE_DIR))
+
 sram-clocks-tile-eco1: ## master table clock arrival and slew at SS and FF, release and ECO, of the base tile
 	$(call eco1_tile_clocks,$(ECO1_TILE_DIR),$(PART_VIEW_DIR),$(TILE_DIR)/6_final.odb,$(ECO1_TILE_SPEF_DIR)/@.spef,\
 	    $(ECO1_TILE_DIR)/reports/sram_clocks_release)
 	$(call eco1_tile_clocks,$(ECO1_TILE_DIR),$(ECO1_TILE_PART_VIEWS),$(ECO1_TILE_DIR)/6_final.odb,\
-	    $(if $(wildcard $(ECO1_TILE_DIR)/so/parasitics/SS.spef),$(ECO1_TILE_DIR)/so/parasitics/@.spef,$(ECO1_TILE_DIR)/views/$(TILE).spef),\
-	    $(ECO1_TILE_DIR)/reports/sram_clocks_eco1)
+	    $(ECO1_TILE_CLOCK_SPEF),$(ECO1_TILE_DIR)/reports/sram_clocks_eco1)
 
 # SHRUNK REVISION
 .PHONY: eco-tile-shrink-eco1 final-tile-shrink-eco1 views-tile-shrink-eco1 signoff-tile-shrink-eco1 sram-clocks-tile-shrink-eco1
@@ -110,5 +114,4 @@ sram-clocks-tile-shrink-eco1: ## master table clock arrival and slew at SS and F
 	$(call eco1_tile_clocks,$(ECO1_SHRUNK_TILE_DIR),$(SHRUNK_VIEW_DIR),$(SHRUNK_TILE_DIR)/6_final.odb,\
 	    $(ECO1_SHRUNK_TILE_SPEF_DIR)/@.spef,$(ECO1_SHRUNK_TILE_DIR)/reports/sram_clocks_release)
 	$(call eco1_tile_clocks,$(ECO1_SHRUNK_TILE_DIR),$(ECO1_SHRUNK_TILE_PART_VIEWS),$(ECO1_SHRUNK_TILE_DIR)/6_final.odb,\
-	    $(if $(wildcard $(ECO1_SHRUNK_TILE_DIR)/so/parasitics/SS.spef),$(ECO1_SHRUNK_TILE_DIR)/so/parasitics/@.spef,$(ECO1_SHRUNK_TILE_DIR)/views/$(TILE).spef),\
-	    $(ECO1_SHRUNK_TILE_DIR)/reports/sram_clocks_eco1)
+	    $(ECO1_SHRUNK_TILE_CLOCK_SPEF),$(ECO1_SHRUNK_TILE_DIR)/reports/sram_clocks_eco1)
