@@ -306,7 +306,10 @@ What failed or was not checked
   sign-off passes. An SLVT driver on that net gains 2.7 ps at FF but 13 ps at SS, which would put bank 7
   10 to 12 ps early at SS, and a larger driver has no room in its row. The next layout should give the
   upper bank row a clock net of its own.
-- ``faults`` is not applicable: the ECO configurations list no planted fault. The release's fault (the
-  routing-layer setting of the floorplan check) concerns the release placement, which the ECO keeps.
+- The whole runs were made before the configurations gained the SRAM clock checker as an extra bench and the
+  fault of review row E2, so ``faults`` read not applicable there. On the base we ran those two groups again
+  afterwards (``--only bench,faults --out build/s6_part/fb``), and both passed; the shrunk configuration has
+  not run them. The release's own fault (the routing-layer setting of the floorplan check) concerns the
+  release placement, which the ECO keeps, and is not listed.
 - The tile's flat timing on the ECO partitions was not run here, so the 7 ps hold margin is not yet
   confirmed at the tile.
