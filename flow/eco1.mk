@@ -14,8 +14,9 @@ ECO1_BASE        ?= final-part
 ECO1_SHRUNK_BASE ?= final-part-shrink
 
 # The gate takes the place of the release's BUFx12 on the clock leaf. An ICGx8DC loads the leaf with 5.7 fF of clock
-# pin, against the buffer's 1.2, and put the SRAM clocks up to 21 ps late at SS; an ICGx5 loads it with 2.2 fF, and in
-# SLVT its arrival stays within 8 ps of the release's at SS and FF.
+# pin, against the buffer's 1.2, and put the SRAM clocks up to 21 ps late at SS; an ICGx5 loads it with 2.1 fF, and in
+# SLVT it keeps the base's SRAM clocks within 7.3 ps of the release's at SS and FF. On the shrunk revision the
+# upper bank row shares one long clock net, and its clocks come up to 12.8 ps late at FF.
 ECO1_GATE_CELL := ICGx5_ASAP7_75t_SL
 
 # The gates load the clock tree's upper nets a little more than the buffers did, which took 1.3 ps off the
