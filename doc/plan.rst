@@ -937,8 +937,10 @@ Enable duty
 ~~~~~~~~~~~
 
 The duty is the share of the 5,089 ``clk`` cycles of the workload run in which
-the port's enable pin is high (``make eco1-duty``, record ``eco1_duty``). A
-pin whose enable is low in most cycles is gated.
+the port's enable pin is high (``make eco1-duty``, record "ECO 1: SRAM enable
+duty on the workload run"). A pin whose enable is low in most cycles of that
+run, the run that the power goals are judged on, is gated. The last column
+gives the duty in the run's 2,000 cycles of sustained traffic.
 
 .. list-table::
    :header-rows: 1
@@ -947,36 +949,46 @@ pin whose enable is low in most cycles is gated.
      - Enable
      - Duty in ``u_part0`` (four partitions)
      - Gated
+     - Sustained (four partitions)
    * - flowlet bank read clock, 8 a partition
      - ``bank_read``
      - 1.9 to 10.9% (0.8 to 11.5%)
      - yes
+     - 2.0 to 26.9%, read and write
    * - flowlet bank write clock, 8 a partition
      - ``bank_write``, clear included
      - 7.5 to 16.5% (6.4 to 17.1%)
      - yes
+     - (with the reads)
    * - replica write clock, 2 a partition
      - ``replica_store``, clear included
      - 12.2 and 15.8%
      - yes
+     - below the reads
    * - replica read clock, 2 a partition
      - ``replica_read``
      - 8.2 and 35.1% (8.2 to 35.1%)
      - yes
+     - 18.7 to 48.2% and 51.8 to 81.3%
    * - route table clock, 2 a partition
      - ``route_enable``
      - 49.5%
      - no
+     - 100%
    * - master table clock, 2 in the top
      - ``chip_enable``
      - 23.1 and 25.6%
      - yes
+     - 40.5 and 46.3%
 
 The route tables stay ungated. Their enable is high in every cycle that
 carries a descriptor, so the 49.5% is the share of the run with traffic, and
 at the specification's rate of one descriptor a cycle it is 100%. The replica
 reads were expected to be busy, but each replica serves only the groups of its
-half, and both are low in most cycles on every partition.
+half, and both are low in most cycles on every partition. At full load the
+busier replica's read enable is high in most cycles, so its gate saves less
+than a fifth of that pin's clock power there, but a gate never costs more
+than its own power.
 
 The gate
 ~~~~~~~~
@@ -987,14 +999,26 @@ The gate
   The macro's enable pins keep their signals.
 - In release 1.0 each SRAM's clock pins hang on one buffer beside them
   (``clkbuf_sram_*``, ``BUFx12`` in the partition, ``BUFx4`` for the master
-  table), which the tree fed from one level above a register leaf. A flowlet
-  bank's gates take its buffer's place, one for each pin, and a replica's
-  read and write gates take the place of its buffer in the same way. Each
-  gate is sized to drive its pin as the buffer did, so the SRAM clock
-  arrives at SS and FF within 10 ps of release 1.0 and its slew stays within
-  the views' limit. The arrival table is in the record ``eco1_partition``.
-- Equivalence treats a clock gate as an enable, so the final netlist is
-  proved against the patched RTL like any other.
+  table), which the tree fed from one level above a register leaf. A
+  register file's two gates take its buffer's place, one for each pin, and
+  each master-table gate takes its macro's buffer's place.
+- Each gate drives its pin as the buffer did, so the SRAM clock arrives at
+  SS and FF within 10 ps of release 1.0 and its slew stays within the views'
+  227 ps. The partition's gate is ``ICGx5_ASAP7_75t_SL``. An ``ICGx8DC``
+  would drive the pin well, but its 5.7 fF clock pin (1.2 fF for the
+  ``BUFx12``) took the shared tree net of four banks from 19 to 63 fF and
+  made their clocks up to 21 ps late. A gate of ``ICGx1`` strength gives
+  about 190 ps and a 370 ps slew at SS into one pin. The master table's gate
+  is ``ICGx3_ASAP7_75t_L``, within 2 ps of the ``BUFx4``. The wrapper's RTL
+  names an ``ICGx8DC``, and the layout sizes it, as for any cell. The arrival
+  tables are in the records "ECO 1 on the partition" and "ECO 1 on the tile".
+- The SRAMs still hang at the registers' depth of the free-running tree, as
+  under Clocking and resets, each behind its own gate and never behind a
+  register group's gate.
+- The gate's enable and the macro's enable pin are one net, which the ECO
+  stage checks for every gate. The ECO netlists are proved equal to the
+  patched RTL, and the patched RTL is run in lockstep with release 1.0's on
+  the testbench (record "ECO 1: lockstep with release 1.0").
 
 Enable timing budget
 ~~~~~~~~~~~~~~~~~~~~
@@ -1003,11 +1027,20 @@ The gate checks its enable at its own clock pin, one gate delay ahead of the
 SRAM clock, and needs a longer setup than the macro's enable pin. The worst
 read enable reaches the bank through the CRC fold of the stage-2 descriptor
 and the bank decode, and sign-off gives it 152 ps of setup at the macro (bank
-4), so about 70 ps remain at the gate. Hold on the enables gets easier, since
-the gate's clock comes earlier. The ECO repairs timing on the sign-off run's
-extracted parasitics of release 1.0, because the layout's own timer reads
-these enable and data pins about 140 to 160 ps worse than sign-off (record
-``timer_correlation``).
+4). The ``ICGx5`` adds about 55 ps of clock delay ahead of the pin and needs
+about 53 ps of setup at SS, against the view's 55 ps with its derate, so
+about 95 ps remain at the gate. Hold on the enables gets easier, since the
+gate's clock comes earlier. Each enable class is given at both revisions in
+the record "ECO 1 on the partition".
+
+The layout's own timer read these enable and data pins about 150 ps worse
+than sign-off in release 1.0. The cause is the router's sign-off aim, which
+release 1.0's databases carry and which adds late-data factors and coupling
+that sign-off does not apply (record "Timer correlation"). The ECO stage turns
+it off, times the start on sign-off's extraction and constraints, and after
+the incremental route repairs on sign-off's extraction of every net it did not
+touch and the layout's own extraction of the rerouted nets. The sign-off runs
+of the ECO configurations then judge a fresh extraction of every net.
 
 Expected saving
 ~~~~~~~~~~~~~~~
@@ -1017,7 +1050,9 @@ Gating saves (1 - duty) of each gated pin's 2.69 mW. In ``u_part0`` that is
 replicas, so the partition falls from 103.6 to about 55 mW, of which 36 mW is
 the sign-off allowance. The master table saves 4.1 mW, and the tile falls from
 432.1 to about 234 mW. The goals are 70 mW a partition and 300 mW a tile at
-both revisions.
+both revisions, given in the ECO configurations. These figures rest on the
+kit's typical-only SRAM views and the specification's 3 mW a macro, so they
+are estimates, and the static drop is judged again on the ECO layouts.
 
 Layout of the ECO
 ~~~~~~~~~~~~~~~~~
