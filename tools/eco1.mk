@@ -75,6 +75,43 @@ eco1-clock-check: eco1-rtl ## the SRAM clock checks on the patched RTL (ECO1_CLO
 	done; \
 	exit $$status
 
+# LOCKSTEP WITH RELEASE 1.0
+# Poppy runs each test of the locked testbench on release 1.0's RTL and on the patched copy with the same seed,
+# with eco/lockstep_trace.sv bound to the tile. Each run writes every output port of the tile and of each
+# partition once a cycle, and the two traces of a test must agree in every cycle. A run that ends early leaves
+# no trailer, which the comparison rejects, and a bench verdict other than BENCH PASS fails the test as well.
+ECO1_LOCKSTEP_DIR   := $(BUILD)/eco1/lockstep
+ECO1_LOCKSTEP_TESTS ?= workload forward replica ecc collide backpressure route notify tbase wrap reset candidates
+
+.PHONY: eco1-lockstep
+eco1-lockstep: eco1-rtl ## the testbench's runs on release 1.0's and the patched RTL, compared port by port each cycle
+	mkdir -p $(ECO1_LOCKSTEP_DIR)/release $(ECO1_LOCKSTEP_DIR)/patched
+	printf '%s\n' +incdir+tb +incdir+tests/cases $(RELEASE_RTL) $(sort $(wildcard models/*.v)) \
+	    model/rtr_model_pkg.sv tb/rtr_tile_tb.sv eco/lockstep_trace.sv > $(ECO1_LOCKSTEP_DIR)/release/files.f
+	printf '%s\n' +incdir+tb +incdir+tests/cases $(ECO1_ALL_RTL) $(sort $(wildcard models/*.v)) $(ECO1_SIM_MODELS) \
+	    model/rtr_model_pkg.sv tb/rtr_tile_tb.sv eco/lockstep_trace.sv > $(ECO1_LOCKSTEP_DIR)/patched/files.f
+	@status=0; \
+	for test in $(ECO1_LOCKSTEP_TESTS); do \
+	  verdict=""; \
+	  for side in release patched; do \
+	    run=$(ECO1_LOCKSTEP_DIR)/$$side/$$test; \
+	    rm -f $$run.trace $$run.log; \
+	    poppy sim -f $(ECO1_LOCKSTEP_DIR)/$$side/files.f --top rtr_tile_tb --seed 1 --threads $(THREADS) \
+	        +test=$$test +period_ns=1 +lockstep_trace=$$run.trace > $$run.log 2>&1; \
+	    code=$$?; \
+	    if [ $$code -ne 0 ] || ! grep -qx "BENCH PASS" $$run.log || grep -q "BENCH FAIL" $$run.log; then \
+	      verdict="$$verdict, bench FAIL on $$side ($$run.log)"; \
+	    fi; \
+	  done; \
+	  result=$$(python3 eco/lockstep_compare.py $(ECO1_LOCKSTEP_DIR)/release/$$test.trace \
+	      $(ECO1_LOCKSTEP_DIR)/patched/$$test.trace); \
+	  same=$$?; \
+	  echo "$$test: $$result$$verdict"; \
+	  if [ $$same -ne 0 ] || [ -n "$$verdict" ]; then status=1; fi; \
+	done; \
+	echo "lockstep traces in $(ECO1_LOCKSTEP_DIR)"; \
+	exit $$status
+
 # SYNTHESIS
 # The release's script and settings on the patched RTL. The tile reads the ECO partition's views once they
 # exist, and release 1.0's before, whose pins are the same.
