@@ -54,11 +54,8 @@ eco1_tile_gds = $(call stage,$(1)/6_final.gds,\
 	    LAYOUT_GDS=$(1)/6_final.gds klayout -zz -r $(TILE_SCRIPTS)/stream.py > $(1)/logs/6_gds.log 2>&1 && \
 	    test -s $(1)/6_final.gds)
 
-# $(call eco1_tile_views,FOLDER,PARTITION VIEWS), one corner a session, as for the release
-eco1_tile_views = \
-	$(call tile_view,ss,$(1),$(2),$(call eco1_tile_stage,$(1),$(2),7_views_ss,$(TILE_SCRIPTS)/views.tcl)) && \
-	$(call tile_view,tt,$(1),$(2),$(call eco1_tile_stage,$(1),$(2),7_views_tt,$(TILE_SCRIPTS)/views.tcl)) && \
-	$(call tile_view,ff,$(1),$(2),$(call eco1_tile_stage,$(1),$(2),7_views_ff,$(TILE_SCRIPTS)/views.tcl))
+# $(call eco1_tile_view,CORNER,FOLDER,PARTITION VIEWS), one corner a session, as for the release
+eco1_tile_view = $(call tile_view,$(1),$(2),$(3),$(call eco1_tile_stage,$(2),$(3),7_views_$(1),$(TILE_SCRIPTS)/views.tcl))
 
 # $(call eco1_tile_clocks,FOLDER,PARTITION VIEWS,DATABASE,PARASITICS,TABLE) writes the master table's clock
 # pins and the leaf that feeds them at SS and FF into TABLE.tsv, and the gates' enable slacks into TABLE_slack.tsv.
@@ -78,7 +75,9 @@ final-tile-eco1: eco-tile-eco1 ## base ECO tile through GDS
 	$(call eco1_tile_gds,$(ECO1_TILE_DIR),$(ECO1_TILE_PART_VIEWS))
 
 views-tile-eco1: final-tile-eco1 ## abstract and SS, TT and FF timing views of the base ECO tile
-	$(call eco1_tile_views,$(ECO1_TILE_DIR),$(ECO1_TILE_PART_VIEWS))
+	$(call eco1_tile_view,ss,$(ECO1_TILE_DIR),$(ECO1_TILE_PART_VIEWS))
+	$(call eco1_tile_view,tt,$(ECO1_TILE_DIR),$(ECO1_TILE_PART_VIEWS))
+	$(call eco1_tile_view,ff,$(ECO1_TILE_DIR),$(ECO1_TILE_PART_VIEWS))
 
 signoff-tile-eco1: final-tile-eco1 ## sign-off run of the base ECO tile
 	signoff run signoff/rtr_tile_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO1_TILE_DIR)/so
@@ -105,7 +104,9 @@ final-tile-shrink-eco1: eco-tile-shrink-eco1 ## shrunk ECO tile through GDS
 	$(call eco1_tile_gds,$(ECO1_SHRUNK_TILE_DIR),$(ECO1_SHRUNK_TILE_PART_VIEWS))
 
 views-tile-shrink-eco1: final-tile-shrink-eco1 ## abstract and SS, TT and FF timing views of the shrunk ECO tile
-	$(call eco1_tile_views,$(ECO1_SHRUNK_TILE_DIR),$(ECO1_SHRUNK_TILE_PART_VIEWS))
+	$(call eco1_tile_view,ss,$(ECO1_SHRUNK_TILE_DIR),$(ECO1_SHRUNK_TILE_PART_VIEWS))
+	$(call eco1_tile_view,tt,$(ECO1_SHRUNK_TILE_DIR),$(ECO1_SHRUNK_TILE_PART_VIEWS))
+	$(call eco1_tile_view,ff,$(ECO1_SHRUNK_TILE_DIR),$(ECO1_SHRUNK_TILE_PART_VIEWS))
 
 signoff-tile-shrink-eco1: final-tile-shrink-eco1 ## sign-off run of the shrunk ECO tile
 	signoff run signoff/rtr_tile_shrink_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO1_SHRUNK_TILE_DIR)/so
