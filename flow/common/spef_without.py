@@ -1,8 +1,8 @@
 """Copy a SPEF file without the D_NET sections of some nets.
 
-NETS_FILE holds one net name a line, as the layout database names it. Names in the SPEF file may be
-indices of its *NAME_MAP and carry its escapes; both are resolved. A listed net that the file does not
-hold stops the copy with exit 1, so that a misspelt or renamed net cannot pass unnoticed.
+NETS_FILE holds one net name a line, as the layout database names it. Names on both sides may carry
+escapes, and names in the SPEF file may be indices of its *NAME_MAP; both are resolved. A listed net that
+the file does not hold stops the copy with exit 1, so that a misspelt or renamed net cannot pass unnoticed.
 
     python3 flow/common/spef_without.py NETS_FILE IN.spef OUT.spef
 """
@@ -16,7 +16,7 @@ def plain(name):
 
 def main(nets_file, source, target):
     with open(nets_file) as listing:
-        wanted = {line.strip() for line in listing if line.strip()}
+        wanted = {plain(line.strip()) for line in listing if line.strip()}
     names = {}
     dropped = set()
     in_map = False
