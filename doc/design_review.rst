@@ -215,3 +215,160 @@ release 1.0:
   of the command's load model, with this check standing in.
 - C5. The same run passes gate-level simulation of both tiles' final
   netlists (24 of 24 items each), where the tile's sign-off 01 had failed it.
+
+ECO 1
+-----
+
+The plan's section ECO 1, SRAM clock gating, had two reviews, each from the
+requirements and the plan alone. The first gave E1 to E3 and the second E4 to
+E17, and E4 and E13 repeat E1 and E3 in more detail. Records are named by
+their titles in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - An ``ICGx1`` in the SRAM buffer's place gives about 190 ps and a
+       371 ps slew at SS into the clock pins, over the views' 227 ps, moves
+       the SRAM clock about 141 ps late, and fails hold at FF on the
+       replica's write data.
+     - serious
+     - One gate a pin in the buffer's place, sized so that the SRAM clock
+       stays within 10 ps of release 1.0 at SS and FF: ``ICGx5`` SLVT in the
+       partition, ``ICGx3`` LVT at the top. The shrunk partition's upper
+       bank row misses by up to 2.8 ps at FF (listed).
+     - ``make sram-clocks-part-eco1`` and the tile's twin (records "ECO 1 on
+       the partition" and "ECO 1 on the tile"), sign-off clock slew and hold
+       of the four ECO configurations
+   * - E2
+     - A replica's write gate on the ring's update enable stays shut during
+       the 256-cycle clear, so the cleared words are never written and a
+       descriptor to a group not yet notified reads X.
+     - serious
+     - Each gate's enable is the signal on its port's enable pin, clear
+       included (``replica_store``, ``bank_write``).
+     - ``reset``, which sends descriptors to groups not notified since a
+       mid-traffic clear; the fault of the partition's ECO configuration,
+       which plants that gate and sees ``reset`` fail
+   * - E3
+     - The frozen placement check counts the buffers that the gates
+       replace.
+     - minor
+     - The ten register-file buffers of each partition and the master
+       table's two are listed under ``except`` with the reason, and every
+       release cell is held locked around detailed placement.
+     - frozen check of each ECO configuration
+   * - E4
+     - The plan named no gate cell, and its only clock-gate cell breaks the
+       arrival and enable figures.
+     - serious
+     - The plan names the cells, gives the enable budget from them, and the
+       ECO sets the gates dont-touch during repair.
+     - as E1; enable slack by class in "ECO 1 on the partition"
+   * - E5
+     - Repair on release 1.0's extraction has no valid parasitics for the
+       nets that the ECO changes, which are the nets the layout's timer
+       read about 150 ps pessimistic.
+     - serious
+     - The cause of the gap was found (the router's sign-off aim) and is
+       turned off in the ECO. After the incremental route, repair reads
+       sign-off's extraction for every untouched net and the layout's for
+       the rerouted ones, and sign-off then judges a fresh extraction.
+     - "Timer correlation" (100 worst endpoints within 1.7 ps on average);
+       whole sign-off runs of the ECO configurations
+   * - E6
+     - The duty comes from a run with descriptors in about 42% of cycles, and
+       the rule is applied on two bases.
+     - serious
+     - The rule is judged on the workload run, which the power goals read,
+       and the sustained window is given beside it. The route tables stay
+       ungated (100% at full load). The busier replica read is high in 52 to
+       81% of sustained cycles and stays gated, since a gate never costs more
+       than its own power.
+     - "ECO 1: SRAM enable duty on the workload run"
+   * - E7
+     - Equivalence ties the netlists only to the patched RTL, so a wrong
+       enable in the patch would pass.
+     - minor
+     - The ECO stage checks that each gate's enable is the net on its macro's
+       enable pin. The patched RTL runs in lockstep with release 1.0's.
+     - "ECO 1: lockstep with release 1.0" (12 runs, every output port in
+       every cycle the same; the E2 fault differs in 11)
+   * - E8
+     - Arrival within 10 ps can undo hold repair at the SRAM inputs, and the
+       gates' clock pins move register leaves on the same net.
+     - minor
+     - Hold is judged again by sign-off at FF and TT on both revisions, with
+       a 7 ps margin kept by the ECO's repair, and by the flat check at the
+       tile.
+     - sign-off hold of the ECO partitions and tiles, ``make
+       flat-timing-eco1``
+   * - E9
+     - The enable budget covers one path, one revision and one timer.
+     - minor
+     - Setup and hold at every gate's enable and test input, by class, at
+       both revisions.
+     - "ECO 1 on the partition"
+   * - E10
+     - ``scan_en`` reaches the gates' test inputs at their earlier clock.
+     - minor
+     - The test inputs join the nearest leaf of the ``scan_en`` tree and are
+       timed in shift mode.
+     - sign-off shift mode of the ECO configurations, ``make
+       scan-shift-eco1``
+   * - E11
+     - A gate whose enable is unknown during reset gives an unknown SRAM
+       clock.
+     - minor
+     - The ECO netlists run from a four-state start, and no control output
+       may be unknown after reset.
+     - ``make four-state-eco1``; gate-level simulation in sign-off; the SRAM
+       clock checker
+   * - E12
+     - Gating can weaken the checks that guard the forwarding hazard.
+     - minor
+     - The testbench's forwarding and collision runs pass on the ECO netlists,
+       and the clock checker asserts an edge in exactly the enabled cycles.
+     - ``forward``, ``collide`` in sign-off's gate-level simulation; "ECO 1:
+       SRAM clock checks"
+   * - E13
+     - The frozen rules do not allow for added gates, repair cells and fill,
+       nor give the sites each gate needs.
+     - minor
+     - Added cells do not count against placement. Fillers are removed
+       before the gates are legalized and put back after.
+     - frozen and placement checks of each ECO configuration
+   * - E14
+     - The ECO runs on a rebuilt database, and its power goals had no named
+       check.
+     - minor
+     - Release 1.0 rebuilds byte for byte (sign-off 05), and the power goals
+       are goals of the ECO configurations.
+     - goals of the four ECO sign-off runs
+   * - E15
+     - The power run must be seen to read the gated activity.
+     - minor
+     - The patched RTL gives each gated pin an edge only in its enabled
+       cycles, and the views' SRAM power falls in proportion.
+     - ``make eco1-duty-patched``; per-macro power in "ECO 1 on the
+       partition"
+   * - E16
+     - Gating the master table goes against the rule that it is never
+       behind a clock gate.
+     - note
+     - The plan states that each SRAM hangs behind its own gate only, never
+       behind a register group's gate. Port-register skew is judged again.
+     - sign-off clocks of the ECO tiles
+   * - E17
+     - The saving rests on placeholder SRAM views, and the drop must be run
+       again.
+     - note
+     - The figures are marked as estimates, and the drop is judged on the
+       ECO layouts.
+     - sign-off ir of the ECO configurations, ``make ir-partitions-eco1``
