@@ -15,8 +15,7 @@ ECO1_SHRUNK_BASE ?= final-part-shrink
 
 # The gate takes the place of the release's BUFx12 on the clock leaf. An ICGx8DC loads the leaf with 5.7 fF of clock
 # pin, against the buffer's 1.2, and put the SRAM clocks up to 21 ps late at SS; an ICGx5 loads it with 2.1 fF, and in
-# SLVT it keeps the base's SRAM clocks within 7.3 ps of the release's at SS and FF. On the shrunk revision the
-# upper bank row shares one long clock net, and its clocks come up to 12.8 ps late at FF.
+# SLVT it keeps the base's SRAM clocks within 7.3 ps of the release's at SS and FF.
 ECO1_GATE_CELL := ICGx5_ASAP7_75t_SL
 
 # The gates load the clock tree's upper nets a little more than the buffers did, which took 1.3 ps off the
@@ -25,8 +24,17 @@ ECO1_GATE_CELL := ICGx5_ASAP7_75t_SL
 # 7 ps at the ends that it pads.
 ECO1_HOLD_MARGIN := 7
 
+# A tree net that carries several banks' gates beside register leaves gets a copy of its buffer, on the same
+# input, for the gates alone. On the shrunk revision banks 4 to 7 hang from the 111 um clknet_4_5__f_clk,
+# whose pin load their eight gates raise from 4.6 to 17 fF, which put their clocks up to 12.8 ps late at FF;
+# the gates of banks 1 to 3 took the register leaves of clknet_4_9__f_clk 13 ps late at SS. On the base a copy
+# puts the SRAM clocks 10 to 14.5 ps early at SS, so the base keeps its nets as they are.
+ECO1_BASE_CLOCK_CLONES   :=
+ECO1_SHRUNK_CLOCK_CLONES := clknet_4_5__f_clk clknet_4_9__f_clk
+
 ECO1_SETTINGS = $(LIBRARY_SETTINGS) $(ROUTE_SETTINGS) $(ECO1_GATE_CELL) $(ECO1_HOLD_MARGIN)
-ECO1_INPUTS   = $(PART_SETUP) $(PART_FUNC_SDC) $(PART_SDC) $(ECO1_SCRIPTS)/eco.tcl $(ECO1_TIMING_HOOK)
+ECO1_INPUTS   = $(PART_SETUP) $(PART_FUNC_SDC) $(PART_SDC) $(ECO1_SCRIPTS)/eco.tcl $(ECO1_TIMING_HOOK) \
+                flow/common/eco.tcl flow/common/spef_without.py
 
 # $(call eco1_stage,FOLDER,LOG,SCRIPT[,SETTINGS]) runs a script on an ECO folder, as part_stage does on the base's.
 eco1_stage = mkdir -p $(1)/logs && \
@@ -34,14 +42,15 @@ eco1_stage = mkdir -p $(1)/logs && \
 	    RESULTS_DIR=$(abspath $(1)) REPORTS_DIR=$(abspath $(1))/reports SDC_FILE=$(CURDIR)/$(PART_SDC) $(4) \
 	    $(PNR) -log $(1)/logs/$(2).log $(3) > /dev/null
 
-# $(call eco1_run,FOLDER,START FOLDER,PARASITICS FOLDER)
+# $(call eco1_run,FOLDER,START FOLDER,PARASITICS FOLDER,CLOCK LEAVES TO SPLIT)
 eco1_run = $(call stage,$(1)/6_final.odb,\
 	    $(2)/6_final.odb $(3)/SS.spef $(3)/FF.spef $(ECO1_INPUTS),\
-	    $(ECO1_SETTINGS),\
+	    $(ECO1_SETTINGS) clones $(4),\
 	    $(call eco1_stage,$(1),6_eco,$(ECO1_SCRIPTS)/eco.tcl,\
 	        ECO_START_DB=$(abspath $(2))/6_final.odb ECO_SPEF_DIR=$(abspath $(3)) \
 	        ECO_SDC_FILE=$(CURDIR)/$(PART_FUNC_SDC) ECO_TIMING_HOOK=$(CURDIR)/$(ECO1_TIMING_HOOK) \
-	        ECO_GATE_CELL=$(ECO1_GATE_CELL) HOLD_SLACK_MARGIN=$(ECO1_HOLD_MARGIN)))
+	        ECO_GATE_CELL=$(ECO1_GATE_CELL) HOLD_SLACK_MARGIN=$(ECO1_HOLD_MARGIN) \
+	        ECO_CLOCK_CLONE_NETS='$(4)'))
 
 # $(call eco1_gds,FOLDER)
 eco1_gds = $(call stage,$(1)/6_final.gds,\
@@ -63,7 +72,7 @@ eco1_view = $(call stage,$(1)/views/$(PART)_$(2).lib,\
 # BASE REVISION
 .PHONY: eco-part-eco1 gds-part-eco1 views-part-eco1 layout-part-eco1
 eco-part-eco1: $(ECO1_BASE) ## ECO 1 on the base partition's release database: SRAM clock gates, repair, route, fill
-	$(call eco1_run,$(ECO1_PART_DIR),$(PART_DIR),$(ECO1_BASE_SPEF_DIR))
+	$(call eco1_run,$(ECO1_PART_DIR),$(PART_DIR),$(ECO1_BASE_SPEF_DIR),$(ECO1_BASE_CLOCK_CLONES))
 
 gds-part-eco1: eco-part-eco1 ## GDS of the base ECO partition
 	$(call eco1_gds,$(ECO1_PART_DIR))
@@ -78,7 +87,7 @@ layout-part-eco1: gds-part-eco1 views-part-eco1 ## base ECO partition through GD
 # SHRUNK REVISION
 .PHONY: eco-part-shrink-eco1 gds-part-shrink-eco1 views-part-shrink-eco1 layout-part-shrink-eco1
 eco-part-shrink-eco1: $(ECO1_SHRUNK_BASE) ## ECO 1 on the shrunk partition's release database, with the base's edits
-	$(call eco1_run,$(ECO1_SHRUNK_PART_DIR),$(SHRUNK_PART_DIR),$(ECO1_SHRUNK_SPEF_DIR))
+	$(call eco1_run,$(ECO1_SHRUNK_PART_DIR),$(SHRUNK_PART_DIR),$(ECO1_SHRUNK_SPEF_DIR),$(ECO1_SHRUNK_CLOCK_CLONES))
 
 gds-part-shrink-eco1: eco-part-shrink-eco1 ## GDS of the shrunk ECO partition
 	$(call eco1_gds,$(ECO1_SHRUNK_PART_DIR))

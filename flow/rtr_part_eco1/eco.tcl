@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/rtr_part/setup.tcl
+source $::env(FLOW_DIR)/common/eco.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 read_db $::env(ECO_START_DB)
 set block [ord::get_db_block]
@@ -7,16 +8,11 @@ set dbu [$block getDefUnits]
 # SIGN-OFF TIMING OF THE START DATABASE
 # Sign-off's extraction of the release layout is read for each corner, before the functional constraints,
 # whose port budgets are taken from the registers' arrivals, and again after them.
-proc read_signoff_parasitics {} {
-  foreach corner $::corners {
-    read_spef -corner $corner $::env(ECO_SPEF_DIR)/[dict get $::corner_tag $corner].spef
-  }
-}
-read_signoff_parasitics
+read_signoff_parasitics $::env(ECO_SPEF_DIR)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC_FILE)
 set_propagated_clock [all_clocks]
-read_signoff_parasitics
+read_signoff_parasitics $::env(ECO_SPEF_DIR)
 source $::env(ECO_TIMING_HOOK)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -24,118 +20,25 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 report_stage 6_0_start
 
-# START STATE
-# Each net's pins with their cells' places, and each cell's master, to find what a round of edits changed.
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] {
-    list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
-  }]
-}
-
-proc snapshot {} {
-  set ::net_state {}
-  foreach net [[ord::get_db_block] getNets] {
-    dict set ::net_state [$net getName] [net_pins $net]
-  }
-  set ::cell_state {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set ::cell_state [$inst getName] [[$inst getMaster] getName]
-  }
-}
-
-# Cells of the snapshot keep their places: they are locked while new and resized cells are legalized.
-proc place_new_cells {} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::cell_state $name]
-        && [dict get $::cell_state $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
-
-# A net whose pins changed or moved loses its wires, and the incremental global route guides it anew.
-proc route_changed_nets {} {
-  set changed 0
-  foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    if {[dict exists $::net_state $name] && [dict get $::net_state $name] eq [net_pins $net]} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
-  }
-  puts "eco: $changed nets to route again"
-  global_route -end_incremental
-  detailed_route -output_drc $::reports/6_route_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
-  return $changed
-}
-
-snapshot
-set start_cells $cell_state
+record_start_state
+set start_pins $::eco_start_pins
+set start_cells $::eco_start_cells
 remove_fillers
 foreach layer {M2 M3 M4 M5} {
   set_global_routing_layer_adjustment $layer $::env(ROUTING_LAYER_ADJUSTMENT)
 }
 global_route -start_incremental
 
-# SCAN ENABLE LEAVES
-# A gate's test input joins the nearest net of the scan_en buffer tree that feeds cells other than buffers.
-proc scan_enable_leaves {net} {
-  set leaves {}
-  set feeds_cells 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]] || [string match HB* [[$inst getMaster] getName]]} {
-      lappend leaves {*}[scan_enable_leaves [[$inst findITerm Y] getNet]]
-    } else {
-      set feeds_cells 1
-    }
-  }
-  if {$feeds_cells} {
-    lappend leaves $net
-  }
-  return $leaves
-}
-set scan_leaves [scan_enable_leaves [$block findNet scan_en]]
-
-proc nearest_scan_leaf {x y} {
-  set best NULL
-  set best_distance inf
-  foreach net $::scan_leaves {
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found load_x load_y
-      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
-      if {$found && $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-  }
-  return $best
-}
-
 # SRAM CLOCK GATES
 # Every register file has both clocks gated, so its own buffer goes and each clock pin gets a gate on the
 # buffer's input net, placed beside the pin on the side that the pin faces.
+set scan_leaves [scan_enable_leaves [$block findNet scan_en]]
 set gate_master [[ord::get_db] findMaster $::env(ECO_GATE_CELL)]
 set gate_width [$gate_master getWidth]
 set new_cells {}
 set removed_cells {}
+set removed_nets {}
+set gated_pins {}
 set register_files [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "fakeregfile_128x64" ? $inst : [continue]}
 }]
@@ -146,6 +49,7 @@ foreach macro $register_files {
   set prefix [string range [$macro getName] 0 end-[string length .u_macro]]
   set macro_box [$macro getBBox]
   lappend removed_cells [$buffer getName]
+  lappend removed_nets [$buffer_net getName]
   odb::dbInst_destroy $buffer
   foreach {port clock_pin enable_pin} {read rclk ren_in write wclk wen_in} {
     set pin [$macro findITerm $clock_pin]
@@ -158,7 +62,7 @@ foreach macro $register_files {
     [$gate findITerm GCLK] connect $net
     [$gate findITerm CLK] connect $clock
     [$gate findITerm ENA] connect [[$macro findITerm $enable_pin] getNet]
-    [$gate findITerm SE] connect [nearest_scan_leaf $x $y]
+    [$gate findITerm SE] connect [nearest_net $scan_leaves $x $y]
     if {$x <= [$macro_box xMin]} {
       $gate setLocation [expr {$x - 2 * $dbu - $gate_width}] $y
     } else {
@@ -166,34 +70,95 @@ foreach macro $register_files {
     }
     $gate setPlacementStatus PLACED
     lappend new_cells [$gate getName]
+    lappend gated_pins [list $gate $pin [$macro findITerm $enable_pin]]
     puts "eco: [$gate getName] on [$clock getName], enable [[[$macro findITerm $enable_pin] getNet] getName]"
   }
   odb::dbNet_destroy $buffer_net
 }
 puts "eco: [llength $new_cells] clock gates for [llength $removed_cells] SRAM clock buffers"
+
+# SHARED CLOCK LEAF
+# Where one leaf of the tree carries the gates of a whole bank row, a copy of its buffer on the same input
+# takes those gates, so that each net keeps about the load of release 1.0. The copy stands at the middle
+# of the gates' clock pins.
+foreach net_name $::env(ECO_CLOCK_CLONE_NETS) {
+  set leaf [$block findNet $net_name]
+  set driver [[$leaf getFirstOutput] getInst]
+  set clone [odb::dbInst_create $block [$driver getMaster] [$driver getName]_sram]
+  set clone_net [odb::dbNet_create $block ${net_name}_sram]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect [[$driver findITerm A] getNet]
+  [$clone findITerm Y] connect $clone_net
+  set moved {}
+  foreach iterm [$leaf getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $::env(ECO_GATE_CELL)} {
+      lappend moved $iterm
+    }
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $moved {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  $clone setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $clone setPlacementStatus PLACED
+  lappend new_cells [$clone getName]
+  puts "eco: [$clone getName] ([[$clone getMaster] getName]) on [[[$driver findITerm A] getNet] getName] takes\
+    [llength $moved] gate clocks off $net_name"
+}
 set_dont_touch [get_cells $new_cells]
 report_stage 6_1_gates
 
-place_new_cells
+# PLACEMENT AND ROUTING
+# New and resized cells are legalized around the locked release, and every net whose pins changed or moved
+# loses its wires and is routed again by the incremental global route and the detailed router.
+proc route_changed_nets {} {
+  legalize_new_cells
+  set changed [destroy_changed_wires]
+  puts "eco: [llength $changed] nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $::reports/6_route_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
+  return $changed
+}
 set rerouted [route_changed_nets]
 
-# TIMING REPAIR ON THE ROUTED GATES
-# Repair waits for the gates' own wires, since the clock leaves that they join have no sign-off parasitics
-# left. It adds cells and swaps thresholds, which keep a cell's outline, so that no cell of the release moves.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/6_2_route.spef
-foreach corner $corners {
-  read_spef -corner $corner $results/6_2_route.spef
+# TIMING ON ROUTED WIRES
+# The flow's extraction times the nets that were routed again, and sign-off's extraction of the start
+# every other net. The removed buffers' nets leave sign-off's files too.
+proc read_routed_parasitics {name} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::results/$name.spef
+  set taken_out [concat $::removed_nets [lmap net $::rerouted {
+    expr {[dict exists $::start_pins $net] ? $net : [continue]}
+  }]]
+  set signal_nets [llength [lmap net [[ord::get_db_block] getNets] { expr {[$net isSpecial] ? [continue] : 1} }]]
+  puts "eco: $name parasitics: [llength $::rerouted] nets from the flow's extraction\
+    ([expr {[llength $::rerouted] - [llength $taken_out] + [llength $::removed_nets]}] of them new),\
+    [expr {$signal_nets - [llength $::rerouted]}] from sign-off's, [llength $taken_out] taken out of sign-off's files"
+  read_merged_parasitics $::results/$name.spef $::env(ECO_SPEF_DIR) $taken_out $::results/parasitics
 }
+read_routed_parasitics 6_2_route
 report_stage 6_2_route
 
-snapshot
+# TIMING REPAIR
+# Repair waits for the gates' own wires, since the clock leaves that they join have no sign-off parasitics
+# left. It adds cells and swaps thresholds, which keep a cell's outline, so that no cell of the release moves.
+record_start_state
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -sequence {buffer vt_swap}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only -skip_size_down
-place_new_cells
-incr rerouted [route_changed_nets]
+set rerouted [lsort -unique [concat $rerouted [route_changed_nets]]]
+set ::eco_start_pins $start_pins
+set ::eco_start_cells $start_cells
+read_routed_parasitics 6_3_repair
+report_stage 6_3_repair
 write_db $results/6_3_repair.odb
 
 # FILL
@@ -206,26 +171,18 @@ drt::check_drc -output_file $reports/6_final_drc.rpt
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
+foreach gated $gated_pins {
+  check_clock_gate {*}$gated
+}
 
 # CHANGES
-set changes [open $reports/6_eco_changes.rpt w]
-puts $changes "nets routed again $rerouted"
-foreach name $removed_cells {
-  puts $changes "removed $name"
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[string match FILLER* $master]} {
-    continue
-  }
-  if {![dict exists $start_cells $name]} {
-    puts $changes "added $name $master"
-  } elseif {[dict get $start_cells $name] ne $master} {
-    puts $changes "resized $name [dict get $start_cells $name] $master"
-  }
-}
-close $changes
+write_changes $reports/6_eco_changes.rpt $removed_cells
+set channel [open $reports/6_eco_changes.rpt a]
+puts $channel "nets routed again [llength $rerouted]"
+close $channel
+set channel [open $reports/6_eco_nets.rpt w]
+puts $channel [join $rerouted \n]
+close $channel
 
 # DATABASE, DEF AND NETLIST
 write_db $results/6_final.odb
