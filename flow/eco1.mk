@@ -101,9 +101,10 @@ layout-part-shrink-eco1: gds-part-shrink-eco1 views-part-shrink-eco1 ## shrunk E
 
 # SRAM CLOCK ARRIVAL
 # Each SRAM clock pin's arrival and slew at SS and FF, on release 1.0's layout and on the ECO's, each read on
-# parasitics that sign-off extracted from it. The target fails where a pin moved by more than 10 ps or its
-# slew is over the register file view's limit.
-ECO1_BASE_SIGNOFF_DIR   ?= $(BUILD)/signoff/$(PART)_eco1
+# parasitics that sign-off extracted from it, with the register leaves that shared a tree net with an SRAM
+# clock driver. The target fails where a pin, or a leaf on a net that the ECO split, moved by more than 10 ps,
+# or where a pin's slew is over the register file view's limit.
+ECO1_BASE_SIGNOFF_DIR   ?= $(ECO1_PART_DIR)/so
 ECO1_SHRUNK_SIGNOFF_DIR ?= $(ECO1_SHRUNK_PART_DIR)/so
 ECO1_SRAM_SLEW_LIMIT_PS := 227
 
@@ -112,7 +113,7 @@ eco1_clock_table = $(call eco1_stage,$(dir $(4)),clocks_$(basename $(notdir $(4)
 	    CORNERS=$(3) CLOCK_DB=$(abspath $(1)) CLOCK_SPEF=$(abspath $(2))/$(if $(filter ss,$(3)),SS,FF).spef CLOCK_SDC=$(CURDIR)/$(PART_FUNC_SDC) \
 	    CLOCK_TABLE=$(abspath $(4)) ECO_TIMING_HOOK=$(CURDIR)/$(ECO1_TIMING_HOOK))
 
-# $(call eco1_clocks,ECO FOLDER,START FOLDER,START PARASITICS,ECO PARASITICS)
+# $(call eco1_clocks,ECO FOLDER,START FOLDER,START PARASITICS,ECO PARASITICS,SPLIT NETS)
 eco1_clocks = mkdir -p $(1)/clocks && \
 	$(call eco1_clock_table,$(2)/6_final.odb,$(3),ss,$(1)/clocks/release_ss.tsv) && \
 	$(call eco1_clock_table,$(2)/6_final.odb,$(3),ff,$(1)/clocks/release_ff.tsv) && \
@@ -120,11 +121,11 @@ eco1_clocks = mkdir -p $(1)/clocks && \
 	$(call eco1_clock_table,$(1)/6_final.odb,$(4),ff,$(1)/clocks/eco_ff.tsv) && \
 	python3 $(ECO1_SCRIPTS)/sram_clocks.py --before $(1)/clocks/release_ss.tsv $(1)/clocks/release_ff.tsv \
 	    --after $(1)/clocks/eco_ss.tsv $(1)/clocks/eco_ff.tsv --slew-limit-ps $(ECO1_SRAM_SLEW_LIMIT_PS) \
-	    --out $(1)/clocks/sram_clocks.rst
+	    --split-nets $(5) --out $(1)/clocks/sram_clocks.rst
 
 .PHONY: sram-clocks-part-eco1 sram-clocks-part-shrink-eco1
 sram-clocks-part-eco1: ## SRAM clock arrival and slew of the base partition before and after ECO 1, on sign-off's parasitics
-	$(call eco1_clocks,$(ECO1_PART_DIR),$(PART_DIR),$(ECO1_BASE_SPEF_DIR),$(ECO1_BASE_SIGNOFF_DIR)/parasitics)
+	$(call eco1_clocks,$(ECO1_PART_DIR),$(PART_DIR),$(ECO1_BASE_SPEF_DIR),$(ECO1_BASE_SIGNOFF_DIR)/parasitics,$(ECO1_BASE_CLOCK_CLONES))
 
 sram-clocks-part-shrink-eco1: ## the same for the shrunk partition
-	$(call eco1_clocks,$(ECO1_SHRUNK_PART_DIR),$(SHRUNK_PART_DIR),$(ECO1_SHRUNK_SPEF_DIR),$(ECO1_SHRUNK_SIGNOFF_DIR)/parasitics)
+	$(call eco1_clocks,$(ECO1_SHRUNK_PART_DIR),$(SHRUNK_PART_DIR),$(ECO1_SHRUNK_SPEF_DIR),$(ECO1_SHRUNK_SIGNOFF_DIR)/parasitics,$(ECO1_SHRUNK_CLOCK_CLONES))
