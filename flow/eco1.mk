@@ -129,3 +129,28 @@ sram-clocks-part-eco1: ## SRAM clock arrival and slew of the base partition befo
 
 sram-clocks-part-shrink-eco1: ## the same for the shrunk partition
 	$(call eco1_clocks,$(ECO1_SHRUNK_PART_DIR),$(SHRUNK_PART_DIR),$(ECO1_SHRUNK_SPEF_DIR),$(ECO1_SHRUNK_SIGNOFF_DIR)/parasitics,$(ECO1_SHRUNK_CLOCK_CLONES))
+
+# GATE ENABLES
+# Worst setup at SS and hold at FF in both modes at the gates' ENA and SE pins, beside the register files'
+# own enable pins at release 1.0, each layout on sign-off's parasitics of it.
+# $(call eco1_enable_table,DATABASE,PARASITICS FOLDER,CORNER,MODE,TABLE)
+eco1_enable_table = $(call eco1_stage,$(dir $(5)),enables_$(basename $(notdir $(5))),$(ECO1_SCRIPTS)/gate_enables.tcl,\
+	    CORNERS=$(3) CLOCK_DB=$(abspath $(1)) CLOCK_SPEF=$(abspath $(2))/$(if $(filter ss,$(3)),SS,FF).spef \
+	    CLOCK_SDC=$(CURDIR)/$(if $(filter func,$(4)),$(PART_FUNC_SDC),$(PART_SHIFT_SDC)) \
+	    CLOCK_TABLE=$(abspath $(5)) ECO_TIMING_HOOK=$(CURDIR)/$(ECO1_TIMING_HOOK))
+
+# $(call eco1_enables,ECO FOLDER,START FOLDER,START PARASITICS,ECO PARASITICS)
+eco1_enables = mkdir -p $(1)/enables && \
+	$(foreach side,release eco,$(foreach mode,func shift,$(foreach corner,ss ff,\
+	    $(call eco1_enable_table,$(if $(filter release,$(side)),$(2),$(1))/6_final.odb,$(if $(filter release,$(side)),$(3),$(4)),$(corner),$(mode),$(1)/enables/$(side)_$(mode)_$(corner).tsv) && ))) \
+	python3 $(ECO1_SCRIPTS)/gate_enables.py \
+	    --before $(foreach mode,func shift,$(foreach corner,ss ff,$(1)/enables/release_$(mode)_$(corner).tsv)) \
+	    --after $(foreach mode,func shift,$(foreach corner,ss ff,$(1)/enables/eco_$(mode)_$(corner).tsv)) \
+	    --out $(1)/enables/gate_enables.rst
+
+.PHONY: gate-enables-part-eco1 gate-enables-part-shrink-eco1
+gate-enables-part-eco1: ## enable slack at the base partition's SRAM clock gates against release 1.0's enable pins
+	$(call eco1_enables,$(ECO1_PART_DIR),$(PART_DIR),$(ECO1_BASE_SPEF_DIR),$(ECO1_BASE_SIGNOFF_DIR)/parasitics)
+
+gate-enables-part-shrink-eco1: ## the same for the shrunk partition
+	$(call eco1_enables,$(ECO1_SHRUNK_PART_DIR),$(SHRUNK_PART_DIR),$(ECO1_SHRUNK_SPEF_DIR),$(ECO1_SHRUNK_SIGNOFF_DIR)/parasitics)
