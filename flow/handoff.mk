@@ -1,10 +1,33 @@
 # HAND-OFF
-# Both levels of both revisions are gathered into $(HANDOFF_DIR)/REVISION/LEVEL with a manifest. The layouts
-# in HANDOFF_LAYOUTS are brought up to date first, and HANDOFF_LAYOUTS= takes the build folders as they stand.
-HANDOFF_DIR      = $(BUILD)/handoff
-HANDOFF_LAYOUTS ?= layout-part final-tile layout-part-shrink final-tile-shrink
-HANDOFF_RELEASE ?= 1.0
+# Both levels of both revisions of a release are gathered into $(HANDOFF_DIR)/REVISION/LEVEL with a manifest.
+# Release 1.1 is ECO 1 on release 1.0's layouts, and HANDOFF_RELEASE=1.0 gathers release 1.0 again. The
+# layouts in HANDOFF_LAYOUTS are brought up to date first, and HANDOFF_LAYOUTS= takes the build folders as
+# they stand.
+HANDOFF_RELEASE ?= 1.1
+HANDOFF_DIR      = $(BUILD)/handoff/$(HANDOFF_RELEASE)
 HANDOFF_COMMIT  := $(shell git describe --always --dirty 2>/dev/null)
+
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_PART_DIR        = $(PART_DIR)
+HANDOFF_TILE_DIR        = $(TILE_DIR)
+HANDOFF_SHRUNK_PART_DIR = $(SHRUNK_PART_DIR)
+HANDOFF_SHRUNK_TILE_DIR = $(SHRUNK_TILE_DIR)
+HANDOFF_PART_LAYOUT     = layout-part
+HANDOFF_SHRUNK_LAYOUT   = layout-part-shrink
+HANDOFF_TILE_VIEWS      = views-tile
+HANDOFF_SHRUNK_VIEWS    = views-tile-shrink
+HANDOFF_LAYOUTS        ?= layout-part final-tile layout-part-shrink final-tile-shrink
+else
+HANDOFF_PART_DIR        = $(ECO1_PART_DIR)
+HANDOFF_TILE_DIR        = $(ECO1_TILE_DIR)
+HANDOFF_SHRUNK_PART_DIR = $(ECO1_SHRUNK_PART_DIR)
+HANDOFF_SHRUNK_TILE_DIR = $(ECO1_SHRUNK_TILE_DIR)
+HANDOFF_PART_LAYOUT     = layout-part-eco1
+HANDOFF_SHRUNK_LAYOUT   = layout-part-shrink-eco1
+HANDOFF_TILE_VIEWS      = views-tile-eco1
+HANDOFF_SHRUNK_VIEWS    = views-tile-shrink-eco1
+HANDOFF_LAYOUTS        ?= layout-part-eco1 final-tile-eco1 layout-part-shrink-eco1 final-tile-shrink-eco1
+endif
 VIEW_CORNERS    := ss tt ff
 TILE_VIEWS_SDC  := constraints/$(TILE).views.sdc
 
@@ -82,14 +105,20 @@ TILE_SDC_LEFS      = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 TILE_SDC_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
 # $(call sdc_sessions,LEVEL,SDC FOLDER,NETLIST,SPEF,LEFS,LIBS,OUTPUT FOLDER); LIBS may hold CORNER.
-sdc_sessions = for mode in $(HANDOFF_SDC_MODES); do for corner in $(VIEW_CORNERS); do \
-	  session=$(7)/$${mode}_$${corner}; rm -rf $$session; mkdir -p $$session; \
-	  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) VIEW_CORNER=$$corner SDC_OUT=$$session \
-	  SDC_LEVEL=$(1) SDC_FILE=$(strip $(2))/$(1).$$mode.sdc SDC_NETLIST=$(strip $(3)) SDC_SPEF=$(strip $(4)) \
-	  SDC_LEFS="$(strip $(5))" \
-	  SDC_LIBS="$(strip $(subst CORNER,$$corner,$(6)))" openroad -no_init -no_splash -exit flow/handoff_sdc.tcl \
-	    > $$session/session.log 2>&1 || { echo "$$session failed, see its session.log"; exit 1; }; \
-	done; done
+# The three corners of a mode run side by side, one thread each.
+sdc_sessions = for mode in $(HANDOFF_SDC_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    session=$(7)/$${mode}_$${corner}; rm -rf $$session; mkdir -p $$session; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) THREADS=1 VIEW_CORNER=$$corner SDC_OUT=$$session \
+	    SDC_LEVEL=$(1) SDC_FILE=$(strip $(2))/$(1).$$mode.sdc SDC_NETLIST=$(strip $(3)) SDC_SPEF=$(strip $(4)) \
+	    SDC_LEFS="$(strip $(5))" \
+	    SDC_LIBS="$(strip $(subst CORNER,$$corner,$(6)))" openroad -no_init -no_splash -exit flow/handoff_sdc.tcl \
+	      > $$session/session.log 2>&1 & \
+	  done; \
+	  for corner in $(VIEW_CORNERS); do \
+	    wait -n || { echo "$(7)/$${mode}: a session failed, see its session.log"; wait; exit 1; }; \
+	  done; \
+	done
 
 # $(call standalone,REVISION,LEVEL,NETLIST,SPEF,LEFS,LIBS)
 standalone = $(call stage,$(HANDOFF_SDC_DIR)/$(1)/$(2)/$(2).sdc,\
@@ -115,28 +144,28 @@ standalone_check = $(call stage,$(HANDOFF_SDC_DIR)/$(1)/$(2)/compare.tsv,\
 	    mv $(HANDOFF_SDC_DIR)/$(1)/$(2)/compare.tsv.partial $(HANDOFF_SDC_DIR)/$(1)/$(2)/compare.tsv)
 
 .PHONY: handoff handoff-part handoff-tile handoff-part-shrink handoff-tile-shrink
-handoff-part: $(filter layout-part,$(HANDOFF_LAYOUTS)) ## hand-off folder of the partition
-	$(call standalone,base,$(PART),$(PART_DIR)/6_final.v,$(PART_DIR)/6_final.spef,$(PART_SDC_LEFS),$(PART_SDC_LIBS))
-	$(call handoff,base,$(PART),$(call part_files,$(PART_DIR),base))
+handoff-part: $(filter $(HANDOFF_PART_LAYOUT),$(HANDOFF_LAYOUTS)) ## hand-off folder of the partition
+	$(call standalone,base,$(PART),$(HANDOFF_PART_DIR)/6_final.v,$(HANDOFF_PART_DIR)/6_final.spef,$(PART_SDC_LEFS),$(PART_SDC_LIBS))
+	$(call handoff,base,$(PART),$(call part_files,$(HANDOFF_PART_DIR),base))
 	$(call standalone_check,base,$(PART),$(PART_SDC_LEFS),$(PART_SDC_LIBS))
 
-handoff-tile: views-tile handoff-part ## hand-off folder of the tile
-	$(call standalone,base,$(TILE),$(TILE_DIR)/views/$(TILE).v,$(TILE_DIR)/views/$(TILE).spef,\
-	  $(TILE_SDC_LEFS) $(PART_VIEW_LEF),$(TILE_SDC_LIBS) $(PART_VIEW_DIR)/$(PART)_CORNER.lib)
-	$(call handoff,base,$(TILE),$(call tile_files,$(TILE_DIR),base))
+handoff-tile: $(HANDOFF_TILE_VIEWS) handoff-part ## hand-off folder of the tile
+	$(call standalone,base,$(TILE),$(HANDOFF_TILE_DIR)/views/$(TILE).v,$(HANDOFF_TILE_DIR)/views/$(TILE).spef,\
+	  $(TILE_SDC_LEFS) $(HANDOFF_PART_DIR)/views/$(PART).lef,$(TILE_SDC_LIBS) $(HANDOFF_PART_DIR)/views/$(PART)_CORNER.lib)
+	$(call handoff,base,$(TILE),$(call tile_files,$(HANDOFF_TILE_DIR),base))
 	$(call standalone_check,base,$(TILE),$(TILE_SDC_LEFS) $(HANDOFF_DIR)/base/$(PART)/$(PART).lef,\
 	  $(TILE_SDC_LIBS) $(HANDOFF_DIR)/base/$(PART)/$(PART)_CORNER.lib)
 
-handoff-part-shrink: $(filter layout-part-shrink,$(HANDOFF_LAYOUTS)) ## hand-off folder of the shrunk partition
-	$(call standalone,shrunk,$(PART),$(SHRUNK_PART_DIR)/6_final.v,$(SHRUNK_PART_DIR)/6_final.spef,\
+handoff-part-shrink: $(filter $(HANDOFF_SHRUNK_LAYOUT),$(HANDOFF_LAYOUTS)) ## hand-off folder of the shrunk partition
+	$(call standalone,shrunk,$(PART),$(HANDOFF_SHRUNK_PART_DIR)/6_final.v,$(HANDOFF_SHRUNK_PART_DIR)/6_final.spef,\
 	  $(PART_SDC_LEFS),$(PART_SDC_LIBS))
-	$(call handoff,shrunk,$(PART),$(call part_files,$(SHRUNK_PART_DIR),shrunk))
+	$(call handoff,shrunk,$(PART),$(call part_files,$(HANDOFF_SHRUNK_PART_DIR),shrunk))
 	$(call standalone_check,shrunk,$(PART),$(PART_SDC_LEFS),$(PART_SDC_LIBS))
 
-handoff-tile-shrink: views-tile-shrink handoff-part-shrink ## hand-off folder of the shrunk tile
-	$(call standalone,shrunk,$(TILE),$(SHRUNK_TILE_DIR)/views/$(TILE).v,$(SHRUNK_TILE_DIR)/views/$(TILE).spef,\
-	  $(TILE_SDC_LEFS) $(SHRUNK_VIEW_DIR)/$(PART).lef,$(TILE_SDC_LIBS) $(SHRUNK_VIEW_DIR)/$(PART)_CORNER.lib)
-	$(call handoff,shrunk,$(TILE),$(call tile_files,$(SHRUNK_TILE_DIR),shrunk))
+handoff-tile-shrink: $(HANDOFF_SHRUNK_VIEWS) handoff-part-shrink ## hand-off folder of the shrunk tile
+	$(call standalone,shrunk,$(TILE),$(HANDOFF_SHRUNK_TILE_DIR)/views/$(TILE).v,$(HANDOFF_SHRUNK_TILE_DIR)/views/$(TILE).spef,\
+	  $(TILE_SDC_LEFS) $(HANDOFF_SHRUNK_PART_DIR)/views/$(PART).lef,$(TILE_SDC_LIBS) $(HANDOFF_SHRUNK_PART_DIR)/views/$(PART)_CORNER.lib)
+	$(call handoff,shrunk,$(TILE),$(call tile_files,$(HANDOFF_SHRUNK_TILE_DIR),shrunk))
 	$(call standalone_check,shrunk,$(TILE),$(TILE_SDC_LEFS) $(HANDOFF_DIR)/shrunk/$(PART)/$(PART).lef,\
 	  $(TILE_SDC_LIBS) $(HANDOFF_DIR)/shrunk/$(PART)/$(PART)_CORNER.lib)
 
