@@ -27,6 +27,7 @@ ECO1_TILE_HOLD_MARGIN := 2
 ECO1_TILE_SETTINGS = $(PNR_VERSION) $(ECO1_TILE_GATE_CELL) $(ECO1_TILE_HOLD_MARGIN)
 ECO1_TILE_INPUTS   = $(TILE_SCRIPTS)/setup.tcl $(TILE_SCRIPTS)/config.mk $(TILE_FUNC_SDC) $(TILE_SDC) \
                      tools/hooks/hold_options.tcl tools/hooks/eco_timing.tcl flow/common/eco.tcl flow/common/report.tcl \
+                     flow/common/spef_without.py \
                      $(ECO1_TILE_SCRIPTS)/eco.tcl
 
 # $(call eco1_tile_stage,FOLDER,PARTITION VIEWS,LOG,SCRIPT[,SETTINGS]) runs a tile script on an ECO folder.
