@@ -87,9 +87,9 @@ max = 70.0
 # and in functional mode a gated pin has an edge in exactly the cycles in which its port's enable is high.
 [[extra_bench]]
 top = "rtr_tile_tb"
-files = ["build/eco1/rtl/tile/*.sv", "model/rtr_model_pkg.sv", "tb/rtr_tile_tb.sv", "eco/sram_clock_check.sv"]
+files = ["build/eco1/rtl/tile/*.sv", "model/rtr_model_pkg.sv", "tb/rtr_tile_tb.sv", "eco/sram_clock_check.sv", "eco/clock_gate_check.sv"]
 inc = ["tb", "tests/cases"]
-plusargs = ["+test=workload", "+test=reset"]
+plusargs = ["+test=workload", "+test=reset", "+test=backpressure"]
 
 # FAULTS
 # Review row E2: the replica write clocks gated by the ring's updates alone leave the replicas uncleared, which

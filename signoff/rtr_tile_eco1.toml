@@ -131,6 +131,6 @@ reason = "lockup latch on tbase_clk that ends the time-base segment of scan chai
 # and in functional mode a gated pin has an edge in exactly the cycles in which its port's enable is high.
 [[extra_bench]]
 top = "rtr_tile_tb"
-files = ["model/rtr_model_pkg.sv", "tb/rtr_tile_tb.sv", "eco/sram_clock_check.sv"]
+files = ["model/rtr_model_pkg.sv", "tb/rtr_tile_tb.sv", "eco/sram_clock_check.sv", "eco/clock_gate_check.sv"]
 inc = ["tb", "tests/cases"]
-plusargs = ["+test=workload", "+test=reset"]
+plusargs = ["+test=workload", "+test=reset", "+test=backpressure"]
