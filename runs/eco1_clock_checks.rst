@@ -97,3 +97,72 @@ Not checked
 -----------
 
 The simulator ignores the 0.2 ns delay of the third copy, so that copy was judged in Verilator alone.
+
+Register clock gates
+--------------------
+
+The tile's draw on the patched RTL leaves release 1.0's survivor at the register clock gates: clk inverted at
+the CLK pin of ``u_part0.u_out_fifo.g_entry[4].u_gate.u_icg`` (mutant 23). The entry is then written at
+the falling edge of clk with data that is already stable, so no decision changes. The design stays as it
+is, and ``eco/clock_gate_check.sv`` is bound to every ``ICGx1_ASAP7_75t_R`` cell of the tile (43 in the tile
+and 20 in each partition, all on clk). It fails a run on either of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Judged
+   * - a rising edge of GCLK that does not come with a rising edge of clk
+     - at the rise while clk is low, else at clk's falling edge
+   * - GCLK high while clk or the cell's own CLK pin is low
+     - at a rise of GCLK, and 1 ps after each falling edge of clk and of CLK
+
+No register gate runs on tbase_clk, because the time base's registers are not gated, so every gate is judged
+against clk. At the end the checker prints its totals and fails when it counted other than 123 gates or
+judged no rise of GCLK. The workload and reset runs never push a partition's FIFO past four entries, so
+the extra bench of all four ECO configurations now runs the backpressure test as well, with both checkers.
+
+The unchanged copy judges 66,079 rises of GCLK on the workload run, 116,122 on the reset run and 57,373 on
+the backpressure run, with no failure, in 0.71, 1.12 and 0.41 s in Verilator. Each check was seen to fail
+on a copy of the patched RTL or of the cell's model changed by hand, with the error limit raised. The
+level failures of the second copy fall half at clk and half at the CLK pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change to the copy
+     - Run
+     - Edge failures
+     - Level failures
+   * - clk inverted at ``u_part0``'s FIFO entry 4 gate
+     - backpressure
+     - 161
+     - 161
+   * - the cell's model with GCLK falling 0.1 ns after CLK, in every gate
+     - workload
+     - 0
+     - 132,158
+
+The inverted clock passes the workload and reset runs with no failure, which is why the backpressure run was
+added. Every other test of the locked testbench also leaves that entry unclocked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile draw
+     - Before
+     - After
+   * - all modules, of 30
+     - 28 (93.3%)
+     - 29 (96.7%)
+   * - control logic, of 20
+     - 20 (100.0%)
+     - 20 (100.0%)
+
+Mutant 23 is now caught by the backpressure run of the extra bench at its first write of the entry
+("rising edge of GCLK while clk is low" at 1,494 ns). The locked testbench alone still catches 93.3%, and
+the survivor left is release 1.0's register read-back case. The extra bench's three runs with both
+checkers take 0.92, 1.57 and 0.72 s in the mutant build.
+
+The rule for a rise in clk's high phase but away from its edge was not seen failing on its own, because
+the simulator runs the RTL without delays and no hand change moves a gate's clock within the high phase.
