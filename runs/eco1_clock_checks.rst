@@ -165,4 +165,4 @@ the survivor left is release 1.0's register read-back case. The extra bench's th
 checkers take 0.92, 1.57 and 0.72 s in the mutant build.
 
 The rule for a rise in clk's high phase but away from its edge was not seen failing on its own, because
-the simulator runs the RTL without delays and no hand change moves a gate's clock within the high phase.
+the RTL has no delays and neither hand change moves a rise of GCLK into the high phase of clk.
