@@ -13,6 +13,20 @@ rtr_part,setup_slack_ns,0.110729
 rtr_part,synth_cells,12836
 rtr_part,timed_endpoints,16804
 rtr_part,wire_length_um,178883
+rtr_part_eco1,bench_decisions_per_port_cycle,1
+rtr_part_eco1,bench_latency_cycles,9
+rtr_part_eco1,cell_area_um2,2757.21
+rtr_part_eco1,core_area_um2,14556.7
+rtr_part_eco1,die_area_um2,15083.9
+rtr_part_eco1,excepted_endpoints,0
+rtr_part_eco1,exceptions,2
+rtr_part_eco1,hold_slack_ns,0.007104
+rtr_part_eco1,period_ns,1
+rtr_part_eco1,power_mw,55.0491
+rtr_part_eco1,setup_slack_ns,0.107614
+rtr_part_eco1,synth_cells,12846
+rtr_part_eco1,timed_endpoints,16844
+rtr_part_eco1,wire_length_um,179078
 rtr_part_shrink,bench_decisions_per_port_cycle,1
 rtr_part_shrink,bench_latency_cycles,9
 rtr_part_shrink,cell_area_um2,2801.82
@@ -27,6 +41,20 @@ rtr_part_shrink,setup_slack_ns,0.070879
 rtr_part_shrink,synth_cells,12836
 rtr_part_shrink,timed_endpoints,16804
 rtr_part_shrink,wire_length_um,207763
+rtr_part_shrink_eco1,bench_decisions_per_port_cycle,1
+rtr_part_shrink_eco1,bench_latency_cycles,9
+rtr_part_shrink_eco1,cell_area_um2,2806.31
+rtr_part_shrink_eco1,core_area_um2,13017
+rtr_part_shrink_eco1,die_area_um2,13518.6
+rtr_part_shrink_eco1,excepted_endpoints,0
+rtr_part_shrink_eco1,exceptions,2
+rtr_part_shrink_eco1,hold_slack_ns,0.008863
+rtr_part_shrink_eco1,period_ns,1
+rtr_part_shrink_eco1,power_mw,55.3054
+rtr_part_shrink_eco1,setup_slack_ns,0.070382
+rtr_part_shrink_eco1,synth_cells,12846
+rtr_part_shrink_eco1,timed_endpoints,16844
+rtr_part_shrink_eco1,wire_length_um,208046
 rtr_tile,bench_decisions_per_port_cycle,1
 rtr_tile,bench_latency_cycles,9
 rtr_tile,cell_area_um2,4067.21
