@@ -470,7 +470,7 @@ Sign-off runs
 - ``shrink_02_tile.rst``: the shrunk tile's layouts, its router markers, and the port hold that sign-off reads up to 8.5 ps below the flow, which set both tiles' routed hold margin at 10 ps.
 - ``extraction_probe.rst``: the tile's hold at FF on the flow's parasitics and on sign-off's (+9.93 and +6.70 ps on tile run 20), the capacitance that sets them apart, and the via resistance that was suspected and ruled out.
 - ``timer_correlation.rst``: release 1.0's partition timed in the flow's tool case by case against sign-off: the router's sign-off aim reads setup at the SRAM inputs about 150 ps and hold about 95 ps below sign-off (+8.7 against +169.1 ps at ``wdata_in[59]``), and with it off, sign-off's parasitics and the mode SDC the tool reads sign-off within 0.4 ps; what the repairs of release 1.0 spent on it, and what the ECO stage times with.
-- ``eco1_partition.rst``: ECO 1 on the routed partition databases of both revisions: each register file's clock buffer replaced by a read and a write gate (``ICGx5`` in SLVT, chosen over ``ICGx8DC``, whose clock pin load put the SRAM clocks up to 21 ps late), timed on sign-off's parasitics; the base partition from 103.6 to 55.0 mW and passing every sign-off check but the record row, the SRAM clock arrival table at SS and FF, and the shrunk revision's figures.
+- ``eco1_partition.rst``: ECO 1 on the routed partition databases of both revisions: each register file's clock buffer replaced by a read and a write gate (``ICGx5`` in SLVT, chosen over ``ICGx8DC``, whose clock pin load put the SRAM clocks up to 21 ps late), timed on sign-off's parasitics; in a second round the repair reads sign-off's extraction of the start for every net it left alone, and copies of two leaf buffers bring the shrunk upper banks' clocks within 10 ps of release 1.0; both partitions from about 104 to 55 mW and SIGNOFF PASS, with the SRAM clock and register leaf arrival tables at SS and FF and the enable slack at the gates.
 - ``eco1_lockstep.rst``: release 1.0's RTL and the patched RTL in lockstep on the twelve tests of the locked testbench, every output port of the tile and of each partition the same in every cycle, and the comparison failing on the replica gate fault of review row E2 in eleven of the twelve tests.
 - ``eco1_tile.rst``: ECO 1 on the routed tiles of both revisions: each master table macro's ``BUFx4`` clock buffer replaced by an ``ICGx3`` gate on its chip enable, the SRAM clocks within 2.8 ps of release 1.0 at SS and FF, no hold cell, 6 and 7 nets routed again, and the base ECO tile's whole sign-off run (233.7 mW against 432.1, open on the listed drop row, failing only on the partition run's record check and its own).
 - ``handoff_01_views.rst``: the tile's views, the hand-off folders and the north pin map on copies of tile run 16 and the first shrunk tile, the map failing on swapped and missing pins, and ``make handoff`` from a clean checkout passing at 3f55a55.
