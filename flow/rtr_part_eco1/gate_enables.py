@@ -4,6 +4,8 @@ import argparse
 import csv
 import re
 
+from rst_table import write_table
+
 CLASSES = [
     ("bank read", r"g_bank\[\d\].*(u_read_gate.u_icg/ENA|u_macro/ren_in)$"),
     ("bank write", r"g_bank\[\d\].*(u_write_gate.u_icg/ENA|u_macro/wen_in)$"),
@@ -45,14 +47,7 @@ for name, pattern in CLASSES:
         hold, count = worst(paths[offset + 1], "hold_ps", pattern)
         figures += [setup, hold]
     lines.append(cells + [str(count)] + figures)
-widths = [max(len(row[column]) for row in [header] + lines) for column in range(len(header))]
-rule = "  ".join("=" * width for width in widths)
 with open(args.out, "w") as out:
-    out.write("Worst slack at the gates' enable pins (ECO 1) and the register files' enable pins (release 1.0), ps\n\n")
-    out.write(rule + "\n")
-    out.write("  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip() + "\n")
-    out.write(rule + "\n")
-    for row in lines:
-        out.write("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() + "\n")
-    out.write(rule + "\n")
+    write_table(out, "Worst slack at the gates' enable pins (ECO 1) and the register files' enable pins (release 1.0), ps",
+                header, lines)
 print(open(args.out).read())

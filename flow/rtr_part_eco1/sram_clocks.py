@@ -9,6 +9,8 @@ import argparse
 import csv
 import sys
 
+from rst_table import write_table
+
 
 def read_table(path):
     with open(path) as table:
@@ -53,21 +55,11 @@ def compare(keys, label, judged):
     return lines
 
 
-def write_table(out, title, first, lines, last=()):
+def clock_header(first, last=()):
     header = [first]
     for corner in corners:
         header += [f"{corner} before", f"{corner} after", "Shift", f"{corner} slew before / after"]
-    header.append("Driver after")
-    header += list(last)
-    widths = [max(len(row[column]) for row in [header] + lines) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    out.write(title + "\n\n")
-    out.write(rule + "\n")
-    out.write("  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip() + "\n")
-    out.write(rule + "\n")
-    for row in lines:
-        out.write("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() + "\n")
-    out.write(rule + "\n")
+    return header + ["Driver after"] + list(last)
 
 
 # Register leaves are tabled where release 1.0 hung them beside an SRAM clock driver, and held to the shift
@@ -80,11 +72,11 @@ leaf_lines = compare(leaves, "leaf", split)
 for key, line in zip(leaves, leaf_lines):
     line.append(before[0][key]["beside_sram"] + (" (split)" if key in split else ""))
 with open(args.out, "w") as out:
-    write_table(out, "SRAM clock pins, rising edge, late arrival and slew in ps", "Pin", pin_lines)
+    write_table(out, "SRAM clock pins, rising edge, late arrival and slew in ps", clock_header("Pin"), pin_lines)
     if leaf_lines:
         out.write("\n")
         write_table(out, "Register leaves beside the SRAM clock drivers, latest register clock pin, rising edge, in ps",
-                    "Leaf net", leaf_lines, ["Beside SRAMs on"])
+                    clock_header("Leaf net", ["Beside SRAMs on"]), leaf_lines)
 
 for miss in misses:
     print("MISS", miss)
