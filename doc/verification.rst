@@ -269,6 +269,30 @@ candidate too many, breaking ties towards the higher slot, rounding the
 average down, never setting the collision flag, or taking the group of a kept
 path from the descriptor, between 4 and 11 of the twelve runs fail.
 
+ECO 1
+-----
+
+The locked testbench runs unchanged on the ECO 1 patched RTL, in sign-off's
+bench and gate-level checks of the four ECO configurations, and on their
+final netlists. Three checks of our own cover what the patch changes:
+
+- An extra bench binds two checkers to the macros' and clock gates' models.
+  Every rising edge at an SRAM clock pin or a register clock gate's output
+  must come with a rising edge of ``clk``, a gate's output is never high while
+  its clock is low, and in functional mode a gated SRAM pin has an edge in
+  exactly the cycles in which its port's enable is high. Each checker counts
+  the instances it is bound to, so a bind that matches nothing fails. The
+  extra bench runs ``workload``, ``reset`` and ``backpressure``, and kills the
+  mutants of the gates that the locked testbench lets pass (record "ECO 1:
+  SRAM clock checks").
+- ``make eco1-lockstep`` runs the twelve tests on release 1.0's RTL and on the
+  patched RTL with the same seed, and compares every output port of the tile
+  and of each partition in every cycle. All twelve agree (record "ECO 1:
+  lockstep with release 1.0").
+- The fault of review row E2 gates the replicas' write clocks by the ring's
+  updates alone. Sign-off's fault check plants it and expects the ``reset``
+  run to fail, which it does.
+
 Known limits
 ------------
 
