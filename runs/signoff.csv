@@ -70,6 +70,21 @@ rtr_tile,setup_slack_ns,0.034708
 rtr_tile,synth_cells,16368
 rtr_tile,timed_endpoints,35014
 rtr_tile,wire_length_um,657128
+rtr_tile_eco1,bench_decisions_per_port_cycle,1
+rtr_tile_eco1,bench_latency_cycles,9
+rtr_tile_eco1,cell_area_um2,4067.59
+rtr_tile_eco1,core_area_um2,95139.7
+rtr_tile_eco1,die_area_um2,95941.3
+rtr_tile_eco1,excepted_endpoints,112
+rtr_tile_eco1,exceptions,12
+rtr_tile_eco1,hold_slack_ns,0.006677
+rtr_tile_eco1,max_delays_ns,1
+rtr_tile_eco1,period_ns,1
+rtr_tile_eco1,power_mw,233.725
+rtr_tile_eco1,setup_slack_ns,0.043058
+rtr_tile_eco1,synth_cells,16408
+rtr_tile_eco1,timed_endpoints,35018
+rtr_tile_eco1,wire_length_um,657190
 rtr_tile_shrink,bench_decisions_per_port_cycle,1
 rtr_tile_shrink,bench_latency_cycles,9
 rtr_tile_shrink,cell_area_um2,4110.7
@@ -85,3 +100,18 @@ rtr_tile_shrink,setup_slack_ns,0.033623
 rtr_tile_shrink,synth_cells,16368
 rtr_tile_shrink,timed_endpoints,35014
 rtr_tile_shrink,wire_length_um,677221
+rtr_tile_shrink_eco1,bench_decisions_per_port_cycle,1
+rtr_tile_shrink_eco1,bench_latency_cycles,9
+rtr_tile_shrink_eco1,cell_area_um2,4111.08
+rtr_tile_shrink_eco1,core_area_um2,87795.6
+rtr_tile_shrink_eco1,die_area_um2,88586.9
+rtr_tile_shrink_eco1,excepted_endpoints,112
+rtr_tile_shrink_eco1,exceptions,12
+rtr_tile_shrink_eco1,hold_slack_ns,0.0059
+rtr_tile_shrink_eco1,max_delays_ns,1
+rtr_tile_shrink_eco1,period_ns,1
+rtr_tile_shrink_eco1,power_mw,234.856
+rtr_tile_shrink_eco1,setup_slack_ns,0.060965
+rtr_tile_shrink_eco1,synth_cells,16392
+rtr_tile_shrink_eco1,timed_endpoints,35018
+rtr_tile_shrink_eco1,wire_length_um,677276
