@@ -83,8 +83,9 @@ figure = "power_mw"
 max = 70.0
 
 # OWN BENCHES
-# The locked testbench with a checker bound to every SRAM's clock pins: each rising edge comes with one of clk,
-# and in functional mode a gated pin has an edge in exactly the cycles in which its port's enable is high.
+# The locked testbench with checkers bound to every SRAM clock pin and every register clock gate: each rising
+# edge comes with one of clk, a gate's output is never high while its clock is low, and in functional mode a
+# gated SRAM pin has an edge in exactly the cycles in which its port's enable is high.
 [[extra_bench]]
 top = "rtr_tile_tb"
 files = ["build/eco1/rtl/tile/*.sv", "model/rtr_model_pkg.sv", "tb/rtr_tile_tb.sv", "eco/sram_clock_check.sv", "eco/clock_gate_check.sv"]
