@@ -293,14 +293,13 @@ VSS (release 4.25% and 4.01%) on the listed row.
 What failed or went unchecked
 -----------------------------
 
-- The levels check fails because the partition's run that the tile read failed on its own record check
-  alone; the record check fails here for the same reason. Both need the clean ``make signoff --record``.
-- The partition's ECO was redone after this run. On its later base views the tile's stage wrote the same
-  DEF, and sign-off's slack and electrical checks read the same setup (+43.1 ps) and hold (+6.7 ps), but no
-  whole run of the base tile has been made on them (``make signoff-tile-eco1``).
+The whole runs above were made before the partition's second round and read a scratch copy of the
+configuration. The runs that stand are those of the record "ECO 1 sign-off": both ECO tiles' whole runs
+through their make targets on the second round's partitions, open only on the listed drop row, with the
+levels and record checks passing, and the own checks (flat timing, scan shift, four-state, drop with the
+partitions' load) passing on both revisions.
+
+- In the first whole run of the base tile, the levels check failed because the partition run that it read
+  had failed its own record check, and the record check failed for the same reason.
 - The SRAM clock table and the enable slacks rest on the master table's typical-only view, derated by the
   constraints, and are estimates, as sign-off notes.
-- The shrunk tile's DRC had not ended when this record was written, so neither its verdict nor its own
-  drop check (which reads the run's report) is given here.
-- The own checks other than the static drop (flat timing, scan shift, four-state) were not run on the
-  ECO tiles here.
