@@ -187,10 +187,14 @@ Hand-off views
 --------------
 
 ``make handoff`` builds both levels of both revisions from a clean checkout
-and gathers what chip integration reads into ``build/handoff/REVISION/LEVEL``,
-where REVISION is ``base`` or ``shrunk`` and LEVEL is ``rtr_part`` or
-``rtr_tile``. It first brings the four layouts up to date (``layout-part``,
-``final-tile``, ``layout-part-shrink`` and ``final-tile-shrink``).
+and gathers what chip integration reads into
+``build/handoff/RELEASE/REVISION/LEVEL``, where RELEASE is ``1.1`` (the
+default) or ``1.0`` (``HANDOFF_RELEASE=1.0``), REVISION is ``base`` or
+``shrunk`` and LEVEL is ``rtr_part`` or ``rtr_tile``. It first brings the four
+layouts of the release up to date (for 1.1 ``layout-part-eco1``,
+``final-tile-eco1``, ``layout-part-shrink-eco1`` and
+``final-tile-shrink-eco1``, for 1.0 ``layout-part``, ``final-tile``,
+``layout-part-shrink`` and ``final-tile-shrink``).
 ``HANDOFF_LAYOUTS=`` takes the build folders as they stand, and each folder
 has a target of its own (``handoff-part``, ``handoff-tile``,
 ``handoff-part-shrink`` and ``handoff-tile-shrink``). None of these files is
@@ -379,9 +383,68 @@ chains of 891 or 892 flops, which are reached only through the tile's. No test
 patterns are delivered. The chains are checked by a shift simulation through
 every chain on the final netlist.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is release 1.0 with ECO 1, which gates the SRAM clocks by their
+enables to cut the block's power (plan, ECO 1). Chip integration sees the
+same block:
+
+- Ports, pins, pin order, outline and placement are release 1.0's at each
+  revision, and the abstracts are identical to release 1.0's. The north pin
+  map does not change.
+- The constraints are the same files, and the port budgets and clocks do not
+  change.
+- Each flowlet bank's and replica's read and write clock and each
+  master-table clock is gated by the signal on the port's enable pin, with
+  the gate's test enable on ``scan_en``, so every gate is open in shift. The
+  route tables' clocks stay free-running.
+- The SRAM clocks arrive within 10 ps of release 1.0 at SS and FF, and the
+  registers' insertion moves by a few picoseconds (table below).
+- Power on the workload run falls to 55.0 mW a partition (55.3 shrunk) and
+  about 234 mW a tile, and the static drop falls with it (record "ECO 1 on the
+  partition" and "ECO 1 on the tile").
+
+The mean insertion of ``clk`` moves by at most 1.6 ps (in ps, mean with
+earliest and latest, from the views of the ECO layouts):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level, registers
+     - SS
+     - TT
+     - FF
+   * - ``rtr_part``, all 3,589
+     - 222.1 (201.8 to 248.8)
+     - 165.1 (147.5 to 188.4)
+     - 132.6 (116.3 to 154.2)
+   * - shrunk ``rtr_part``, all 3,589
+     - 223.7 (203.9 to 259.2)
+     - 165.2 (152.1 to 196.1)
+     - 131.7 (122.1 to 159.8)
+   * - ``rtr_tile``, 2,574 port registers
+     - 395.0 (388.9 to 413.1)
+     - 300.1 (294.5 to 313.5)
+     - 246.6 (241.3 to 260.8)
+   * - shrunk ``rtr_tile``, 2,574 port registers
+     - 387.6 (379.4 to 401.5)
+     - 294.9 (286.9 to 307.6)
+     - 242.5 (232.7 to 255.0)
+
+The static drop by our own check is 0.70% and 0.67% at the base tile and
+0.52% and 0.50% at the shrunk tile, with partition plus tile at most 0.51%
+of 3%. The sign-off command's reading falls to 1.93% and 2.26% and stays
+listed (record "ECO 1 sign-off"). The hand-off folders of release 1.1 are
+those that ``make handoff`` writes from the ECO layouts.
+
 Open items
 ~~~~~~~~~~
 
+- Release 1.1 is not tagged yet: its views come from ECO 1's whole sign-off
+  runs on release 1.0's build, and the clean ``make signoff`` of all eight
+  configurations has not been run.
 - Release 1.0 is commit 292d4ed. Its ``make signoff`` from a clean checkout
   (sign-off 05, ``runs/signoff_05_release.rst``) signed off both partitions
   (SIGNOFF PASS), and left both tiles open only on the sign-off command's
