@@ -43,8 +43,31 @@ its own seed and output folder, at low priority beside other runs, for example:
      - PASS, 0 violations
      - 11,983
      - 27 min
+   * - rtr_tile_eco1
+     - 2
+     - 199 of 992
+     - PASS, 0 violations
+     - 113,509
+     - 73 min
+   * - rtr_tile_eco1
+     - 3
+     - 199 of 992
+     - PASS, 0 violations
+     - 112,922
+     - 74 min
+   * - rtr_tile_shrink_eco1
+     - 2
+     - 186 of 930
+     - PASS, 0 violations
+     - 109,722
+     - 69 min
+   * - rtr_tile_shrink_eco1
+     - 3
+     - 186 of 930
+     - PASS, 0 violations
+     - 109,740
+     - 69 min
 
-The four runs of the tiles (seeds 2 and 3 of both ECO tiles) had not ended when this record was written.
-
-Each run also found no wire, via, pin or cell of the database missing from the GDS or differing from it. How
+The four partition runs took one thread each and the four tile runs three, all at once, so the times are
+those of a loaded machine. Each run also found no wire, via, pin or cell of the database missing from the GDS or differing from it. How
 much of each die the draws cover together is not known.

@@ -80,4 +80,5 @@ Not checked
   tiles' runs had both.
 - The ECO tiles' static drop rests on our own check, as for release 1.0.
 - The stage's own final report and the partitions' timing views are timed on the flow's extraction alone.
-- DRC covers the windows that the deck draws, and no further seeds ran on the ECO layouts.
+- DRC covers the windows that the deck draws. Two further seeds on each ECO layout were all clean (record
+  "ECO 1: DRC with further seeds"); how much of each die the draws cover together is not known.
