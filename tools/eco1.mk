@@ -174,3 +174,6 @@ eqcheck-shrink-eco1: eco1-rtl $(LIBS_SS) $(PART_MACRO_LIBS) ## prove the shrunk 
 	    tclsh tools/drop_unconnected.tcl $(ECO1_SYNTH_PART_DIR)/6_final.v $(ECO1_SHRUNK_SYNTH_DIR)/eqcheck/base_final.v
 	$(call eqcheck_eco1,$(ECO1_SHRUNK_SYNTH_DIR)/eqcheck/base,$(ECO1_SHRUNK_SYNTH_DIR)/eqcheck/base_final.v,$(ECO1_SHRUNK_SYNTH_DIR)/6_final.v,$(PART_DIR)/synth/stages)
 	$(call eqcheck_eco1,$(ECO1_SHRUNK_SYNTH_DIR)/eqcheck/shrunk_rtl,$(ECO1_PART_RTL),$(ECO1_SHRUNK_SYNTH_DIR)/6_final.v,$(PART_DIR)/synth/stages)
+
+# The proofs of both ECO partitions run among the own checks of make signoff.
+OWN_CHECK_TARGETS += eqcheck-part-eco1 eqcheck-shrink-eco1
