@@ -174,8 +174,8 @@ early. With copies on ``clknet_4_3__f_clk`` and ``clknet_4_11__f_clk`` as well, 
 register leaves beside the gates come up to 15.4 ps late at SS and 8.8 ps at FF, which sign-off's skew,
 port skew and hold checks allow.
 
-The copies are buffers, so the two revisions stay logically equal. ``make eqcheck-shrink-eco1`` proves the
-shrunk ECO netlist equal to the base's and to the patched RTL, and ``make eqcheck-part-eco1`` the base's
+The copies are buffers, so the two revisions stay logically equal. The equivalence check of the shrunk revision (tools make include) proves the
+shrunk ECO netlist equal to the base's and to the patched RTL, and that of the base ECO partition the base's
 to the patched RTL (all three EQUIVALENT, exit 0).
 
 Hold

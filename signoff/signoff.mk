@@ -191,5 +191,5 @@ ir-partitions-eco1:
 	  IR_PART_SIGNOFF=$(ECO1_SHRUNK_PART_SIGNOFF) IR_OUT=$(OWN_CHECKS)/ir-partitions-shrunk-eco1 || failed=1; \
 	exit $$failed
 
-OWN_CHECK_TARGETS += eqcheck-part-eco1 eqcheck-shrink-eco1 floorplan-eco1 flat-timing-eco1 scan-shift-eco1 four-state-eco1 \
+OWN_CHECK_TARGETS += floorplan-eco1 flat-timing-eco1 scan-shift-eco1 four-state-eco1 \
                      slvt-share-eco1 pin-revisions-eco1 ir-partitions-eco1
