@@ -117,3 +117,19 @@ sram-clocks-tile-shrink-eco1: ## master table clock arrival and slew at SS and F
 	    $(ECO1_SHRUNK_TILE_SPEF_DIR)/@.spef,$(ECO1_SHRUNK_TILE_DIR)/reports/sram_clocks_release)
 	$(call eco1_tile_clocks,$(ECO1_SHRUNK_TILE_DIR),$(ECO1_SHRUNK_TILE_PART_VIEWS),$(ECO1_SHRUNK_TILE_DIR)/6_final.odb,\
 	    $(ECO1_SHRUNK_TILE_CLOCK_SPEF),$(ECO1_SHRUNK_TILE_DIR)/reports/sram_clocks_eco1)
+
+# PICTURES
+# The ECO's layout pictures mark each SRAM clock gate with a square and a line to its SRAM: the partition's twenty
+# and, in the tile, each partition's twenty and the top's two. They draw the final DEFs as they stand.
+ECO1_PICTURE_MARK := (u_ram[^.]*)\.u_(read|write|clock)_gate\.u_icg$$
+ECO1_PICTURE_LEFS  = $(ADDITIONAL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+eco1_picture = PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_MARK='$(ECO1_PICTURE_MARK)' PICTURE_MACRO='$(ECO1_PICTURE_MARK)=\1.u_macro' \
+	PICTURE_DEF=$(1) PICTURE_LEFS='$(ECO1_PICTURE_LEFS) $(3)' PICTURE_BLOCKS='$(4)' PICTURE=$(2) PICTURE_SIZE='$(5)' \
+	klayout -zz -r flow/common/eco_picture.py
+
+.PHONY: picture-eco1
+picture-eco1: ## doc/layout_part_eco1.png and doc/layout_tile_eco1.png from the base revision's ECO 1 layouts
+	@test -f $(ECO1_PART_DIR)/6_final.def -a -f $(ECO1_TILE_DIR)/6_final.def || { echo "picture-eco1: build final-tile-eco1 first"; exit 1; }
+	$(call eco1_picture,$(ECO1_PART_DIR)/6_final.def,doc/layout_part_eco1.png,,,800 700)
+	$(call eco1_picture,$(ECO1_TILE_DIR)/6_final.def,doc/layout_tile_eco1.png,$(ECO1_TILE_PART_VIEWS)/$(PART).lef,\
+	    $(PART)=$(ECO1_PART_DIR)/6_final.def,1200 330)
