@@ -13,6 +13,9 @@ import re
 import sys
 import pya
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from picture_view import COMMON_STYLES, lef_sizes, save_view  # noqa: E402
+
 
 def fail(message):
     # klayout ends with code 0 on SystemExit with a message, so errors leave through sys.exit(1).
@@ -29,17 +32,7 @@ lef_files = [
 mark = re.compile(os.environ["PICTURE_MARK"])
 macro_of = os.environ["PICTURE_MACRO"].split("=", 1)
 
-# Cell sizes from the LEF files, since the LEF views of the cells carry no outline shapes.
-sizes = {}
-for lef in lef_files:
-    master = None
-    with open(lef) as lines:
-        for line in lines:
-            words = line.split()
-            if words[:1] == ["MACRO"]:
-                master = words[1]
-            elif words[:1] == ["SIZE"] and master:
-                sizes[master] = (float(words[1]), float(words[3]))
+sizes = lef_sizes(lef_files)
 
 placed = re.compile(r"^- (\S+) (\S+)\s.*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", re.M | re.S)
 
@@ -152,34 +145,12 @@ for pin in pins.split(";"):
     top.shapes(layers["pins"]).insert(boxes[edge])
 
 # VIEW
-view = pya.LayoutView()
-view.show_layout(layout, False)
-view.clear_layers()
 styles = {
-    "die": (0xffffff, 0x000000, 1, 1),
-    "cells": (0x7f9fbf, 0x7f9fbf, 0, 0),
+    **COMMON_STYLES,
     "blocks": (0xe8e8e8, 0x303030, 0, 2),
     "macros": (0xe8c8a0, 0x603810, 0, 1),
     "links": (0xd02020, 0xd02020, 0, 1),
     "marks": (0xd02020, 0x801010, 0, 1),
-    "pins": (0x202020, 0x202020, 0, 1),
-    "labels": (0x000000, 0x000000, 0, 1),
 }
-for name in names:
-    fill, frame, pattern, width = styles[name]
-    properties = pya.LayerPropertiesNode()
-    properties.source = f"{names.index(name) + 1}/0"
-    properties.fill_color = fill
-    properties.frame_color = frame
-    properties.dither_pattern = pattern
-    properties.width = width
-    view.insert_layer(view.end_layers(), properties)
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "true")
-view.set_config("default-text-size", "9")
-view.set_config("text-color", "#000000")
-view.max_hier()
-view.zoom_box(die.to_dtype(layout.dbu).enlarged(4, 4))
 width, height = (int(value) for value in os.environ["PICTURE_SIZE"].split())
-view.save_image(os.environ["PICTURE"], width, height)
+save_view(layout, layers, styles, names, die, os.environ["PICTURE"], width, height)

@@ -1,6 +1,10 @@
 import os
 import re
+import sys
 import pya
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+from picture_view import COMMON_STYLES, lef_sizes, save_view  # noqa: E402
 
 platform = os.environ["PLATFORM_DIR"]
 settings_file = os.path.join(os.path.dirname(os.path.abspath(__file__)), "config.mk")
@@ -39,18 +43,8 @@ layers = {
     for number, name in enumerate(["die", "cells", "partitions", "memories", "band", "keepout", "pins", "labels"], 1)
 }
 
-# Cell sizes come from the LEF files and places from the DEF's components, since the LEF views
-# of the cells carry no outline shapes.
-sizes = {}
-for lef in lefdef.lef_files:
-    master = None
-    with open(lef) as lines:
-        for line in lines:
-            words = line.split()
-            if words[:1] == ["MACRO"]:
-                master = words[1]
-            elif words[:1] == ["SIZE"] and master:
-                sizes[master] = (float(words[1]), float(words[3]))
+# Cell sizes come from the LEF files and places from the DEF's components.
+sizes = lef_sizes(lefdef.lef_files)
 
 die = source_top.bbox()
 cells = pya.Region()
@@ -114,36 +108,12 @@ for name, index in names.items():
         top.shapes(layers["pins"]).insert(mark)
 
 # VIEW
-view = pya.LayoutView()
-view.show_layout(layout, False)
-view.clear_layers()
 styles = {
-    "die": (0xffffff, 0x000000, 1, 1),
-    "cells": (0x7f9fbf, 0x7f9fbf, 0, 0),
+    **COMMON_STYLES,
     "partitions": (0xe8e8e8, 0x303030, 0, 2),
     "band": (0xffffff, 0x2f8f2f, 1, 2),
     "memories": (0xc07020, 0x603810, 0, 1),
     "keepout": (0xd03030, 0x801010, 9, 2),
-    "pins": (0x202020, 0x202020, 0, 1),
-    "labels": (0x000000, 0x000000, 0, 1),
 }
-for name in ["die", "partitions", "cells", "band", "memories", "keepout", "pins", "labels"]:
-    fill, frame, pattern, width = styles[name]
-    properties = pya.LayerPropertiesNode()
-    properties.source = f"{list(layers).index(name) + 1}/0"
-    properties.fill_color = fill
-    properties.frame_color = frame
-    properties.dither_pattern = pattern
-    properties.width = width
-    if name == "band":
-        properties.line_style = 2
-    view.insert_layer(view.end_layers(), properties)
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "true")
-view.set_config("apply-text-trans", "true")
-view.set_config("default-text-size", "9")
-view.set_config("text-color", "#000000")
-view.max_hier()
-view.zoom_box(die.to_dtype(layout.dbu).enlarged(4, 4))
-view.save_image(os.environ["PICTURE"], 1200, 330)
+order = ["die", "partitions", "cells", "band", "memories", "keepout", "pins", "labels"]
+save_view(layout, layers, styles, order, die, os.environ["PICTURE"], 1200, 330, dashed=("band",))
