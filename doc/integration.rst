@@ -386,9 +386,11 @@ every chain on the final netlist.
 Release 1.1
 ~~~~~~~~~~~
 
-Release 1.1 is release 1.0 with ECO 1, which gates the SRAM clocks by their
-enables to cut the block's power (plan, ECO 1). Chip integration sees the
-same block:
+Release 1.1 is commit 05af51e: release 1.0 with ECO 1, which gates the SRAM
+clocks by their enables to cut the block's power (plan, ECO 1). Its views are
+those that ``make handoff`` wrote in the clean ``make signoff`` of sign-off
+06 (``runs/signoff_06_release11.rst``), with manifests that name release 1.1
+and commit 05af51e. Chip integration sees the same block:
 
 - Ports, pins, pin order, outline and placement are release 1.0's at each
   revision, and the abstracts are identical to release 1.0's. The north pin
@@ -436,20 +438,22 @@ earliest and latest, from the views of the ECO layouts):
 The static drop by our own check is 0.70% and 0.67% at the base tile and
 0.52% and 0.50% at the shrunk tile, with partition plus tile at most 0.51%
 of 3%. The sign-off command's reading falls to 1.93% and 2.26% and stays
-listed (record "ECO 1 sign-off"). The hand-off folders of release 1.1 are
-those that ``make handoff`` writes from the ECO layouts.
+listed (sign-off 06). The hand-off folders of release 1.1 are those that
+``make handoff`` writes from the ECO layouts.
+
+Signed off in release 1.1: both partitions, base and shrunk (SIGNOFF PASS).
+Open: both tiles, on the sign-off command's static-drop row alone, where our
+own check stands in, as for release 1.0.
 
 Open items
 ~~~~~~~~~~
 
-- Release 1.1 is not tagged yet: its views come from ECO 1's whole sign-off
-  runs on release 1.0's build, and the clean ``make signoff`` of all eight
-  configurations has not been run.
 - Release 1.0 is commit 292d4ed. Its ``make signoff`` from a clean checkout
   (sign-off 05, ``runs/signoff_05_release.rst``) signed off both partitions
   (SIGNOFF PASS), and left both tiles open only on the sign-off command's
-  static-drop row, where our own check stands in. The hand-off folders of
-  that run are the ones described here.
+  static-drop row, where our own check stands in. Its hand-off folders are
+  those of that run (``make handoff HANDOFF_RELEASE=1.0``); the default
+  folders described here are release 1.1's (sign-off 06).
 - The timing views are estimates wherever an SRAM macro is in the path.
 - The abstracts block every layer that a level routes on over its whole
   outline, the monitor keep-out included. The monitor is placed by the

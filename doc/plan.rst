@@ -1104,8 +1104,10 @@ partition's power along one row of its straps, reads 3.63% and 4.25% and
 leaves both tiles open on that row. The README gives every figure with its
 run.
 
-ECO 1 has had whole sign-off runs of its four configurations on release 1.0's
-build (record "ECO 1 sign-off"). Both ECO partitions pass, and both ECO tiles
-are open only on the same static-drop row, at 1.93% and 2.26%. The power goals
-are met, at 55.0 and 55.3 mW a partition and 233.7 and 234.9 mW a tile.
-Release 1.1 waits for one clean ``make signoff`` of all eight configurations.
+Release 1.1 is commit 05af51e: release 1.0 with ECO 1. Its ``make signoff``
+from a clean checkout (sign-off 06) ran all eight configurations, release
+1.0's and ECO 1's, with every own check. Both ECO partitions pass (SIGNOFF
+PASS), and both ECO tiles are open only on the same static-drop row, at 1.93%
+and 2.26%, where our own check reads 0.70% and 0.52%. The power goals are met,
+at 55.0 and 55.3 mW a partition and 233.7 and 234.9 mW a tile, and every
+other target of the table above holds at both levels of both revisions.

@@ -474,6 +474,7 @@ Sign-off runs
 - ``eco1_lockstep.rst``: release 1.0's RTL and the patched RTL in lockstep on the twelve tests of the locked testbench, every output port of the tile and of each partition the same in every cycle, and the comparison failing on the replica gate fault of review row E2 in eleven of the twelve tests.
 - ``eco1_tile.rst``: ECO 1 on the routed tiles of both revisions: each master table macro's ``BUFx4`` clock buffer replaced by an ``ICGx3`` gate on its chip enable, the SRAM clocks within 2.8 ps of release 1.0 at SS and FF, no hold cell, 6 and 7 nets routed again, and the base ECO tile's whole sign-off run (233.7 mW against 432.1, open on the listed drop row, failing only on the partition run's record check and its own).
 - ``eco1_signoff.rst``: whole sign-off runs of the four ECO 1 configurations through their make targets with ``--record`` on release 1.0's build: both ECO partitions SIGNOFF PASS, both ECO tiles open only on their listed drop rows (1.93% and 2.26%), power 55.0 and 55.3 mW a partition and 233.7 and 234.9 mW a tile, and every own check passing on both revisions.
+- ``signoff_06_release11.rst``: release 1.1 (commit 05af51e), ``make signoff`` of release 1.0 and ECO 1 at both revisions from a clean checkout: all four partitions SIGNOFF PASS, all four tiles open only on their listed static-drop rows with our own drop check passing, power goals met, every own check passed, release 1.1's hand-off folders built; every final DEF identical to the earlier runs'.
 - ``eco1_drc_seeds.rst``: DRC with seeds 2 and 3 on each of the four ECO 1 layouts, all eight runs clean.
 - ``handoff_01_views.rst``: the tile's views, the hand-off folders and the north pin map on copies of tile run 16 and the first shrunk tile, the map failing on swapped and missing pins, and ``make handoff`` from a clean checkout passing at 3f55a55.
 - ``handoff_02_standalone_sdc.rst``: the hand-off's ``LEVEL.sdc`` with the port budgets' reference pins written out per corner and mode, read alone on the hand-off netlist and parasitics of release 1.0 and compared with ``at_mean_arrival`` in every session, failing first on the propagated clock that the call sets and then on a pin of the wrong corner.

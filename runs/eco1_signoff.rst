@@ -82,3 +82,11 @@ Not checked
 - The stage's own final report and the partitions' timing views are timed on the flow's extraction alone.
 - DRC covers the windows that the deck draws. Two further seeds on each ECO layout were all clean (record
   "ECO 1: DRC with further seeds"); how much of each die the draws cover together is not known.
+
+Later
+-----
+
+The clean ``make signoff`` of all eight configurations ran at commit 05af51e (sign-off 06,
+``signoff_06_release11.rst``). Its ECO layouts are byte for byte the ones judged here, its verdicts and
+figures are the same, and its partitions' whole runs carry the register clock gate checker and the
+``backpressure`` run, with unchanged mutant figures.

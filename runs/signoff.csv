@@ -82,7 +82,7 @@ rtr_tile_eco1,max_delays_ns,1
 rtr_tile_eco1,period_ns,1
 rtr_tile_eco1,power_mw,233.725
 rtr_tile_eco1,setup_slack_ns,0.043058
-rtr_tile_eco1,synth_cells,16408
+rtr_tile_eco1,synth_cells,16392
 rtr_tile_eco1,timed_endpoints,35018
 rtr_tile_eco1,wire_length_um,657190
 rtr_tile_shrink,bench_decisions_per_port_cycle,1
