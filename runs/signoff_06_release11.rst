@@ -162,7 +162,7 @@ Hand-off
 
 ``make handoff`` wrote release 1.1's four folders under ``build/handoff/1.1`` (23 files at each partition and 24 at each tile), each with a
 manifest that reads "Release 1.1, made from commit 05af51e". The standalone constraints were checked against
-the sign-off command's helper at every corner and mode, as ``make handoff`` does. The record file above was
+the sign-off command's ``at_mean_arrival`` procedure at every corner and mode, as ``make handoff`` does. The record file above was
 copied out of the clone and set back to the committed one before the hand-off step began, so that the
 checkout was unmodified when the manifests were written.
 
