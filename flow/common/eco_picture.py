@@ -41,7 +41,10 @@ def read_def(path):
     """The DEF's text, units, die box, placed cell boxes, macro and block boxes by name, marked boxes by name."""
     with open(path) as lines:
         text = lines.read()
-    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    units_match = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    if not units_match:
+        fail(f"no UNITS DISTANCE MICRONS in {path}")
+    units = int(units_match.group(1))
     die_match = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
     if not die_match:
         fail(f"no DIEAREA in {path}")
@@ -123,7 +126,7 @@ for name, (master, box) in sorted(blocks.items(), key=lambda item: item[1][1].le
     label.size = int(7 * units)
     top.shapes(layers["labels"]).insert(label)
 if not count:
-    fail(f"no instance matches PICTURE_MARK")
+    fail("no instance matches PICTURE_MARK")
 print(f"eco_picture: {count} marked instances")
 
 # Signal pins, drawn as short marks into the die from the edge nearest to each.
