@@ -6,8 +6,13 @@
 # The hold margin is 10 ps because sign-off reads hold at FF below this timer: by 3.4 ps on the base
 # tile's scan hops in layout run 17, and by 8.5 ps on the shrunk tile's input ports in its run 2, where
 # the clock arrives later behind the port registers' gates. Repair's own routing can leave markers,
-# which the last call mends.
+# which the last call mends. A release whose last repair is timed on sign-off's own extraction gives a
+# smaller margin in TILE_ROUTED_HOLD_MARGIN.
+set routed_hold_margin 10
+if {[info exists ::env(TILE_ROUTED_HOLD_MARGIN)] && $::env(TILE_ROUTED_HOLD_MARGIN) ne ""} {
+  set routed_hold_margin $::env(TILE_ROUTED_HOLD_MARGIN)
+}
 finish_route
-repair_routed_timing -hold_margin 10 -hold_args $::hold_repair_options -skip_design -repair_args -skip_buffer_removal \
+repair_routed_timing -hold_margin $routed_hold_margin -hold_args $::hold_repair_options -skip_design -repair_args -skip_buffer_removal \
   -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
 finish_route
