@@ -97,19 +97,50 @@ $(LIB_DIR)/%.lib:
 include tools/tools.mk
 -include $(wildcard flow/*.mk) signoff/signoff.mk
 
-# The sign-off make includes define signoff-part, signoff-tile, their shrunk and ECO 1 twins and signoff-checks.
-.PHONY: signoff
-# Every step runs even after one fails, so that a run shows all that is open, and the target fails at the end.
-# A tile's layout needs only its partition's views, so it is built while the partition's sign-off runs. Runs
-# that go side by side keep their output in a log, shown once they are done. Each ECO stage times its repair
-# on the extraction of the release run of its start, so it follows that run.
-signoff: ## release 1.0 and ECO 1 at both revisions from the RTL through sign-off and hand-off, then the own checks
-	@failed=""; \
-	run() { $(MAKE) $$1 || failed="$$failed $$1"; }; \
+# The sign-off make includes define the sign-off runs of every configuration and the own checks of each release.
+# make signoff signs off the newest release, release 1.2; RELEASE=1.1 or RELEASE=1.0 selects an earlier one,
+# whose clean runs are sign-offs 06 and 05. Every step runs even after one fails, so that a run shows all that
+# is open, and the target fails at the end. A tile's layout needs only its partition's views, so it is built
+# while the partition's sign-off runs. Runs that go side by side keep their output in a log, shown once they
+# are done.
+RELEASE ?= 1.2
+RELEASES := 1.0 1.1 1.2
+
+.PHONY: signoff signoff-release-1.0 signoff-release-1.1 signoff-release-1.2
+signoff: ## sign-off of RELEASE (1.2, the newest, by default) from the RTL through hand-off and own checks
+	@$(if $(filter $(RELEASE),$(RELEASES)),$(MAKE) --no-print-directory signoff-release-$(RELEASE),echo "no release $(RELEASE): $(RELEASES)"; exit 1)
+
+# Shell functions of the sign-off targets: run a target, or start one in the background and collect it.
+signoff_functions = failed=""; \
+	run() { $(MAKE) "$$@" || failed="$$failed $$1"; }; \
 	background() { $(MAKE) $$1 > $(BUILD)/$$1.log 2>&1; }; \
 	collect() { wait $$2 || failed="$$failed $$1"; cat $(BUILD)/$$1.log; }; \
+	mkdir -p $(BUILD)
+signoff_verdict = if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
+
+# Release 1.0 at both revisions.
+signoff-release-1.0:
+	@$(signoff_functions); \
 	run layout-part; \
-	mkdir -p $(BUILD); \
+	background signoff-part & part_run=$$!; \
+	run final-tile; \
+	run layout-part-shrink; \
+	collect signoff-part $$part_run; \
+	background signoff-part-shrink & shrink_run=$$!; \
+	run final-tile-shrink; \
+	collect signoff-part-shrink $$shrink_run; \
+	background signoff-tile-shrink & tile_shrink_run=$$!; \
+	run signoff-tile; \
+	collect signoff-tile-shrink $$tile_shrink_run; \
+	run signoff-checks OWN_CHECK_TARGETS="$(RELEASE_1_0_CHECKS)"; \
+	run handoff HANDOFF_RELEASE=1.0; \
+	$(signoff_verdict)
+
+# Release 1.0 and ECO 1 at both revisions. Each ECO stage times its repair on the extraction of the release run
+# of its start, so it follows that run.
+signoff-release-1.1:
+	@$(signoff_functions); \
+	run layout-part; \
 	background signoff-part & part_run=$$!; \
 	run final-tile; \
 	run layout-part-shrink; \
@@ -133,8 +164,29 @@ signoff: ## release 1.0 and ECO 1 at both revisions from the RTL through sign-of
 	run signoff-tile-eco1; \
 	collect signoff-tile-shrink-eco1 $$eco_tile_shrink_run; \
 	run signoff-checks; \
-	run handoff; \
-	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
+	run handoff HANDOFF_RELEASE=1.1; \
+	$(signoff_verdict)
+
+# Release 1.2 at both revisions, from the RTL and the ECO 1 patch alone. Each tile's run reads its partition's
+# run, so it follows that run.
+signoff-release-1.2:
+	@$(signoff_functions); \
+	run layout-part-rec; \
+	background signoff-part-rec & part_run=$$!; \
+	run final-tile-rec; \
+	run layout-part-shrink-rec; \
+	collect signoff-part-rec $$part_run; \
+	background signoff-part-shrink-rec & shrink_run=$$!; \
+	run final-tile-shrink-rec; \
+	run views-tile-rec; \
+	run views-tile-shrink-rec; \
+	collect signoff-part-shrink-rec $$shrink_run; \
+	background signoff-tile-shrink-rec & tile_shrink_run=$$!; \
+	run signoff-tile-rec; \
+	collect signoff-tile-shrink-rec $$tile_shrink_run; \
+	run signoff-checks OWN_CHECK_TARGETS="$(REC_OWN_CHECK_TARGETS)"; \
+	run handoff HANDOFF_RELEASE=1.2; \
+	$(signoff_verdict)
 
 # HELP
 .PHONY: help

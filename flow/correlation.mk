@@ -13,6 +13,7 @@ CORRELATION_STARTS  ?= u_flowlet_pipe.write_entry[8]$$_DFF_P_ desc2[18]$$_DFF_P_
 CORRELATION_CASES := flow:flow:flow:flow:flow:flow spef:flow:flow:signoff:flow:flow sdc:flow:func:flow:flow:flow \
                      libs:signoff:flow:flow:flow:flow session:flow:flow:flow:flow:signoff aim:flow:flow:flow:off:flow \
                      share:flow:flow:flow:share:flow coupling:flow:flow:flow:coupling:flow stacks:flow:flow:flow:stacks:flow \
+                     placed:flow:flow:flow:placed:flow plain:flow:flow:flow:plain:flow \
                      eco:flow:func:signoff:off:signoff signoff:signoff:func:signoff:off:signoff
 CORRELATION_RUNS  := $(foreach corner,ss ff,$(foreach case,$(CORRELATION_CASES),$(corner)_$(firstword $(subst :, ,$(case)))))
 

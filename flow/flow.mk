@@ -6,7 +6,7 @@ include flow/rtr_part/config.mk
 
 PART_LOGS    := $(PART_DIR)/logs
 PART_SCRIPTS := flow/rtr_part
-PART_SETUP   := $(PART_SCRIPTS)/setup.tcl flow/common/report.tcl tools/layout.mk tools/hooks/part_timing.tcl \
+PART_SETUP   := $(PART_SCRIPTS)/setup.tcl flow/common/report.tcl tools/layout.mk $(PART_TIMING_HOOK) \
                 tools/hooks/hold_options.tcl
 
 LIBRARY_SETTINGS   = $(PNR_VERSION) $(ASAP7_USE_VT) $(CORNERS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
@@ -31,7 +31,8 @@ part_stage = mkdir -p $(PART_LOGS) && \
 .PHONY: floorplan-part
 floorplan-part: synth-part ## partition floorplan, macros, pins, taps, scan flops and power grid
 	$(call stage,$(PART_DIR)/2_1_floorplan.odb,\
-	    $(PART_DIR)/1_synth.v $(PART_SDC) $(PART_SETUP) $(PART_SCRIPTS)/floorplan.tcl $(PART_SCRIPTS)/scan.tcl,\
+	    $(PART_DIR)/1_synth.v $(PART_SDC) $(PART_SETUP) $(PART_SCRIPTS)/floorplan.tcl $(PART_SCRIPTS)/scan.tcl \
+	    $(if $(RELEASED_TABLE),flow/common/revision.tcl $(RELEASED_TABLE)),\
 	    $(LIBRARY_SETTINGS) $(FLOORPLAN_SETTINGS),\
 	    $(call part_stage,2_1_floorplan,floorplan))
 	$(call stage,$(PART_DIR)/2_floorplan.odb,\
@@ -59,7 +60,7 @@ ROUTE_SETTINGS     = $(ROUTING_LAYER_ADJUSTMENT) $(DETAILED_ROUTE_ITERATIONS) $(
 .PHONY: route-part
 route-part: cts-part ## partition global and detailed routing, with repair on extracted wires
 	$(call stage,$(PART_DIR)/5_route.odb,\
-	    $(PART_DIR)/4_cts.odb $(PART_SETUP) $(PART_SCRIPTS)/route.tcl tools/hooks/part_route.tcl,\
+	    $(PART_DIR)/4_cts.odb $(PART_SETUP) $(PART_SCRIPTS)/route.tcl $(PART_ROUTE_HOOK),\
 	    $(LIBRARY_SETTINGS) $(ROUTE_SETTINGS),\
 	    $(call part_stage,5_route,route))
 

@@ -1,13 +1,23 @@
 # HAND-OFF
 # Both levels of both revisions of a release are gathered into $(HANDOFF_DIR)/REVISION/LEVEL with a manifest.
-# Release 1.1 is ECO 1 on release 1.0's layouts, and HANDOFF_RELEASE=1.0 gathers release 1.0 again. The
-# layouts in HANDOFF_LAYOUTS are brought up to date first, and HANDOFF_LAYOUTS= takes the build folders as
-# they stand.
-HANDOFF_RELEASE ?= 1.1
+# Release 1.2, the newest, is the layout again from the patched RTL; HANDOFF_RELEASE=1.1 gathers ECO 1 on
+# release 1.0's layouts, and HANDOFF_RELEASE=1.0 release 1.0. The layouts in HANDOFF_LAYOUTS are brought up to
+# date first, and HANDOFF_LAYOUTS= takes the build folders as they stand.
+HANDOFF_RELEASE ?= 1.2
 HANDOFF_DIR      = $(BUILD)/handoff/$(HANDOFF_RELEASE)
 HANDOFF_COMMIT  := $(shell git describe --always --dirty 2>/dev/null)
 
-ifeq ($(HANDOFF_RELEASE),1.0)
+ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF_PART_DIR        = $(REC_PART_DIR)
+HANDOFF_TILE_DIR        = $(REC_TILE_DIR)
+HANDOFF_SHRUNK_PART_DIR = $(REC_SHRUNK_PART_DIR)
+HANDOFF_SHRUNK_TILE_DIR = $(REC_SHRUNK_TILE_DIR)
+HANDOFF_PART_LAYOUT     = layout-part-rec
+HANDOFF_SHRUNK_LAYOUT   = layout-part-shrink-rec
+HANDOFF_TILE_VIEWS      = views-tile-rec
+HANDOFF_SHRUNK_VIEWS    = views-tile-shrink-rec
+HANDOFF_LAYOUTS        ?= layout-part-rec final-tile-rec layout-part-shrink-rec final-tile-shrink-rec
+else ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_PART_DIR        = $(PART_DIR)
 HANDOFF_TILE_DIR        = $(TILE_DIR)
 HANDOFF_SHRUNK_PART_DIR = $(SHRUNK_PART_DIR)

@@ -20,7 +20,7 @@ SHRINK_TILE_BASE ?= final-tile
 SHRUNK_PART_SETUP = $(PART_SETUP) flow/common/revision.tcl $(SHRUNK_PART_DIR)/base.tcl $(SHRUNK_TIMING_HOOK)
 
 # Repair keeps the base's logic, which the frozen netlist asks for, and only sizes, buffers and clones.
-SHRUNK_TIMING_HOOK = tools/hooks/shrink_timing.tcl
+SHRUNK_TIMING_HOOK ?= tools/hooks/shrink_timing.tcl
 SHRUNK_TILE_SETUP = $(TILE_SCRIPTS)/setup.tcl $(TILE_SCRIPTS)/config.mk $(TILE_SDC) tools/hooks/hold_options.tcl \
                      $(SHRUNK_VIEW_DIR)/$(PART).lef $(SHRUNK_VIEW_DIR)/$(PART)_ss.lib $(SHRUNK_VIEW_DIR)/$(PART)_ff.lib
 
@@ -80,7 +80,7 @@ cts-part-shrink: place-part-shrink ## shrunk partition clock tree
 
 route-part-shrink: cts-part-shrink ## shrunk partition routing
 	$(call stage,$(SHRUNK_PART_DIR)/5_route.odb,\
-	    $(SHRUNK_PART_DIR)/4_cts.odb $(SHRUNK_PART_SETUP) $(PART_SCRIPTS)/route.tcl tools/hooks/part_route.tcl,\
+	    $(SHRUNK_PART_DIR)/4_cts.odb $(SHRUNK_PART_SETUP) $(PART_SCRIPTS)/route.tcl $(PART_ROUTE_HOOK),\
 	    $(LIBRARY_SETTINGS) $(ROUTE_SETTINGS),\
 	    $(call shrunk_part_stage,5_route,$(PART_SCRIPTS)/route.tcl))
 
@@ -115,8 +115,11 @@ views-part-shrink: final-part-shrink ## shrunk partition abstract, timing views 
 layout-part-shrink: gds-part-shrink views-part-shrink ## shrunk partition through GDS and views
 
 # TILE
+# SHRINK_TILE_PART_VIEWS names the target that makes the shrunk partition's views; empty, they are taken as
+# they stand.
+SHRINK_TILE_PART_VIEWS ?= views-part-shrink
 .PHONY: floorplan-tile-shrink place-tile-shrink cts-tile-shrink grt-tile-shrink route-tile-shrink final-tile-shrink
-floorplan-tile-shrink: base-tile-shrink views-part-shrink ## shrunk tile floorplan on the base's netlist and the shrunk partition
+floorplan-tile-shrink: base-tile-shrink $(SHRINK_TILE_PART_VIEWS) ## shrunk tile floorplan on the base's netlist and the shrunk partition
 	$(call stage,$(SHRUNK_TILE_DIR)/base.tcl,\
 	    $(BASE_TILE_DIR)/6_final.odb flow/common/base_table.tcl flow/common/revision.tcl,\
 	    $(PNR_VERSION),\
@@ -154,7 +157,7 @@ grt-tile-shrink: cts-tile-shrink ## shrunk tile global route
 route-tile-shrink: grt-tile-shrink ## shrunk tile detailed route
 	$(call stage,$(SHRUNK_TILE_DIR)/5_route.odb,\
 	    $(SHRUNK_TILE_DIR)/5_1_grt.odb $(SHRUNK_TILE_SETUP) $(TILE_SCRIPTS)/route.tcl tools/hooks/tile_route_finish.tcl,\
-	    $(PNR_VERSION),\
+	    $(PNR_VERSION) $(TILE_ROUTED_HOLD_MARGIN),\
 	    $(call shrunk_tile_stage,5_route,$(TILE_SCRIPTS)/route.tcl))
 
 final-tile-shrink: route-tile-shrink ## shrunk tile fill, parasitics, final database, DEF, netlist and GDS

@@ -15,14 +15,17 @@ tile_stage = mkdir -p $(TILE_LOGS) && \
 # The tile is synthesized against the partition's slow view. make decides between that view and the
 # partition as a black box when it reads its files, so the view is built first and the synthesis runs in a
 # make call of its own, which sees it; make synth-tile alone, with no view yet, takes the black box.
+# TILE_PART_VIEWS names the target that makes the views; empty, they are taken as they stand.
+TILE_PART_VIEWS ?= views-part
 .PHONY: synth-tile-views
-synth-tile-views: views-part
+synth-tile-views: $(TILE_PART_VIEWS)
 	$(MAKE) --no-print-directory synth-tile
 
 .PHONY: floorplan-tile
-floorplan-tile: synth-tile-views views-part ## tile floorplan: partitions, master table, keep-out, pins, taps, scan flops, power grid
+floorplan-tile: synth-tile-views $(TILE_PART_VIEWS) ## tile floorplan: partitions, master table, keep-out, pins, taps, scan flops, power grid
 	$(call stage,$(TILE_DIR)/2_1_floorplan.odb,\
-	    $(TILE_DIR)/1_synth.v $(TILE_SETUP) $(TILE_SCRIPTS)/floorplan.tcl,\
+	    $(TILE_DIR)/1_synth.v $(TILE_SETUP) $(TILE_SCRIPTS)/floorplan.tcl \
+	    $(if $(RELEASED_TABLE),flow/common/revision.tcl $(RELEASED_TABLE)),\
 	    $(PNR_VERSION),\
 	    $(call tile_stage,2_1_floorplan,floorplan))
 	$(call stage,$(TILE_DIR)/2_floorplan.odb,\
@@ -55,7 +58,7 @@ grt-tile: cts-tile ## tile global route, repair and the overflow count at the ke
 route-tile: grt-tile ## tile detailed route
 	$(call stage,$(TILE_DIR)/5_route.odb,\
 	    $(TILE_DIR)/5_1_grt.odb $(TILE_SETUP) $(TILE_SCRIPTS)/route.tcl tools/hooks/tile_route_finish.tcl,\
-	    $(PNR_VERSION),\
+	    $(PNR_VERSION) $(TILE_ROUTED_HOLD_MARGIN),\
 	    $(call tile_stage,5_route,route))
 
 .PHONY: final-tile

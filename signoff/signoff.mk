@@ -125,6 +125,8 @@ ir-partitions-shrink:
 # the shrunk revision.
 OWN_CHECK_TARGETS += floorplan-final floorplan-shrink flat-timing scan-shift four-state slvt-share pin-revisions ir-partitions \
                      flat-timing-shrink scan-shift-shrink four-state-shrink ir-partitions-shrink
+# Release 1.0's own, without the ECO's proofs that the tools' make include adds.
+RELEASE_1_0_CHECKS := $(filter-out %-eco1,$(OWN_CHECK_TARGETS))
 
 .PHONY: signoff-checks
 signoff-checks:
@@ -193,3 +195,84 @@ ir-partitions-eco1:
 
 OWN_CHECK_TARGETS += floorplan-eco1 flat-timing-eco1 scan-shift-eco1 four-state-eco1 \
                      slvt-share-eco1 pin-revisions-eco1 ir-partitions-eco1
+
+# RELEASE 1.2
+# Every own check of release 1.0 on release 1.2's layouts and sign-off runs, the SRAM clock tables against
+# release 1.0's and DRC with two further draws of windows. The final partitions hold fewer cells in release
+# 1.0's outlines, so the floorplan check takes the plan's expected utilization of release 1.2 (47% and 52.5%,
+# plan "Recovery") in place of 50% and 56%, within the same 2 points.
+REC_PART_SIGNOFF        := $(REC_PART_DIR)/so
+REC_SHRUNK_PART_SIGNOFF := $(REC_SHRUNK_PART_DIR)/so
+REC_TILE_SIGNOFF        := $(REC_TILE_DIR)/so
+REC_SHRUNK_TILE_SIGNOFF := $(REC_SHRUNK_TILE_DIR)/so
+REC_UTILIZATION_base    := 47
+REC_UTILIZATION_shrunk  := 52.5
+
+.PHONY: floorplan-rec flat-timing-rec scan-shift-rec four-state-rec slvt-share-rec pin-revisions-rec ir-partitions-rec \
+        sram-clocks-rec drc-seeds-rec
+floorplan-rec:
+	@failed=0; for revision in base shrunk; do for level in rtr_part rtr_tile; do \
+	  folder=$(BUILD)/$$level$$([ $$revision = shrunk ] && echo _shrink)_rec; \
+	  lef=$(BUILD)/rtr_part$$([ $$revision = shrunk ] && echo _shrink)_rec/views/rtr_part.lef; \
+	  target=$$([ $$level = rtr_part ] && { [ $$revision = shrunk ] && echo $(REC_UTILIZATION_shrunk) || echo $(REC_UTILIZATION_base); }); \
+	  $(MAKE) --no-print-directory floorplan-check LEVEL=$$level DEF=$$folder/6_final.def REVISION=$$revision \
+	    UTILIZATION_POINTS=2 PART_LEF=$$lef $${target:+UTILIZATION_TARGET=$$target} || failed=1; \
+	done; done; exit $$failed
+
+flat-timing-rec:
+	@failed=0; \
+	$(MAKE) --no-print-directory flat-timing PART_SIGNOFF_DIR=$(REC_PART_SIGNOFF) TILE_SIGNOFF_DIR=$(REC_TILE_SIGNOFF) \
+	  FLAT_NAME=flat-rec || failed=1; \
+	$(MAKE) --no-print-directory flat-timing PART_SIGNOFF_DIR=$(REC_SHRUNK_PART_SIGNOFF) \
+	  TILE_SIGNOFF_DIR=$(REC_SHRUNK_TILE_SIGNOFF) FLAT_NAME=flat-shrunk-rec || failed=1; \
+	exit $$failed
+
+scan-shift-rec four-state-rec:
+	@failed=0; for revision in base shrunk; do for level in rtr_part rtr_tile; do \
+	  echo "$@ $$revision $$level"; \
+	  if [ $$revision = base ]; then part=$(REC_PART_SIGNOFF); tile=$(REC_TILE_SIGNOFF); \
+	  else part=$(REC_SHRUNK_PART_SIGNOFF); tile=$(REC_SHRUNK_TILE_SIGNOFF); fi; \
+	  PART_NETLIST=$$part/layout/final.v TILE_NETLIST=$$tile/layout/final.v SIM_OUT=$(OWN_CHECKS)/$@-$$revision-$$level \
+	    tools/netlist_sim.sh $(if $(filter scan-shift-rec,$@),scan,reset) $$level || failed=1; \
+	done; done; exit $$failed
+
+slvt-share-rec:
+	python3 signoff/slvt_share.py $(REC_PART_DIR)/6_final.def $(REC_TILE_DIR)/6_final.def \
+	  $(REC_SHRUNK_PART_DIR)/6_final.def $(REC_SHRUNK_TILE_DIR)/6_final.def
+
+pin-revisions-rec:
+	python3 signoff/pin_revisions.py $(REC_PART_DIR)/6_final.def $(REC_SHRUNK_PART_DIR)/6_final.def \
+	  $(REC_TILE_DIR)/6_final.def $(REC_SHRUNK_TILE_DIR)/6_final.def
+
+ir-partitions-rec:
+	@failed=0; \
+	$(MAKE) --no-print-directory ir-partitions IR_TILE_DEF=$(REC_TILE_DIR)/6_final.def \
+	  IR_PART_LEF=$(REC_PART_DIR)/views/rtr_part.lef IR_TILE_SIGNOFF=$(REC_TILE_SIGNOFF) \
+	  IR_PART_SIGNOFF=$(REC_PART_SIGNOFF) IR_OUT=$(OWN_CHECKS)/ir-partitions-rec || failed=1; \
+	$(MAKE) --no-print-directory ir-partitions IR_TILE_DEF=$(REC_SHRUNK_TILE_DIR)/6_final.def \
+	  IR_PART_LEF=$(REC_SHRUNK_PART_DIR)/views/rtr_part.lef IR_TILE_SIGNOFF=$(REC_SHRUNK_TILE_SIGNOFF) \
+	  IR_PART_SIGNOFF=$(REC_SHRUNK_PART_SIGNOFF) IR_OUT=$(OWN_CHECKS)/ir-partitions-shrunk-rec || failed=1; \
+	exit $$failed
+
+sram-clocks-rec:
+	@failed=0; \
+	$(MAKE) --no-print-directory sram-clocks-part-rec || failed=1; \
+	$(MAKE) --no-print-directory sram-clocks-part-shrink-rec || failed=1; \
+	exit $$failed
+
+# The deck runs on windows drawn from the die; each configuration gets two further draws, side by side.
+REC_DRC_SEEDS ?= 2 3
+drc-seeds-rec:
+	@mkdir -p $(OWN_CHECKS)/drc-rec; pids=""; \
+	for config in $(PART)_rec $(PART)_shrink_rec $(TILE)_rec $(TILE)_shrink_rec; do for seed in $(REC_DRC_SEEDS); do \
+	  ( signoff run signoff/$$config.toml --only drc --seed $$seed -j 1 --out $(OWN_CHECKS)/drc-rec/$${config}_s$$seed \
+	      > $(OWN_CHECKS)/drc-rec/$${config}_s$$seed.log 2>&1; \
+	    echo "$$config seed $$seed: $$(grep -E '^(PASS|FAIL|ERROR) +drc' $(OWN_CHECKS)/drc-rec/$${config}_s$$seed.log || echo 'no drc verdict')" ) & \
+	  pids="$$pids $$!"; \
+	done; done; wait $$pids; \
+	failed=0; for config in $(PART)_rec $(PART)_shrink_rec $(TILE)_rec $(TILE)_shrink_rec; do for seed in $(REC_DRC_SEEDS); do \
+	  grep -qE '^PASS +drc' $(OWN_CHECKS)/drc-rec/$${config}_s$$seed.log || { echo "drc $$config seed $$seed did not pass"; failed=1; }; \
+	done; done; exit $$failed
+
+REC_OWN_CHECK_TARGETS := floorplan-rec flat-timing-rec scan-shift-rec four-state-rec slvt-share-rec pin-revisions-rec \
+                         ir-partitions-rec sram-clocks-rec eqcheck-shrink-rec drc-seeds-rec

@@ -1,6 +1,14 @@
-# Outline, pins and macros of a base layout, written as Tcl for the shrunk floorplan to read back.
+# Outline, pins and macros of a base layout, written as Tcl for the shrunk floorplan to read back. The base is
+# a database, or a DEF (a released layout's pins, outline and macros) read over the LEFs in BASE_LEFS.
 source [file dirname [info script]]/revision.tcl
-read_db $::env(BASE_DB)
+if {[string match *.def $::env(BASE_DB)]} {
+  foreach lef $::env(BASE_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(BASE_DB)
+} else {
+  read_db $::env(BASE_DB)
+}
 set block [ord::get_db_block]
 
 proc box_list {box} {
@@ -48,8 +56,9 @@ foreach inst [$block getInsts] {
 puts $table "}"
 
 # SCAN CHAINS
+# A released layout's DEF of pins, outline and macros has none.
 puts $table "set base_chains {"
-foreach chain [scan_chains $block] {
+foreach chain [expr {[string match *.def $::env(BASE_DB)] ? {} : [scan_chains $block]}] {
   puts $table "  [list $chain]"
 }
 puts $table "}"

@@ -6,7 +6,7 @@ import statistics
 import sys
 
 SIDES = {"ss": ("max", "SS", "setup"), "ff": ("min", "FF", "hold")}
-CASES = ["flow", "spef", "sdc", "libs", "session", "aim", "share", "coupling", "stacks", "eco", "signoff"]
+CASES = ["flow", "spef", "sdc", "libs", "session", "aim", "share", "coupling", "stacks", "placed", "plain", "eco", "signoff"]
 WORST = 100
 
 

@@ -8,7 +8,10 @@ set block [ord::get_db_block]
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, far earlier than the registers
 # that they talk to. Their clock pins leave the clock net for the build and join the register tree after it.
+# A pin that a clock gate of the netlist drives keeps its gate, and the gate's clock input leaves the net
+# instead: the gate stands beside the pin, 2 um out on the side that the pin faces, and keeps its cell.
 set sram_clock_pins {}
+set sram_clock_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -16,12 +19,31 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set lib_pin [lindex [get_lib_pins [[$inst getMaster] getName]/[[$iterm getMTerm] getName]] 0]
     if {$lib_pin ne "" && [get_property $lib_pin is_clock] && [$iterm getNet] ne "NULL"} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        dict set sram_clock_gates [[$driver getInst] getName] $iterm
+        continue
+      }
       dict lappend sram_clock_pins [$inst getName] $iterm
       $iterm disconnect
     }
   }
 }
 puts "cts: clock pins of [dict size $sram_clock_pins] SRAMs held off the tree"
+dict for {name pin} $sram_clock_gates {
+  set gate [$block findInst $name]
+  [$gate findITerm CLK] disconnect
+  lassign [$pin getAvgXY] found x y
+  if {$x <= [[[$pin getInst] getBBox] xMin]} {
+    $gate setLocation [expr {$x - 2 * [$block getDefUnits] - [[$gate getMaster] getWidth]}] $y
+  } else {
+    $gate setLocation [expr {$x + 2 * [$block getDefUnits]}] $y
+  }
+  $gate setPlacementStatus PLACED
+}
+if {[dict size $sram_clock_gates]} {
+  puts "cts: [dict size $sram_clock_gates] SRAM clock gates held off the tree beside their pins"
+}
 
 # CLOCK TREE
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
@@ -149,12 +171,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-set sram_buffer [[ord::get_db] findMaster $::env(CTS_SRAM_BUF)]
-dict for {macro pins} $sram_clock_pins {
-  lassign [[lindex $pins 0] getAvgXY] found x y
+# The register clock pin on the free-running clock nearest to X Y.
+proc nearest_register_clock {x y} {
   set best ""
   set best_distance inf
-  foreach clock_pin $register_clock_pins {
+  foreach clock_pin $::register_clock_pins {
     lassign [$clock_pin getAvgXY] found rx ry
     set distance [expr {abs($rx - $x) + abs($ry - $y)}]
     if {$distance < $best_distance} {
@@ -162,6 +183,13 @@ dict for {macro pins} $sram_clock_pins {
       set best $clock_pin
     }
   }
+  return $best
+}
+
+set sram_buffer [[ord::get_db] findMaster $::env(CTS_SRAM_BUF)]
+dict for {macro pins} $sram_clock_pins {
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  set best [nearest_register_clock $x $y]
   set leaf [[[$best getNet] getFirstOutput] getInst]
   set parent [[$leaf findITerm A] getNet]
   set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$macro"]
@@ -178,6 +206,18 @@ dict for {macro pins} $sram_clock_pins {
   $buffer setLocation [expr {$x + $side * 2 * $dbu}] $y
   $buffer setPlacementStatus PLACED
   puts "cts: $macro clock from [$parent getName], beside [$leaf getName] of [[$best getInst] getName]"
+}
+
+# A clock gate of an SRAM pin hangs from the same net as a buffer would.
+dict for {name pin} $sram_clock_gates {
+  set gate [$block findInst $name]
+  lassign [$pin getAvgXY] found x y
+  set best [nearest_register_clock $x $y]
+  set leaf [[[$best getNet] getFirstOutput] getInst]
+  set parent [[$leaf findITerm A] getNet]
+  [$gate findITerm CLK] connect $parent
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  puts "cts: $name ([[$gate getMaster] getName]) from [$parent getName], beside [$leaf getName] of [[$best getInst] getName]"
 }
 
 # SCAN CHAINS BY LEAF

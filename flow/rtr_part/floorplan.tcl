@@ -192,4 +192,15 @@ tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -distance $::env(TAP_DISTANCE) \
   -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
 
+# RELEASED PINS
+# A later release in the same outline takes a released layout's pins, and holds its outline and macro places
+# to that layout's (RELEASED_TABLE, written by flow/common/base_table.tcl from the layout's DEF).
+if {[info exists ::env(RELEASED_TABLE)] && $::env(RELEASED_TABLE) ne ""} {
+  source $::env(FLOW_DIR)/common/revision.tcl
+  source $::env(RELEASED_TABLE)
+  check_outline $block $base_die 0
+  check_macros $block $base_macros
+  restore_pins $block $base_pins $base_die
+}
+
 write_db $results/2_1_floorplan.odb

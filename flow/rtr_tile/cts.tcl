@@ -9,8 +9,17 @@ set memories [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_256x32"} continue
   set inst
 }]
+# A memory whose clock pin a clock gate of the netlist drives keeps its gate, and the gate's clock input
+# leaves the net instead.
+set memory_gates {}
 foreach memory $memories {
-  [$memory findITerm clk] disconnect
+  set driver [[[$memory findITerm clk] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    dict set memory_gates [$memory getName] [$driver getInst]
+    [[$driver getInst] findITerm CLK] disconnect
+  } else {
+    [$memory findITerm clk] disconnect
+  }
 }
 
 # TREE
@@ -66,6 +75,17 @@ foreach memory $memories {
   }
   if {$best eq ""} {
     error "no leaf of the free-running clk tree for [$memory getName]"
+  }
+  if {[dict exists $memory_gates [$memory getName]]} {
+    # The gate takes the buffer's place and input, and keeps its cell.
+    set gate [dict get $memory_gates [$memory getName]]
+    $gate setLocation [expr {$pin_x - [[$gate getMaster] getWidth] - 540}] [expr {$pin_y / 270 * 270}]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect [[$best findITerm A] getNet]
+    [$clock_pin getNet] setSigType CLOCK
+    puts "[$memory getName] clocked by [$gate getName] ([[$gate getMaster] getName]), beside [$best getName]\
+      [expr {$best_distance / 1000.0}] um away"
+    continue
   }
   set name clkbuf_[string map {. _} [$memory getName]]
   set buffer [odb::dbInst_create $block [$best getMaster] $name]

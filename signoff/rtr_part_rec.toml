@@ -1,0 +1,104 @@
+include = "signoff/rtr_part_rec.limits.toml"
+design = "designs/rtr_part_eco1.json"
+
+# Release 1.2: the patched RTL laid out again by a flow that times as sign-off does. The synthesized netlist
+# is that of the patched RTL, against which the final netlist is proved. ROUTED names the database that the
+# run reads: the final one, or the routed one whose extraction the flow's last repair is timed on. SYNTH names
+# the netlist that equiv compares with: the synthesized one, or release 1.1's final netlist of the same level
+# for the proof on record.
+[vars]
+ROUTED = "6_final"
+SYNTH = "build/rtr_part_rec/layout/1_synth.v"
+
+[files]
+synth = "${SYNTH}"
+def = "build/rtr_part_rec/${ROUTED}.def"
+gds = "build/rtr_part_rec/6_final.gds"
+
+# FROZEN DESIGN
+[frozen]
+start = "flow/released/rtr_part.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "Release 1.2 keeps release 1.1's ports, pins, pin order and outline, which chip integration holds, and its macros' places. The start holds these alone, written from release 1.1's final layout of this revision by flow/common/pin_outline_def.py, so placement compares the macros."
+
+# MEMORIES
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+# The tile's master table, met only in the testbench's tile around the partition.
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rtr_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rtr_part.shift.sdc"]
+
+# PORT BUDGETS
+# The plan's budgets across the partition boundary. qd_depth has no input register inside, so its outside
+# share is short; scan_en is held in functional mode and gets the whole shift period.
+[[timing.port]]
+name = "qd_depth*"
+input_ns = [0.0, 0.20]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Flops are swapped for scan flops after the floorplan and chained by location after global placement, so the RTL only ties the scan outputs."
+
+# POWER
+# The supplies are fed at the block's own M5 straps, where the plan places the level's supply pins.
+[power]
+mode = "func"
+
+# TARGETS
+[[goal]]
+figure = "utilisation_pct"
+min = 48.0
+max = 52.0
+
+# Release 1.0 read 103.6 mW on the workload run, 96.8 of it in the SRAMs, whose clocks ran every cycle.
+[[goal]]
+figure = "power_mw"
+max = 70.0
+
+# OWN BENCHES
+# The locked testbench with checkers bound to every SRAM clock pin and every register clock gate: each rising
+# edge comes with one of clk, a gate's output is never high while its clock is low, and in functional mode a
+# gated SRAM pin has an edge in exactly the cycles in which its port's enable is high.
+[[extra_bench]]
+top = "rtr_tile_tb"
+files = ["build/eco1/rtl/tile/*.sv", "model/rtr_model_pkg.sv", "tb/rtr_tile_tb.sv", "eco/sram_clock_check.sv", "eco/clock_gate_check.sv"]
+inc = ["tb", "tests/cases"]
+plusargs = ["+test=workload", "+test=reset", "+test=backpressure"]
+
+# FAULTS
+# Review row E2: the replica write clocks gated by the ring's updates alone leave the replicas uncleared, which
+# the reset run of the locked testbench on the patched RTL must show.
+[[fault]]
+patch = "tests/faults/eco1_replica_gate.patch"
+command = "make eco1-bench BUILD=build_fault ECO1_BENCH_TESTS=reset THREADS=2"
+says = "reset: FAIL"

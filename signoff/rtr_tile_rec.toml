@@ -1,0 +1,143 @@
+include = "signoff/rtr_tile_rec.limits.toml"
+design = "designs/rtr_tile_eco1.json"
+
+# Release 1.2: the patched RTL laid out again by a flow that times as sign-off does, on release 1.2's
+# partition. The synthesized netlist is that of the patched RTL, against which the final netlist is proved.
+# ROUTED names the database that the run reads: the final one, or the routed one whose extraction the flow's
+# last repair is timed on. SYNTH names the netlist that equiv compares with: the synthesized one, or release
+# 1.1's final netlist of the same level for the proof on record.
+[vars]
+ROUTED = "6_final"
+SYNTH = "build/rtr_tile_rec/layout/1_synth.v"
+
+[files]
+synth = "${SYNTH}"
+def = "build/rtr_tile_rec/${ROUTED}.def"
+gds = "build/rtr_tile_rec/6_final.gds"
+
+# FROZEN DESIGN
+[frozen]
+start = "flow/released/rtr_tile.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "Release 1.2 keeps release 1.1's ports, pins, pin order and outline, which chip integration holds, and the places of its partitions and master table macros. The start holds these alone, written from release 1.1's final layout of this revision by flow/common/pin_outline_def.py, so placement compares the macros."
+
+# PARTITION
+# Release 1.2's partition of the same revision, judged by its own run.
+[[macro]]
+name = "rtr_part"
+lef = "build/rtr_part_rec/views/rtr_part.lef"
+gds = "build/rtr_part_rec/6_final.gds"
+lib = { slow = "build/rtr_part_rec/views/rtr_part_ss.lib", typical = "build/rtr_part_rec/views/rtr_part_tt.lib", fast = "build/rtr_part_rec/views/rtr_part_ff.lib" }
+report = "build/rtr_part_rec/so/report.json"
+
+# MEMORIES
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rtr_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rtr_tile.shift.sdc"]
+
+# PORT BUDGETS
+# The specification gives budgets in functional mode only. Scan crosses the whole tile to the partitions, so its
+# pins get short ones, and in shift every other port keeps its functional budget.
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.20]
+output_ns = [0.0, 0.20]
+
+[[timing.port]]
+name = "desc*"
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "dec*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Flops are swapped for scan flops after the floorplan and chained by location after global placement, so the RTL only ties the scan outputs."
+
+[[inserted]]
+hold = { scan_en = 0, "u_part*/scan_in*" = 0 }
+stage = "layout"
+reason = "The RTL joins each partition's scan inputs to the tile's scan_in pins, and stitching puts a segment of the tile's own flops in front of each. With scan_en low a partition ignores its scan inputs, which its own equivalence check proves, so they are held here."
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "tbase_rst_n"]
+modes = ["func"]
+reason = "Both resets are asynchronous at the pins. Each enters a two-flop synchronizer of its own domain, and the logic behind it is reset synchronously."
+
+# Shift mode holds scan_en high, so every flop takes its scan input and no function crosses a
+# clock. Sign-off does not search that mode, and an entry for it would match nothing.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_time_base.gray*"]
+modes = ["func"]
+reason = "Gray-coded time-base count. One bit changes at each tbase_clk edge, every bit has its own two-flop synchronizer into clk, and a maximum delay of one core period keeps the bits of one count within a cycle of each other."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_time_base.u_tbase_reset_sync.*"]
+modes = ["func"]
+reason = "The synchronized time-base reset enters clk through a synchronizer of its own, so that the clk side holds time_now while it is asserted."
+
+# POWER
+# The supplies are fed at the block's own M7 pins, where the plan places the level's supply pins.
+[power]
+mode = "func"
+
+# TARGETS
+# Release 1.0 read 432.1 mW on the workload run, 426.2 of it in the macros, whose SRAM clocks ran every cycle.
+[[goal]]
+figure = "power_mw"
+max = 300.0
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_15"]
+reason = "lockup latch on tbase_clk that ends the time-base segment of scan chain 15 before its clk flops; it lies on the scan path alone"
+
+# OWN BENCHES
+# The locked testbench with checkers bound to every SRAM clock pin and every register clock gate: each rising
+# edge comes with one of clk, a gate's output is never high while its clock is low, and in functional mode a
+# gated SRAM pin has an edge in exactly the cycles in which its port's enable is high.
+[[extra_bench]]
+top = "rtr_tile_tb"
+files = ["model/rtr_model_pkg.sv", "tb/rtr_tile_tb.sv", "eco/sram_clock_check.sv", "eco/clock_gate_check.sv"]
+inc = ["tb", "tests/cases"]
+plusargs = ["+test=workload", "+test=reset", "+test=backpressure"]
