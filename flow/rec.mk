@@ -207,9 +207,11 @@ views-tile-shrink-rec: final-tile-shrink-rec ## abstract and SS, TT and FF timin
 
 # SRAM CLOCKS
 # Each SRAM clock pin's arrival and slew at SS and FF, on sign-off's parasitics, against release 1.0's at the
-# same revision (design review row C1): a pin more than 10 ps off release 1.0's, or over the register file
-# view's slew limit, fails the target. Release 1.0's tables are committed in flow/rtr_part_rec/reference/,
-# written by make sram-clocks-reference from release 1.0's layouts and sign-off runs.
+# same revision (design review row C1), by flow/rtr_part_rec/sram_clocks.py: a pin whose offset from the mean
+# register clock arrival moved more than 10 ps from release 1.0's, or whose slew is over the register file
+# view's limit, fails the target. Release 1.0's tables are committed in flow/rtr_part_rec/reference/, written
+# by make sram-clocks-reference from release 1.0's layouts and sign-off runs.
+REC_CLOCK_SCRIPT := $(REC_SCRIPTS)/sram_clocks.tcl
 REC_REFERENCE_DIR := $(REC_SCRIPTS)/reference
 REC_BASE_SIGNOFF_DIR   ?= $(REC_PART_DIR)/so
 REC_SHRUNK_SIGNOFF_DIR ?= $(REC_SHRUNK_PART_DIR)/so
@@ -217,21 +219,26 @@ REC_SHRUNK_SIGNOFF_DIR ?= $(REC_SHRUNK_PART_DIR)/so
 .PHONY: sram-clocks-reference sram-clocks-part-rec sram-clocks-part-shrink-rec
 sram-clocks-reference: ## release 1.0's SRAM clock tables at SS and FF into flow/rtr_part_rec/reference/ (needs release 1.0's sign-off runs)
 	mkdir -p $(REC_REFERENCE_DIR)
-	$(call eco1_clock_table,$(PART_DIR)/6_final.odb,$(BUILD)/signoff/$(PART)/parasitics,ss,$(REC_REFERENCE_DIR)/$(PART)_ss.tsv)
-	$(call eco1_clock_table,$(PART_DIR)/6_final.odb,$(BUILD)/signoff/$(PART)/parasitics,ff,$(REC_REFERENCE_DIR)/$(PART)_ff.tsv)
-	$(call eco1_clock_table,$(SHRUNK_PART_DIR)/6_final.odb,$(SHRUNK_PART_DIR)/so/parasitics,ss,$(REC_REFERENCE_DIR)/$(PART)_shrink_ss.tsv)
-	$(call eco1_clock_table,$(SHRUNK_PART_DIR)/6_final.odb,$(SHRUNK_PART_DIR)/so/parasitics,ff,$(REC_REFERENCE_DIR)/$(PART)_shrink_ff.tsv)
+	$(call rec_clock_table,$(PART_DIR)/6_final.odb,$(BUILD)/signoff/$(PART)/parasitics,ss,$(REC_REFERENCE_DIR)/$(PART)_ss.tsv)
+	$(call rec_clock_table,$(PART_DIR)/6_final.odb,$(BUILD)/signoff/$(PART)/parasitics,ff,$(REC_REFERENCE_DIR)/$(PART)_ff.tsv)
+	$(call rec_clock_table,$(SHRUNK_PART_DIR)/6_final.odb,$(SHRUNK_PART_DIR)/so/parasitics,ss,$(REC_REFERENCE_DIR)/$(PART)_shrink_ss.tsv)
+	$(call rec_clock_table,$(SHRUNK_PART_DIR)/6_final.odb,$(SHRUNK_PART_DIR)/so/parasitics,ff,$(REC_REFERENCE_DIR)/$(PART)_shrink_ff.tsv)
 	rm -rf $(REC_REFERENCE_DIR)/logs $(REC_REFERENCE_DIR)/reports
 	sed -i '1a # Release 1.0 of this revision on its sign-off run'"'"'s parasitics; written by make sram-clocks-reference.' \
 	    $(REC_REFERENCE_DIR)/*.tsv
 
+# $(call rec_clock_table,DATABASE,PARASITICS FOLDER,CORNER,TABLE)
+rec_clock_table = $(call eco1_stage,$(dir $(4)),clocks_$(basename $(notdir $(4))),$(REC_CLOCK_SCRIPT),\
+	    CORNERS=$(3) CLOCK_DB=$(abspath $(1)) CLOCK_SPEF=$(abspath $(2))/$(if $(filter ss,$(3)),SS,FF).spef CLOCK_SDC=$(CURDIR)/$(PART_FUNC_SDC) \
+	    CLOCK_TABLE=$(abspath $(4)) ECO_TIMING_HOOK=$(CURDIR)/$(ECO1_TIMING_HOOK))
+
 # $(call rec_clocks,FOLDER,SIGN-OFF FOLDER,REFERENCE NAME)
 rec_clocks = mkdir -p $(1)/clocks && \
-	$(call eco1_clock_table,$(1)/6_final.odb,$(2)/parasitics,ss,$(1)/clocks/rec_ss.tsv) && \
-	$(call eco1_clock_table,$(1)/6_final.odb,$(2)/parasitics,ff,$(1)/clocks/rec_ff.tsv) && \
-	python3 $(ECO1_SCRIPTS)/sram_clocks.py --before $(REC_REFERENCE_DIR)/$(3)_ss.tsv $(REC_REFERENCE_DIR)/$(3)_ff.tsv \
+	$(call rec_clock_table,$(1)/6_final.odb,$(2)/parasitics,ss,$(1)/clocks/rec_ss.tsv) && \
+	$(call rec_clock_table,$(1)/6_final.odb,$(2)/parasitics,ff,$(1)/clocks/rec_ff.tsv) && \
+	python3 $(REC_SCRIPTS)/sram_clocks.py --before $(REC_REFERENCE_DIR)/$(3)_ss.tsv $(REC_REFERENCE_DIR)/$(3)_ff.tsv \
 	    --after $(1)/clocks/rec_ss.tsv $(1)/clocks/rec_ff.tsv --slew-limit-ps $(ECO1_SRAM_SLEW_LIMIT_PS) \
-	    --out $(1)/clocks/sram_clocks.rst
+	    --out $(1)/clocks/sram_clocks.tsv
 
 sram-clocks-part-rec: ## SRAM clock arrival and slew of release 1.2's base partition against release 1.0's, on sign-off's parasitics
 	$(call rec_clocks,$(REC_PART_DIR),$(REC_BASE_SIGNOFF_DIR),$(PART))
@@ -254,3 +261,31 @@ signoff-tile-rec: final-tile-rec ## sign-off run of release 1.2's base tile
 signoff-tile-shrink-rec: final-tile-shrink-rec ## sign-off run of release 1.2's shrunk tile
 	signoff run signoff/$(TILE)_shrink_rec.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(REC_SHRUNK_TILE_DIR)/so
 include tools/rec.mk
+
+# CORRELATION AT THE FINAL STAGE
+# Each level's final database timed as the last stage reads it (flow/common/rec_correlation.tcl), mode by mode,
+# setup at SS and hold at FF, set against its sign-off run (flow/common/rec_correlation.py). The target fails
+# where an endpoint among the 100 worst of either reading reads more than 3 ps better in the flow.
+# $(call rec_correlation,LEVEL,FOLDER,FLOW SPEF,PARTITION VIEWS,LABEL)
+rec_correlation = rm -rf $(2)/correlation && \
+	for mode in func shift; do for corner in ss ff; do \
+	  env $(foreach name,$(PART_SETTINGS),$(name)='$($(name))') FLOW_DIR=$(CURDIR)/flow \
+	    PLATFORM_DIR=$(PLATFORM_DIR) TILE_BUILD=$(abspath $(2)) PART_VIEWS=$(abspath $(4)) PNR_HOOKS=$(CURDIR)/tools/hooks \
+	    THREADS=$(THREADS) CORRELATION_LEVEL=$(1) CORRELATION_CORNER=$$corner \
+	    CORRELATION_OUT=$(abspath $(2))/correlation/$${mode}_$$corner CORRELATION_DB=$(abspath $(2))/6_final.odb \
+	    CORRELATION_SPEF=$(abspath $(3)) CORRELATION_MERGED=$(abspath $(2))/parasitics \
+	    CORRELATION_SDC=$(CURDIR)/constraints/$(1).$$mode.sdc CORRELATION_HOOK=$(CURDIR)/tools/hooks/eco_timing.tcl \
+	    $(PNR) -log $(2)/logs/7_correlation_$${mode}_$$corner.log flow/common/rec_correlation.tcl | grep '^correlation' \
+	    || exit 1; \
+	done; done && \
+	python3 flow/common/rec_correlation.py --runs $(2)/correlation --signoff $(2)/so/timing --label $(5) \
+	    --out $(2)/correlation/table.tsv
+
+.PHONY: correlation-rec
+correlation-rec: ## flow against sign-off at the final stage of release 1.2's four configurations (needs their sign-off runs)
+	@failed=0; \
+	$(call rec_correlation,$(PART),$(REC_PART_DIR),$(REC_PART_DIR)/6_final.spef,$(REC_PART_DIR)/views,$(PART)_rec) || failed=1; \
+	$(call rec_correlation,$(PART),$(REC_SHRUNK_PART_DIR),$(REC_SHRUNK_PART_DIR)/6_final.spef,$(REC_SHRUNK_PART_DIR)/views,$(PART)_shrink_rec) || failed=1; \
+	$(call rec_correlation,$(TILE),$(REC_TILE_DIR),$(REC_TILE_DIR)/views/$(TILE).spef,$(REC_PART_DIR)/views,$(TILE)_rec) || failed=1; \
+	$(call rec_correlation,$(TILE),$(REC_SHRUNK_TILE_DIR),$(REC_SHRUNK_TILE_DIR)/views/$(TILE).spef,$(REC_SHRUNK_PART_DIR)/views,$(TILE)_shrink_rec) || failed=1; \
+	exit $$failed

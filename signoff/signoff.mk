@@ -275,4 +275,4 @@ drc-seeds-rec:
 	done; done; exit $$failed
 
 REC_OWN_CHECK_TARGETS := floorplan-rec flat-timing-rec scan-shift-rec four-state-rec slvt-share-rec pin-revisions-rec \
-                         ir-partitions-rec sram-clocks-rec eqcheck-shrink-rec drc-seeds-rec
+                         ir-partitions-rec sram-clocks-rec eqcheck-shrink-rec correlation-rec drc-seeds-rec

@@ -208,16 +208,40 @@ dict for {macro pins} $sram_clock_pins {
   puts "cts: $macro clock from [$parent getName], beside [$leaf getName] of [[$best getInst] getName]"
 }
 
-# A clock gate of an SRAM pin hangs from the same net as a buffer would.
+# The clock gates of an SRAM's pins stand in for its buffer. Each SRAM's gates take a copy of the driver of
+# the net from which that buffer would hang, on the same input, placed amid the gates, so that they see that
+# net's arrival without loading it: an ICGx8DC's clock pin loads 5.7 fF, and twelve gates on one such net put
+# the banks' clocks up to 85 ps behind their registers at SS (first layout of release 1.2).
+set gates_by_macro {}
 dict for {name pin} $sram_clock_gates {
-  set gate [$block findInst $name]
-  lassign [$pin getAvgXY] found x y
+  dict lappend gates_by_macro [[$pin getInst] getName] $name
+}
+dict for {macro names} $gates_by_macro {
+  set pins [lmap name $names { dict get $sram_clock_gates $name }]
+  lassign [[lindex $pins 0] getAvgXY] found x y
   set best [nearest_register_clock $x $y]
   set leaf [[[$best getNet] getFirstOutput] getInst]
   set parent [[$leaf findITerm A] getNet]
-  [$gate findITerm CLK] connect $parent
-  [[$gate findITerm GCLK] getNet] setSigType CLOCK
-  puts "cts: $name ([[$gate getMaster] getName]) from [$parent getName], beside [$leaf getName] of [[$best getInst] getName]"
+  set driver [[$parent getFirstOutput] getInst]
+  set copy [odb::dbInst_create $block [$driver getMaster] "clkbuf_sram_$macro"]
+  set net [odb::dbNet_create $block "clknet_sram_$macro"]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach name $names {
+    set gate [$block findInst $name]
+    [$gate findITerm CLK] connect $net
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    lassign [[$gate findITerm CLK] getAvgXY] found gate_x gate_y
+    incr sum_x $gate_x
+    incr sum_y $gate_y
+  }
+  $copy setLocation [expr {$sum_x / [llength $names]}] [expr {$sum_y / [llength $names]}]
+  $copy setPlacementStatus PLACED
+  puts "cts: [join $names {, }] on a copy of [$driver getName] ([[$driver getMaster] getName]), which drives\
+    [$parent getName] beside [$leaf getName] of [[$best getInst] getName]"
 }
 
 # SCAN CHAINS BY LEAF

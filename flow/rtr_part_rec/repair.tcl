@@ -60,12 +60,16 @@ write_def $results/6_final.def
 write_verilog $results/6_final.v
 
 # PARASITICS AND TIMING
-# The flow's own extraction, as the release's final stage writes it, for the views.
+# The flow's own extraction, as the release's final stage writes it, for the views. The final reading takes it
+# for the nets routed again and sign-off's extraction of the start for every other net, in
+# $results/parasitics/, as the repair saw them.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
-foreach corner $corners {
-  read_spef -corner $corner $results/6_final.spef
-}
+set start_nets [lmap net $changed { expr {[dict exists $::eco_start_pins $net] ? $net : [continue]} }]
+read_merged_parasitics $results/6_final.spef $::env(REPAIR_SPEF_DIR) $start_nets $results/parasitics
+set channel [open $reports/6_repair_nets.rpt w]
+puts $channel [join $changed \n]
+close $channel
 report_stage 6_final
 report_key_paths 6_final
 tee -file $reports/6_final_clock.rpt -quiet {report_clock_skew}

@@ -206,7 +206,7 @@ if {$plain_flops} {
 # A later release in the same outline takes a released layout's pins, and holds its outline and macro places
 # to that layout's (RELEASED_TABLE, written by flow/common/base_table.tcl from the layout's DEF).
 if {[info exists ::env(RELEASED_TABLE)] && $::env(RELEASED_TABLE) ne ""} {
-  source $::env(FLOW_DIR)/common/revision.tcl
+  source [file dirname [info script]]/../common/revision.tcl
   source $::env(RELEASED_TABLE)
   check_outline $block $base_die 0
   check_macros $block $base_macros
