@@ -372,3 +372,73 @@ their titles in ``runs/``.
      - The figures are marked as estimates, and the drop is judged on the
        ECO layouts.
      - sign-off ir of the ECO configurations, ``make ir-partitions-eco1``
+
+Recovery (release 1.2)
+----------------------
+
+The plan's section Recovery: a layout timed as sign-off times it had one
+review, from the requirements, the plan and the timer correlation record. Its
+rows are C1 to C5. Records are named by their titles in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - A fresh layout may move or shrink the SRAM clock gates, so that the
+       SRAM clock pins see a weak gate's slew and a late arrival.
+     - serious in part
+     - The gates are the patch's ``ICGx8DC``. The clock tree stage places
+       each beside its SRAM's clock pin before the tree is built, and hangs
+       each SRAM's gates on a copy of the tree driver from which release
+       1.0's SRAM buffer hung; the register file gates are barred from
+       resizing (every ``ICG*`` is dont-use), which the final netlists show
+       (20 ``ICGx8DC`` a partition, 2 in the tile).
+     - ``make sram-clocks-rec`` (slew and offset from the mean register
+       clock at SS and FF against release 1.0's), sign-off clock slew of the
+       four recovery configurations; record "Release 1.2 layouts"
+   * - C2
+     - With the old pessimism gone, hold at FF rests on the flow's
+       extraction, which can read an endpoint better than sign-off.
+     - serious
+     - The band judges optimism only (no endpoint of the 100 worst more
+       than 3 ps better in the flow). The last repair of each level is
+       timed on the sign-off command's extraction of the routed layout, the
+       partition keeps 6 ps of hold beyond the uncertainty at FF, and the
+       tile keeps 4 ps on routed wires and 2 ps at its last repair.
+     - ``make correlation-rec`` on the four final layouts, ``make
+       flat-timing-rec``; record "Release 1.2 correlation"
+   * - C3
+     - The aim setting has no home that keeps the earlier releases
+       rebuildable.
+     - serious
+     - A second timing hook (``tools/hooks/rec_timing.tcl``) chosen by
+       ``PART_TIMING_HOOK``, whose default is release 1.0's hook.
+     - release 1.0's and 1.1's final DEFs and netlists rebuilt and compared
+       with sign-off 06's; record "Release 1.2: releases 1.0 and 1.1
+       rebuilt"
+   * - C4
+     - A ``make signoff`` of twelve configurations does not fit in a
+       session.
+     - serious
+     - ``make signoff`` signs off the newest release, whose four levels
+       build from the RTL and the patch alone; ``RELEASE=1.1`` and
+       ``RELEASE=1.0`` select the earlier ones. The plan says which stepping
+       takes each revision.
+     - the clean run of release 1.2 with its time on record
+   * - C5
+     - Nothing holds release 1.2's pins to the released ones.
+     - serious
+     - Committed pin-and-outline DEFs of release 1.1's layouts
+       (``flow/released/``, written by ``flow/common/pin_outline_def.py``)
+       give the flow its pins and are the starts of each recovery
+       configuration's ``[frozen]`` table: ports, pins, pin order, outline
+       and the macros' places.
+     - frozen check of each recovery configuration, seen failing on a copy
+       of the base partition's DEF with ``dec_valid`` moved 0.43 um (one pin
+       and three places in the order); record "Release 1.2 layouts"

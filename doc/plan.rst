@@ -1077,6 +1077,103 @@ Layout of the ECO
   the patched RTL, and the shrunk ECO partition equal to the base ECO
   partition.
 
+Recovery: a layout timed as sign-off times it (release 1.2)
+-----------------------------------------------------------
+
+Cause
+~~~~~
+
+Release 1.0's timing hook turns on the router's model of sign-off
+(``set_signoff_aim`` with its defaults: a 1.04 factor on late data, coupling
+delay on every net, stacked inputs) in every stage, while the sign-off command
+times by the libraries' tables alone, with the same 5% OCV and SRAM derate.
+The timer correlation record measured the gap on release 1.0's partition: over
+the 100 worst endpoints of the flow's reading, setup at SS read 156 ps (mean)
+and hold at FF 34 ps below sign-off, and every repair worked to that reading.
+The same netlist laid out with the model off came to 15,817 placed cells
+against 18,409, 421 hold cells against 1,603 and 5.3% SLVT against 18.0%.
+Release 1.2 lays both revisions out again from the patched RTL of ECO 1 with a
+flow whose timer agrees with sign-off. The base revision goes to the stepping
+in floorplan in place of release 1.1's, and the shrunk revision to the next
+stepping. Pins, abstract footprints and the north pin map do not change.
+
+Timing model
+~~~~~~~~~~~~
+
+The router gives two aims for a sign-off by tables alone: ``-placed`` on
+estimated wires (share 1, coupling 1, stacks 0, ports 0) and ``-plain`` on
+routed wires (``-placed`` with pin resistance). Timed on release 1.0's final
+partition by the correlation record's method (the 100 worst endpoints of setup
+at SS and hold at FF, flow against sign-off), both read within 0.2 ps of the
+aim turned off: setup at SS 12.8 and 13.0 ps below sign-off (mean), hold at FF
+2.8 and 2.9 ps below, the rest being the flow's heavier extraction. The aims
+are chosen over no aim because they keep the virtual clocks of the port
+budgets following the built tree, as release 1.0's stages do, where ``-off``
+leaves them at the latency they had. A second timing hook in ``tools/`` sets
+``-placed``, or ``-plain`` once the database holds routed wires, chosen by the
+make variable ``PART_TIMING_HOOK``, whose default stays release 1.0's hook; the
+tile's stages already time by the tables alone.
+
+Margins
+~~~~~~~
+
+- The flow's extraction loads nets 10 to 15% more than sign-off's, which is
+  setup pessimism and can be hold optimism: on release 1.0's partition with
+  the aim off the flow read hold up to 3.3 ps better than sign-off over its
+  own 100 worst endpoints, and up to 12.9 ps better over sign-off's 100 worst
+  (the port ends, whose budgets the flow's session places differently). So
+  the last setup and hold repair of each level is timed on the sign-off
+  command's extraction of the routed, filled layout, with the mode's
+  constraints and the aim off, as ECO 1's repair was; on release 1.0 that
+  reading is within 1 ps of sign-off's.
+- The partition keeps 6 ps of hold beyond the 10 ps uncertainty at FF in
+  every hold repair, because flat timing reads hold inside a block 4 to 6 ps
+  worse than the block alone.
+- The tile keeps 4 ps on routed wires, the extraction probe's 3.4 ps on the
+  base tile's scan hops (against 10 ps in release 1.0, which had no repair on
+  sign-off's extraction), and 2 ps at its last repair on sign-off's
+  extraction. The probe's 8.5 ps at the shrunk tile's input ports is taken by
+  that last repair.
+- No setup margin is added: setup pessimism stays in the flow's extraction.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+The gates are the patch's ``ICGx8DC`` cells, from synthesis with release
+1.0's settings. The clock tree stage places each beside its SRAM's clock pin,
+2 um out on the side the pin faces, holds it off the tree while the tree is
+built, and then hangs each SRAM's gates on a copy of the tree driver from
+which release 1.0's SRAM buffer hung, placed amid the gates, so that they see
+that net's arrival without loading it. Every ``ICG*`` cell is dont-use, so no
+repair resizes a gate. Two other ways were laid out and measured first: the
+gates straight on that net (twelve gates on one net put the bank clocks up
+to 85 ps behind their registers at SS) and the gates as sinks of the tree
+(each SRAM clock 40 to 55 ps behind its registers). The master table's two
+gates at the top take its buffer's place on the nearest free leaf's input net,
+as in release 1.0.
+
+Floorplan and pins
+~~~~~~~~~~~~~~~~~~
+
+Floorplan, outline, supply grid and macro places are release 1.0's at each
+revision; the core width is fixed at release 1.0's 2,400 sites, which the
+patched netlist's area would otherwise set anew. Release 1.0's pin placement
+follows the netlist, so the pins are taken from committed pin-and-outline DEFs
+of release 1.1's layouts (``flow/released/``), which the floorplan restores
+and which are the starts of each recovery configuration's ``[frozen]`` table
+(ports, pins, pin order, outline and the macros' places). The shrunk
+revisions take their base's as in release 1.0.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+From the correlation record's trial and the margins above: a partition of
+about 16,000 placed cells (at most 17,000), about 5% SLVT (at most 9.0%), 450
+to 700 hold cells (at most 800), power at or under release 1.1's 55.0 and
+55.3 mW, and utilization of about 47% and 52.5% in release 1.0's outlines,
+which were sized for release 1.0's cells. Nothing is padded. The tile's own
+hold cells: at most 1,520, half of the 3,039 before the closure work.
+
 Checks of our own
 -----------------
 

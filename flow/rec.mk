@@ -61,10 +61,11 @@ route-part-rec: eco1-rtl released-part-rec ## release 1.2's base partition from 
 
 # SIGN-OFF'S EXTRACTION OF THE ROUTED LAYOUT
 # The configuration's ROUTED names the layout to read. The sign-off command empties its folder, so the stage
-# keeps its record beside it.
+# keeps its record beside it. The extraction follows the layout and the locked limits (kit and corners); the
+# configuration's other entries do not change it.
 # $(call rec_parasitics,CONFIGURATION,LEVEL FOLDER)
 rec_parasitics = $(call stage,$(2)/layout/parasitics.sums,\
-	    $(2)/layout/6_final.def signoff/$(1).toml signoff/$(1).limits.toml,\
+	    $(2)/layout/6_final.def signoff/$(1).limits.toml,\
 	    $(SIGNOFF_VERSION),\
 	    signoff run signoff/$(1).toml -D ROUTED=layout/6_final --only parasitics -j $(THREADS) \
 	        --out $(2)/layout/so > $(2)/layout/logs/6_signoff_parasitics.log 2>&1 && \
@@ -144,10 +145,11 @@ layout-part-shrink-rec: gds-part-shrink-rec views-part-shrink-rec ## release 1.2
 # TILES
 # Each revision's tile on the recovery partition of that revision, from the patched RTL. Every tile
 # placement is that of the revision's one partition.
-# The tile's repair on routed wires keeps REC_TILE_ROUTED_HOLD_MARGIN of hold on the flow's extraction, which
-# the extraction probe found reading hold at FF 3.4 ps above sign-off on the base tile; the last repair then
-# works on sign-off's extraction.
-REC_TILE_ROUTED_HOLD_MARGIN := 4
+# The tile's repair on routed wires keeps REC_TILE_ROUTED_HOLD_MARGIN of hold on the flow's extraction. The
+# extraction probe found that reading hold at FF 3.4 ps above sign-off on the base tile and 8.5 ps on the
+# shrunk tile's inputs, and the last repair, on sign-off's extraction, now takes every such miss. With 4 ps
+# here the first base tile held 1,872 hold cells and the last repair found one end to mend.
+REC_TILE_ROUTED_HOLD_MARGIN := 0
 REC_TILE_MAKE = $(MAKE) --no-print-directory TILE_RTL='$(ECO1_TILE_RTL)' PART_DIR=$(REC_PART_DIR) \
 	TILE_DIR=$(REC_TILE_DIR)/layout TILE_PART_VIEWS= TILE_ROUTED_HOLD_MARGIN=$(REC_TILE_ROUTED_HOLD_MARGIN)
 REC_SHRUNK_TILE_MAKE = $(REC_TILE_MAKE) SHRUNK_TILE_DIR=$(REC_SHRUNK_TILE_DIR)/layout BASE_TILE_DIR=$(REC_TILE_DIR)/layout \
@@ -165,7 +167,8 @@ route-tile-shrink-rec: eco1-rtl views-part-shrink-rec gds-part-shrink-rec route-
 
 # The tile's last repair, as flow/rtr_tile_rec/repair.tcl describes, keeps REC_TILE_HOLD_MARGIN of hold at FF
 # on sign-off's extraction.
-REC_TILE_HOLD_MARGIN := 2
+REC_TILE_HOLD_MARGIN  := 2
+REC_TILE_SETUP_MARGIN := 0
 REC_TILE_REPAIR_INPUTS = $(TILE_SCRIPTS)/setup.tcl $(TILE_SCRIPTS)/config.mk $(TILE_FUNC_SDC) $(TILE_SDC) \
                          tools/hooks/hold_options.tcl tools/hooks/eco_timing.tcl flow/common/eco.tcl flow/common/report.tcl \
                          flow/common/spef_without.py flow/rtr_tile_rec/repair.tcl
@@ -174,11 +177,11 @@ REC_TILE_REPAIR_INPUTS = $(TILE_SCRIPTS)/setup.tcl $(TILE_SCRIPTS)/config.mk $(T
 rec_tile_repair = $(call stage,$(1)/6_final.def,\
 	    $(1)/layout/6_final.odb $(1)/layout/parasitics.sums $(2)/$(PART).lef $(2)/$(PART)_ss.lib $(2)/$(PART)_ff.lib \
 	    $(REC_TILE_REPAIR_INPUTS),\
-	    $(PNR_VERSION) $(REC_TILE_HOLD_MARGIN),\
+	    $(PNR_VERSION) $(REC_TILE_HOLD_MARGIN) $(REC_TILE_SETUP_MARGIN),\
 	    $(call eco1_tile_stage,$(1),$(2),6_repair,flow/rtr_tile_rec/repair.tcl,\
 	        REPAIR_START_DB=$(abspath $(1))/layout/6_final.odb REPAIR_SPEF_DIR=$(abspath $(1))/layout/so/parasitics \
 	        REPAIR_SDC_FILE=$(CURDIR)/$(TILE_FUNC_SDC) REPAIR_TIMING_HOOK=$(CURDIR)/tools/hooks/eco_timing.tcl \
-	        REPAIR_HOLD_MARGIN=$(REC_TILE_HOLD_MARGIN)))
+	        REPAIR_HOLD_MARGIN=$(REC_TILE_HOLD_MARGIN) REPAIR_SETUP_MARGIN=$(REC_TILE_SETUP_MARGIN)))
 
 .PHONY: parasitics-tile-rec final-tile-rec views-tile-rec parasitics-tile-shrink-rec final-tile-shrink-rec views-tile-shrink-rec
 parasitics-tile-rec: route-tile-rec ## sign-off's extraction of release 1.2's routed base tile

@@ -75,10 +75,10 @@ reason = "Flops are swapped for scan flops after the floorplan and chained by lo
 mode = "func"
 
 # TARGETS
+# Release 1.2 places fewer cells in release 1.0's outline (48.5% there); nothing is padded.
 [[goal]]
 figure = "utilisation_pct"
-min = 48.0
-max = 52.0
+max = 48.5
 
 # Release 1.0 read 103.6 mW on the workload run, 96.8 of it in the SRAMs, whose clocks ran every cycle.
 [[goal]]
@@ -102,3 +102,15 @@ plusargs = ["+test=workload", "+test=reset", "+test=backpressure"]
 patch = "tests/faults/eco1_replica_gate.patch"
 command = "make eco1-bench BUILD=build_fault ECO1_BENCH_TESTS=reset THREADS=2"
 says = "reset: FAIL"
+
+# RECOVERY GOALS
+# Release 1.2 takes back what the pessimistic reading cost: power on the workload run at most release 1.1's
+# figure of this level and revision (55.0 mW in sign-off 06), and at most 17,000 placed cells (18,422 in
+# release 1.1). SLVT share and hold cells are counted by make recovery-goals.
+[[goal]]
+figure = "power_mw"
+max = 55.0
+
+[[goal]]
+figure = "placed_cells"
+max = 17000

@@ -81,10 +81,10 @@ mode = "func"
 figure = "die_area_um2"
 max = 13650
 
+# Release 1.2 places fewer cells in release 1.0's shrunk outline (54.6% there); nothing is padded.
 [[goal]]
 figure = "utilisation_pct"
-min = 54.0
-max = 58.0
+max = 54.6
 
 # The shrunk release 1.0 read 103.9 mW on the workload run, 96.8 of it in the SRAMs, whose clocks ran every cycle.
 [[goal]]
@@ -100,3 +100,15 @@ top = "rtr_tile_tb"
 files = ["build/eco1/rtl/tile/*.sv", "model/rtr_model_pkg.sv", "tb/rtr_tile_tb.sv", "eco/sram_clock_check.sv", "eco/clock_gate_check.sv"]
 inc = ["tb", "tests/cases"]
 plusargs = ["+test=workload", "+test=reset", "+test=backpressure"]
+
+# RECOVERY GOALS
+# Release 1.2 takes back what the pessimistic reading cost: power on the workload run at most release 1.1's
+# figure of this level and revision (55.3 mW in sign-off 06), and at most 17,000 placed cells. SLVT share
+# and hold cells are counted by make recovery-goals.
+[[goal]]
+figure = "power_mw"
+max = 55.3
+
+[[goal]]
+figure = "placed_cells"
+max = 17000

@@ -146,3 +146,11 @@ top = "rtr_tile_tb"
 files = ["model/rtr_model_pkg.sv", "tb/rtr_tile_tb.sv", "eco/sram_clock_check.sv", "eco/clock_gate_check.sv"]
 inc = ["tb", "tests/cases"]
 plusargs = ["+test=workload", "+test=reset", "+test=backpressure"]
+
+# RECOVERY GOALS
+# Release 1.2 takes back what the pessimistic reading cost: power on the workload run at most release 1.1's
+# figure of this level and revision (234.9 mW in sign-off 06). Hold cells are counted by make
+# recovery-goals.
+[[goal]]
+figure = "power_mw"
+max = 234.9

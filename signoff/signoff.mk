@@ -274,5 +274,11 @@ drc-seeds-rec:
 	  grep -qE '^PASS +drc' $(OWN_CHECKS)/drc-rec/$${config}_s$$seed.log || { echo "drc $$config seed $$seed did not pass"; failed=1; }; \
 	done; done; exit $$failed
 
-REC_OWN_CHECK_TARGETS := floorplan-rec flat-timing-rec scan-shift-rec four-state-rec slvt-share-rec pin-revisions-rec \
+# Placed cells, SLVT share and hold cells of the partitions, hold cells of the tiles (signoff/recovery_goals.py).
+.PHONY: recovery-goals
+recovery-goals:
+	python3 signoff/recovery_goals.py part $(REC_PART_DIR)/6_final.def $(REC_SHRUNK_PART_DIR)/6_final.def \
+	  tile $(REC_TILE_DIR)/6_final.def $(REC_SHRUNK_TILE_DIR)/6_final.def
+
+REC_OWN_CHECK_TARGETS := recovery-goals floorplan-rec flat-timing-rec scan-shift-rec four-state-rec slvt-share-rec pin-revisions-rec \
                          ir-partitions-rec sram-clocks-rec eqcheck-shrink-rec correlation-rec drc-seeds-rec

@@ -1,8 +1,9 @@
 # LAST REPAIR ON SIGN-OFF'S EXTRACTION
 # The flow's routed and filled tile is timed on the parasitics that the sign-off command extracted from it,
 # with the functional mode's constraints and the router's sign-off aim off, and the partitions timed by the
-# views of release 1.2's partition. Setup is repaired by buffers and threshold swaps, and hold to the margin
-# (REPAIR_HOLD_MARGIN, in ps) at the ends that miss it alone. New and resized cells are legalized around the
+# views of release 1.2's partition. Setup is repaired by buffers and threshold swaps where it misses, with no
+# margin (REPAIR_SETUP_MARGIN; the tile's stages keep 20 ps, which on this reading reworked 634 nets and left
+# the router 1,768 violations), and hold to the margin (REPAIR_HOLD_MARGIN, in ps) at the ends that miss it. New and resized cells are legalized around the
 # locked layout, and the nets whose pins changed are routed again. A second round follows where the routed
 # result still misses.
 source $::env(FLOW_DIR)/rtr_tile/setup.tcl
@@ -35,9 +36,9 @@ set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) $::env(UPPER_LA
 # REPAIR, PLACEMENT AND ROUTING
 proc repair_round {name} {
   global_route -start_incremental
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence {buffer vt_swap}
+  repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -sequence {buffer vt_swap}
   unset_dont_use $::env(HOLD_CELLS)
-  repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -setup_margin $::env(REPAIR_SETUP_MARGIN) \
     -match_cell_footprint {*}$::hold_repair_options
   set_dont_use $::env(HOLD_CELLS)
   legalize_new_cells
