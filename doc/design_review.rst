@@ -410,7 +410,8 @@ rows are C1 to C5. Records are named by their titles in ``runs/``.
        than 3 ps better in the flow). The last repair of each level is
        timed on the sign-off command's extraction of the routed layout, the
        partition keeps 6 ps of hold beyond the uncertainty at FF, and the
-       tile keeps 4 ps on routed wires and 2 ps at its last repair.
+       tile keeps 2 ps at its last repair, which takes the misses that its
+       extraction probe found.
      - ``make correlation-rec`` on the four final layouts, ``make
        flat-timing-rec``; record "Release 1.2 correlation"
    * - C3

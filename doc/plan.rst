@@ -1129,11 +1129,13 @@ Margins
 - The partition keeps 6 ps of hold beyond the 10 ps uncertainty at FF in
   every hold repair, because flat timing reads hold inside a block 4 to 6 ps
   worse than the block alone.
-- The tile keeps 4 ps on routed wires, the extraction probe's 3.4 ps on the
-  base tile's scan hops (against 10 ps in release 1.0, which had no repair on
-  sign-off's extraction), and 2 ps at its last repair on sign-off's
-  extraction. The probe's 8.5 ps at the shrunk tile's input ports is taken by
-  that last repair.
+- The tile keeps no hold margin on the flow's routed wires (10 ps in release
+  1.0, which had no repair on sign-off's extraction) and 2 ps at its last
+  repair on sign-off's extraction, which takes the misses that the extraction
+  probe found the flow reading above sign-off (3.4 ps on the base tile's scan
+  hops, 8.5 ps at the shrunk tile's input ports). A first base tile with 4 ps
+  on routed wires held 1,872 hold cells, and its last repair found one end to
+  mend.
 - No setup margin is added: setup pessimism stays in the flow's extraction.
 
 SRAM clock gates
