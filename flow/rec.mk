@@ -292,3 +292,41 @@ correlation-rec: ## flow against sign-off at the final stage of release 1.2's fo
 	$(call rec_correlation,$(TILE),$(REC_TILE_DIR),$(REC_TILE_DIR)/views/$(TILE).spef,$(REC_PART_DIR)/views,$(TILE)_rec) || failed=1; \
 	$(call rec_correlation,$(TILE),$(REC_SHRUNK_TILE_DIR),$(REC_SHRUNK_TILE_DIR)/views/$(TILE).spef,$(REC_SHRUNK_PART_DIR)/views,$(TILE)_shrink_rec) || failed=1; \
 	exit $$failed
+
+# CI GATE
+# Release 1.2's base partition through placement with the gate's checks, and the placed netlist proved equal to
+# the patched RTL.
+.PHONY: ci-part-rec ci-equiv-rec
+ci-part-rec: eco1-rtl released-part-rec ## release 1.2's partition flow through placement, with the gate's checks
+	$(REC_PART_MAKE) RELEASED_TABLE=$(REC_PART_DIR)/released.tcl ci-part
+
+ci-equiv-rec: eco1-rtl ## prove release 1.2's placed partition netlist equal to the patched RTL
+	$(REC_PART_MAKE) RELEASED_TABLE=$(REC_PART_DIR)/released.tcl ci-equiv
+
+# AIM CHOICE
+# The base partition's placement and clock tree databases timed under release 1.0's aim, -placed and none,
+# each set against the final layout's sign-off run (flow/common/stage_correlation.*): the record's method for
+# the choice of the flow's timing model. The final stage is the correlation record's own table.
+REC_AIM_DIR := $(REC_PART_DIR)/aim
+.PHONY: aim-choice-rec
+aim-choice-rec: ## the base partition's placement and tree timed under each aim against its sign-off run
+	rm -rf $(REC_AIM_DIR) && mkdir -p $(REC_AIM_DIR)/logs
+	for stage in place cts; do for aim in flow placed off; do for corner in ss ff; do \
+	  env $(foreach name,$(PART_SETTINGS),$(name)='$($(name))') FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/$(PART_SDC) \
+	    TIMING_HOOK=$(CURDIR)/tools/hooks/part_timing.tcl CORRELATION_HOOK=$(CURDIR)/tools/hooks/correlation_aim.tcl \
+	    CORRELATION_AIM=$$aim CORRELATION_STAGE=$$stage CORRELATION_CORNER=$$corner \
+	    CORRELATION_DB=$(abspath $(REC_PART_DIR))/layout/$$([ $$stage = place ] && echo 3_place || echo 4_cts).odb \
+	    CORRELATION_OUT=$(abspath $(REC_AIM_DIR))/$${stage}_$${aim}_$$corner \
+	    $(PNR) -log $(REC_AIM_DIR)/logs/$${stage}_$${aim}_$$corner.log flow/common/stage_correlation.tcl | grep '^correlation' \
+	    || exit 1; \
+	done; done; done
+	python3 flow/common/stage_correlation.py --runs $(REC_AIM_DIR) --signoff $(REC_PART_DIR)/so/timing --out $(REC_AIM_DIR)/table.tsv
+
+# PICTURES
+# Release 1.2's base partition and tile, with each SRAM clock gate marked, as for ECO 1.
+.PHONY: picture-rec
+picture-rec: ## doc/layout_part_rec.png and doc/layout_tile_rec.png from release 1.2's base revision
+	@test -f $(REC_PART_DIR)/6_final.def -a -f $(REC_TILE_DIR)/6_final.def || { echo "picture-rec: build final-tile-rec first"; exit 1; }
+	$(call eco1_picture,$(REC_PART_DIR)/6_final.def,doc/layout_part_rec.png,,,800 700)
+	$(call eco1_picture,$(REC_TILE_DIR)/6_final.def,doc/layout_tile_rec.png,$(REC_PART_DIR)/views/$(PART).lef,\
+	    $(PART)=$(REC_PART_DIR)/6_final.def,1200 330)

@@ -1,0 +1,33 @@
+# AIM CHOICE BY STAGE
+# A partition database of the placement or the clock tree stage (CORRELATION_DB), timed as that stage times
+# it on estimated wires, under the aim CORRELATION_AIM (tools/hooks/correlation_aim.tcl over release 1.0's
+# hook: flow keeps the default aim, placed and off as named). One corner a session: setup at SS, hold at FF.
+# Writes every endpoint's worst slack to CORRELATION_OUT/ends.tsv.
+set timing_corner $::env(CORRELATION_CORNER)
+set out $::env(CORRELATION_OUT)
+file mkdir $out
+set ::env(CORNERS) $timing_corner
+set ::env(RESULTS_DIR) $out
+set ::env(REPORTS_DIR) $out
+source $::env(FLOW_DIR)/rtr_part/setup.tcl
+read_db $::env(CORRELATION_DB)
+set built [expr {$::env(CORRELATION_STAGE) ne "place"}]
+if {$built} {
+  set ::clock_tree_built 1
+}
+load_constraints
+source $::env(CORRELATION_HOOK)
+if {$built} {
+  set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+
+set side [expr {$timing_corner eq "ff" ? "min" : "max"}]
+set table [open $out/ends.tsv w]
+puts $table "side\tendpoint\tslack_ps\tstartpoint"
+foreach path [find_timing_paths -corner $timing_corner -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+  puts $table [format "%s\t%s\t%.2f\t%s" $side [get_full_name [get_property $path endpoint]] \
+    [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+}
+close $table
+puts [format "correlation %s: worst %s slack %.2f ps" [file tail $out] $side [worst_slack -corner $timing_corner -$side]]
