@@ -6,6 +6,7 @@ A partition holds at most 17,000 placed cells, at most 9.0% of them SLVT and at 
 most 1,520 hold cells of its own. Placed cells are the standard cells less fill, decap and taps; hold cells are
 the instances that hold repair names hold*. Prints one line a layout and exits 1 if a goal is missed.
 """
+import os
 import re
 import sys
 
@@ -13,6 +14,8 @@ GOALS = {"part": {"placed": 17000, "slvt_pct": 9.0, "hold": 800}, "tile": {"hold
 
 
 def count(path):
+    if not os.path.exists(path):
+        sys.exit(f"recovery goals: {path} is missing")
     with open(path) as file:
         text = file.read()
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)

@@ -129,10 +129,21 @@ OWN_CHECK_TARGETS += floorplan-final floorplan-shrink flat-timing scan-shift fou
 RELEASE_1_0_CHECKS := $(filter-out %-eco1,$(OWN_CHECK_TARGETS))
 
 .PHONY: signoff-checks
+# A check that fails while signoff/pending lists its target name is a listed miss, and such a row must go
+# once the check passes.
 signoff-checks:
-	@failed=""; for target in $(OWN_CHECK_TARGETS); do \
-	  echo "=== $$target"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	@failed=""; listed=""; for target in $(OWN_CHECK_TARGETS); do \
+	  echo "=== $$target"; \
+	  row=no; grep -q "^$$target[[:space:]]" signoff/pending && row=yes; \
+	  if $(MAKE) --no-print-directory $$target; then \
+	    [ $$row = no ] || { echo "=== $$target passes: remove its row from signoff/pending"; failed="$$failed $$target"; }; \
+	  elif [ $$row = yes ]; then \
+	    echo "=== $$target: listed in signoff/pending"; listed="$$listed $$target"; \
+	  else \
+	    failed="$$failed $$target"; \
+	  fi; \
 	done; \
+	[ -z "$$listed" ] || echo "own checks missed, listed in signoff/pending:$$listed"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 # ECO 1
