@@ -27,6 +27,20 @@ rtr_part_eco1,setup_slack_ns,0.107614
 rtr_part_eco1,synth_cells,12846
 rtr_part_eco1,timed_endpoints,16844
 rtr_part_eco1,wire_length_um,179078
+rtr_part_rec,bench_decisions_per_port_cycle,1
+rtr_part_rec,bench_latency_cycles,9
+rtr_part_rec,cell_area_um2,2565.39
+rtr_part_rec,core_area_um2,14556.7
+rtr_part_rec,die_area_um2,15083.9
+rtr_part_rec,excepted_endpoints,0
+rtr_part_rec,exceptions,2
+rtr_part_rec,hold_slack_ns,0.005846
+rtr_part_rec,period_ns,1
+rtr_part_rec,power_mw,54.7826
+rtr_part_rec,setup_slack_ns,0.054608
+rtr_part_rec,synth_cells,12846
+rtr_part_rec,timed_endpoints,16844
+rtr_part_rec,wire_length_um,162114
 rtr_part_shrink,bench_decisions_per_port_cycle,1
 rtr_part_shrink,bench_latency_cycles,9
 rtr_part_shrink,cell_area_um2,2801.82
@@ -55,6 +69,20 @@ rtr_part_shrink_eco1,setup_slack_ns,0.070382
 rtr_part_shrink_eco1,synth_cells,12846
 rtr_part_shrink_eco1,timed_endpoints,16844
 rtr_part_shrink_eco1,wire_length_um,208046
+rtr_part_shrink_rec,bench_decisions_per_port_cycle,1
+rtr_part_shrink_rec,bench_latency_cycles,9
+rtr_part_shrink_rec,cell_area_um2,2575.48
+rtr_part_shrink_rec,core_area_um2,13017
+rtr_part_shrink_rec,die_area_um2,13518.6
+rtr_part_shrink_rec,excepted_endpoints,0
+rtr_part_shrink_rec,exceptions,2
+rtr_part_shrink_rec,hold_slack_ns,0.00614
+rtr_part_shrink_rec,period_ns,1
+rtr_part_shrink_rec,power_mw,54.9247
+rtr_part_shrink_rec,setup_slack_ns,0.021453
+rtr_part_shrink_rec,synth_cells,12846
+rtr_part_shrink_rec,timed_endpoints,16844
+rtr_part_shrink_rec,wire_length_um,191326
 rtr_tile,bench_decisions_per_port_cycle,1
 rtr_tile,bench_latency_cycles,9
 rtr_tile,cell_area_um2,4067.21

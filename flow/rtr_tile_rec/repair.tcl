@@ -29,11 +29,68 @@ report_stage 6_0_start
 
 record_start_state
 set start_pins $::eco_start_pins
+
+# SLEW
+# A buffer whose loads break the library's slew limit on sign-off's parasitics takes the next stronger buffer of
+# its threshold, and its nets are routed again. On the first base tile of release 1.2 one of the global route
+# stage's slew buffers, a BUFx4, drove 52 loads at 0.344 ns against the limit of 0.32 at SS.
+proc slew_nets {} {
+  sta::with_output_to_variable text { report_check_types -max_slew -max_count 10000 -violators }
+  set nets {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} continue
+    set object [get_pins -quiet $pin]
+    if {$object ne ""} {
+      lappend nets [get_full_name [get_nets -of_objects $object]]
+    }
+  }
+  lsort -unique $nets
+}
+set stronger {BUFx2 BUFx4 BUFx4 BUFx8 BUFx8 BUFx12 BUFx12 BUFx16f BUFx12f BUFx16f}
+set slew_nets {}
+foreach name [slew_nets] {
+  set net [$block findNet $name]
+  set driver [[$net getFirstOutput] getInst]
+  set master [[$driver getMaster] getName]
+  if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} $master -> size vt] || ![dict exists $stronger $size]} {
+    puts "repair: slew on $name, driven by [$driver getName] ($master), left to sign-off"
+    continue
+  }
+  set new [dict get $stronger $size]_ASAP7_75t_$vt
+  replace_cell [$driver getName] $new
+  lappend slew_nets [[$driver findITerm A] getNet] $net
+  puts "repair: slew on $name, [$driver getName] from $master to $new"
+}
 remove_fillers
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M4 $::env(ROUTING_LAYER_ADJUSTMENT)
 set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) $::env(UPPER_LAYER_ADJUSTMENT)
 
 # REPAIR, PLACEMENT AND ROUTING
+# The signal nets that the markers of a detailed route report name.
+proc drc_marker_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {![string match *srcs:* $line]} continue
+    foreach word [lrange [split [string trim $line]] 1 end] {
+      if {![string match net:* $word]} continue
+      set name [string range $word 4 end]
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} {
+        set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+      }
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"} {
+        lappend nets $net
+      }
+    }
+  }
+  close $channel
+  return [lsort -unique $nets]
+}
+
 proc repair_round {name} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -sequence {buffer vt_swap}
@@ -43,11 +100,41 @@ proc repair_round {name} {
   set_dont_use $::env(HOLD_CELLS)
   legalize_new_cells
   set changed [destroy_changed_wires]
+  foreach net $::slew_nets {
+    if {[$net getName] ni $changed} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend changed [$net getName]
+    }
+  }
+  set ::slew_nets {}
   puts "repair: $name, [llength $changed] nets to route again"
   global_route -end_incremental
   detailed_route -output_drc $::reports/${name}_drc.rpt \
     -bottom_routing_layer M1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
+  # The tile routes on M1, so a new cell can stand under another net's M1 wire, which the incremental route
+  # leaves in place: the first base tile of release 1.2 ended with 1,275 M1 spacing markers against the new
+  # hold cells. The nets that the markers name lose their wires and are routed again, up to twice.
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set marked [drc_marker_nets $::reports/${name}_drc.rpt]
+    if {![llength $marked]} {
+      break
+    }
+    puts "repair: $name, [llength $marked] nets named by the router's markers routed again, pass $pass"
+    global_route -start_incremental
+    foreach net $marked {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend changed [$net getName]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::reports/${name}_drc.rpt \
+      -bottom_routing_layer M1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+      -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
+  }
   filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
   global_connect
   check_placement
