@@ -171,7 +171,7 @@ REC_TILE_HOLD_MARGIN  := 2
 REC_TILE_SETUP_MARGIN := 0
 REC_TILE_REPAIR_INPUTS = $(TILE_SCRIPTS)/setup.tcl $(TILE_SCRIPTS)/config.mk $(TILE_FUNC_SDC) $(TILE_SDC) \
                          tools/hooks/hold_options.tcl tools/hooks/eco_timing.tcl flow/common/eco.tcl flow/common/report.tcl \
-                         flow/common/spef_without.py flow/rtr_tile_rec/repair.tcl
+                         flow/common/spef_without.py flow/rtr_tile_rec/repair.tcl tools/hooks/route_mend.tcl
 
 # $(call rec_tile_repair,FOLDER,PARTITION VIEWS)
 rec_tile_repair = $(call stage,$(1)/6_final.def,\

@@ -135,6 +135,9 @@ proc repair_round {name} {
       -bottom_routing_layer M1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
       -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
   }
+  # Markers that the passes leave are mended by the router's own command (tools/hooks/route_mend.tcl), as the
+  # tile's routing stage mends its own; the first shrunk tile kept 6 at one crowded spot after two passes.
+  source $::hooks/route_mend.tcl
   filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
   global_connect
   check_placement
