@@ -1,6 +1,4 @@
-# Mend the markers that a detailed route left, with the router's own command, and stop the run if any remain.
-set left [finish_route]
-puts "route mend: $left markers left"
-if {$left > 0} {
-  error "route mend: $left markers left after finish_route"
-}
+# Mend the markers that a detailed route left with laypnr's own command; ::route_markers_left holds the count
+# that remains, for the calling script to act on.
+set ::route_markers_left [finish_route]
+puts "route mend: $::route_markers_left markers left"
