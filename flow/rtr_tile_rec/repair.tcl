@@ -136,8 +136,32 @@ proc repair_round {name} {
       -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
   }
   # Markers that the passes leave are mended by the router's own command (tools/hooks/route_mend.tcl), as the
-  # tile's routing stage mends its own; the first shrunk tile kept 6 at one crowded spot after two passes.
-  source $::hooks/route_mend.tcl
+  # tile's routing stage mends its own; the first shrunk tile kept 6 at one crowded spot after two passes, and
+  # 2 after one mend. Where markers remain, the nets that a check of the whole layout names are routed again
+  # and mended, up to three times, and the run stops if any remain.
+  for {set mend 1} {1} {incr mend} {
+    source $::hooks/route_mend.tcl
+    if {$::route_markers_left == 0} {
+      break
+    }
+    if {$mend == 3} {
+      error "repair: $name, $::route_markers_left router markers left after three mends"
+    }
+    drt::check_drc -output_file $::reports/${name}_mend$mend.rpt
+    set marked [drc_marker_nets $::reports/${name}_mend$mend.rpt]
+    puts "repair: $name, [llength $marked] nets named by the remaining markers routed again, mend $mend"
+    global_route -start_incremental
+    foreach net $marked {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend changed [$net getName]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::reports/${name}_drc.rpt \
+      -bottom_routing_layer M1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+      -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
+  }
   filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
   global_connect
   check_placement
