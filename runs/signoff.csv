@@ -113,6 +113,21 @@ rtr_tile_eco1,setup_slack_ns,0.043058
 rtr_tile_eco1,synth_cells,16392
 rtr_tile_eco1,timed_endpoints,35018
 rtr_tile_eco1,wire_length_um,657190
+rtr_tile_rec,bench_decisions_per_port_cycle,1
+rtr_tile_rec,bench_latency_cycles,9
+rtr_tile_rec,cell_area_um2,3980.98
+rtr_tile_rec,core_area_um2,95139.7
+rtr_tile_rec,die_area_um2,95941.3
+rtr_tile_rec,excepted_endpoints,112
+rtr_tile_rec,exceptions,12
+rtr_tile_rec,hold_slack_ns,0.001924
+rtr_tile_rec,max_delays_ns,1
+rtr_tile_rec,period_ns,1
+rtr_tile_rec,power_mw,232.227
+rtr_tile_rec,setup_slack_ns,0.0451
+rtr_tile_rec,synth_cells,16378
+rtr_tile_rec,timed_endpoints,35018
+rtr_tile_rec,wire_length_um,627580
 rtr_tile_shrink,bench_decisions_per_port_cycle,1
 rtr_tile_shrink,bench_latency_cycles,9
 rtr_tile_shrink,cell_area_um2,4110.7

@@ -272,16 +272,17 @@ sram-clocks-rec:
 	exit $$failed
 
 # The deck runs on windows drawn from the die; each configuration gets two further draws, side by side.
-REC_DRC_SEEDS ?= 2 3
+REC_DRC_SEEDS   ?= 2 3
+REC_DRC_CONFIGS ?= $(PART)_rec $(PART)_shrink_rec $(TILE)_rec $(TILE)_shrink_rec
 drc-seeds-rec:
 	@mkdir -p $(OWN_CHECKS)/drc-rec; pids=""; \
-	for config in $(PART)_rec $(PART)_shrink_rec $(TILE)_rec $(TILE)_shrink_rec; do for seed in $(REC_DRC_SEEDS); do \
+	for config in $(REC_DRC_CONFIGS); do for seed in $(REC_DRC_SEEDS); do \
 	  ( signoff run signoff/$$config.toml --only drc --seed $$seed -j 1 --out $(OWN_CHECKS)/drc-rec/$${config}_s$$seed \
 	      > $(OWN_CHECKS)/drc-rec/$${config}_s$$seed.log 2>&1; \
 	    echo "$$config seed $$seed: $$(grep -E '^(PASS|FAIL|ERROR) +drc' $(OWN_CHECKS)/drc-rec/$${config}_s$$seed.log || echo 'no drc verdict')" ) & \
 	  pids="$$pids $$!"; \
 	done; done; wait $$pids; \
-	failed=0; for config in $(PART)_rec $(PART)_shrink_rec $(TILE)_rec $(TILE)_shrink_rec; do for seed in $(REC_DRC_SEEDS); do \
+	failed=0; for config in $(REC_DRC_CONFIGS); do for seed in $(REC_DRC_SEEDS); do \
 	  grep -qE '^PASS +drc' $(OWN_CHECKS)/drc-rec/$${config}_s$$seed.log || { echo "drc $$config seed $$seed did not pass"; failed=1; }; \
 	done; done; exit $$failed
 
