@@ -445,6 +445,27 @@ Signed off in release 1.1: both partitions, base and shrunk (SIGNOFF PASS).
 Open: both tiles, on the sign-off command's static-drop row alone, where our
 own check stands in, as for release 1.0.
 
+Release 1.2 (in preparation)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 lays both revisions out again from release 1.1's RTL with a flow
+that times as sign-off does. For chip integration:
+
+- Ports, pins, pin order and outline are release 1.1's at each revision,
+  held by each configuration's frozen check against committed DEFs of
+  release 1.1's layouts; the partitions and the master table stand where
+  they stood. The abstracts' footprints and the north pin map do not change.
+- The constraints are the same files, and the port budgets and clocks do not
+  change.
+- The timing models are new. The partition's clock tree is shorter: its mean
+  register insertion is 188.9, 139.3 and 110.9 ps at SS, TT and FF (222.1,
+  165.1 and 132.6 in release 1.1), and the base tile's port registers sit at
+  333.4 ps at SS (395.0). Power falls slightly (54.8 mW a partition, 232.2 mW
+  the base tile, working build).
+- No hand-off folder of release 1.2 exists yet; the default of ``make
+  handoff`` is release 1.2, and ``HANDOFF_RELEASE=1.1`` gathers release
+  1.1's views, which are those described above.
+
 Open items
 ~~~~~~~~~~
 

@@ -1210,3 +1210,11 @@ PASS), and both ECO tiles are open only on the same static-drop row, at 1.93%
 and 2.26%, where our own check reads 0.70% and 0.52%. The power goals are met,
 at 55.0 and 55.3 mW a partition and 233.7 and 234.9 mW a tile, and every
 other target of the table above holds at both levels of both revisions.
+
+Release 1.2 is in preparation. In the working build both partitions pass
+(SIGNOFF PASS) and meet every recovery goal (15,730 and 15,863 placed cells,
+430 and 431 hold cells, 4.8% and 7.8% SLVT, power under release 1.1's), and
+the base tile is open only on the same static-drop row with 699 hold cells of
+its own. The shrunk tile's last repair does not yet close, and the clean
+release run is still to come. The SRAM clock offsets of C1 and one tile
+endpoint of the correlation band are listed misses.
