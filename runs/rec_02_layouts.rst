@@ -140,6 +140,31 @@ Own checks on the base revision
                    u_qd_east.depth_out[405]/D, reads setup +114.7 ps in the flow against +107.7 ps in
                    sign-off (+7.0), listed (correlation-rec)
 
+DRC with two further draws of windows (``make drc-seeds-rec REC_DRC_CONFIGS="rtr_part_rec
+rtr_part_shrink_rec"``, one core a run, about 28 minutes each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Seed
+     - Windows
+     - Result
+     - Markers in rules that stock blocks break too (not judged)
+   * - ``rtr_part_rec``
+     - 2, 3
+     - 36 of 168 each
+     - PASS, PASS
+     - 11,889 and 11,210
+   * - ``rtr_part_shrink_rec``
+     - 2, 3
+     - 36 of 154 each
+     - PASS, PASS
+     - 12,072 and 10,946
+
+CI (``.ci/run``) on a clean clone of commit 54017f7 with an empty HOME, the flow gate now on release 1.2's
+partition through placement with its equivalence to the patched RTL: 10 passed, 0 failed, 882 s.
+
 Not run in this build: the shrunk tile's sign-off run and the own checks that need it (pin revisions, flat
 timing and simulations of the shrunk revision), the DRC seeds of the tiles, and ``make handoff`` of release
 1.2.
