@@ -165,6 +165,12 @@ rtr_part_shrink_rec"``, one core a run, about 28 minutes each):
 CI (``.ci/run``) on a clean clone of commit 54017f7 with an empty HOME, the flow gate now on release 1.2's
 partition through placement with its equivalence to the patched RTL: 10 passed, 0 failed, 882 s.
 
+The base tile's last repair ran with the repair script as it stood before the mend steps and the shared
+reroute procedure were added; its first routing ended with no marker, so those steps would have found nothing
+to do, but the base tile has not been rebuilt with the committed script. ``duplicates`` still finds the
+sign-off session preamble of both repair scripts repeated from ECO 1's scripts, which are left as they are so
+that release 1.1 rebuilds from unchanged inputs.
+
 Not run in this build: the shrunk tile's sign-off run and the own checks that need it (pin revisions, flat
 timing and simulations of the shrunk revision), the DRC seeds of the tiles, and ``make handoff`` of release
 1.2.

@@ -23,11 +23,6 @@ if {$built} {
 estimate_parasitics -placement
 
 set side [expr {$timing_corner eq "ff" ? "min" : "max"}]
-set table [open $out/ends.tsv w]
-puts $table "side\tendpoint\tslack_ps\tstartpoint"
-foreach path [find_timing_paths -corner $timing_corner -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
-  puts $table [format "%s\t%s\t%.2f\t%s" $side [get_full_name [get_property $path endpoint]] \
-    [get_property $path slack] [get_full_name [get_property $path startpoint]]]
-}
-close $table
+source $::env(FLOW_DIR)/common/endpoints.tcl
+write_endpoint_slacks $timing_corner $side $out/ends.tsv
 puts [format "correlation %s: worst %s slack %.2f ps" [file tail $out] $side [worst_slack -corner $timing_corner -$side]]

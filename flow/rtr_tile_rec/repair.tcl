@@ -91,6 +91,22 @@ proc drc_marker_nets {report} {
   return [lsort -unique $nets]
 }
 
+# NETS lose their wires and are routed again, with the router's markers in the round's report; returns
+# their names.
+proc route_again {name nets} {
+  global_route -start_incremental
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::reports/${name}_drc.rpt \
+    -bottom_routing_layer M1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
+  return [lmap net $nets { $net getName }]
+}
+
 proc repair_round {name} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -sequence {buffer vt_swap}
@@ -123,17 +139,7 @@ proc repair_round {name} {
       break
     }
     puts "repair: $name, [llength $marked] nets named by the router's markers routed again, pass $pass"
-    global_route -start_incremental
-    foreach net $marked {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      lappend changed [$net getName]
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $::reports/${name}_drc.rpt \
-      -bottom_routing_layer M1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-      -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
+    lappend changed {*}[route_again $name $marked]
   }
   # Markers that the passes leave are mended by the router's own command (tools/hooks/route_mend.tcl), as the
   # tile's routing stage mends its own; the first shrunk tile kept 6 at one crowded spot after two passes, and
@@ -150,17 +156,7 @@ proc repair_round {name} {
     drt::check_drc -output_file $::reports/${name}_mend$mend.rpt
     set marked [drc_marker_nets $::reports/${name}_mend$mend.rpt]
     puts "repair: $name, [llength $marked] nets named by the remaining markers routed again, mend $mend"
-    global_route -start_incremental
-    foreach net $marked {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      lappend changed [$net getName]
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $::reports/${name}_drc.rpt \
-      -bottom_routing_layer M1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-      -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
+    lappend changed {*}[route_again $name $marked]
   }
   filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
   global_connect
