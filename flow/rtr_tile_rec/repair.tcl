@@ -66,7 +66,9 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M4 $::env(ROUTING_
 set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) $::env(UPPER_LAYER_ADJUSTMENT)
 
 # REPAIR, PLACEMENT AND ROUTING
-# The signal nets that the markers of a detailed route report name.
+# The signal nets that the markers of a detailed route report name. Clock nets keep their wires: routed again,
+# they moved the shrunk tile's clock arrivals and left hold at FF -19.2 ps (TNS -4,359 ps) on 1,410 rerouted
+# nets.
 proc drc_marker_nets {report} {
   set nets {}
   if {![file exists $report]} {
@@ -82,7 +84,7 @@ proc drc_marker_nets {report} {
       if {$net eq "NULL"} {
         set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
       }
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"} {
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
         lappend nets $net
       }
     }
@@ -143,8 +145,9 @@ proc repair_round {name} {
   }
   # Markers that the passes leave are mended by the router's own command (tools/hooks/route_mend.tcl), as the
   # tile's routing stage mends its own; the first shrunk tile kept 6 at one crowded spot after two passes, and
-  # 2 after one mend. Where markers remain, the nets that a check of the whole layout names are routed again
-  # and mended, up to three times, and the run stops if any remain.
+  # 2 after one mend. Where markers remain, the nets that the last route's markers name are routed again and
+  # mended, up to three times, and the run stops if any remain. (drt::check_drc's report named none of them
+  # when read back at once.)
   for {set mend 1} {1} {incr mend} {
     source $::hooks/route_mend.tcl
     if {$::route_markers_left == 0} {
@@ -153,8 +156,7 @@ proc repair_round {name} {
     if {$mend == 3} {
       error "repair: $name, $::route_markers_left router markers left after three mends"
     }
-    drt::check_drc -output_file $::reports/${name}_mend$mend.rpt
-    set marked [drc_marker_nets $::reports/${name}_mend$mend.rpt]
+    set marked [drc_marker_nets $::reports/${name}_drc.rpt]
     puts "repair: $name, [llength $marked] nets named by the remaining markers routed again, mend $mend"
     lappend changed {*}[route_again $name $marked]
   }
