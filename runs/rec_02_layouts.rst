@@ -29,9 +29,13 @@ First layouts and what changed
   tile of release 1.2's partition then ended with one slew-buffer net over the slew limit (BUFx4, 52 loads,
   0.344 ns against 0.32 at SS), now taken by the next stronger buffer, and with 1,275 M1 markers where new
   hold cells stood under other nets' M1 wires, now routed again by the nets that the markers name.
-- The shrunk tile's last repair ends with 6 router markers at one crowded spot of its south band
-  (x 383 um, y 26.6 um, M4 to V6) after two rerouting passes and three mends, and stops. The shrunk tile is
-  not signed off in this build.
+- The shrunk tile's last repair first ended with 6 router markers at one crowded spot of its south band
+  (x 383 um, y 26.6 um, M4 to V6) after two rerouting passes, and finish_route left 2. A mend that
+  rerouted the nets of ``drt::check_drc``'s report found none named when it read the report back; rerouting
+  the nets that the last route's markers name closed it, but the passes had also routed clock nets again,
+  which moved the clocks and left hold at FF at -19.2 ps (TNS -4,359 ps). With clock nets kept, the shrunk
+  tile's last repair closes with no marker: 240 nets for its hold cells, 509 and 579 in the two passes, setup
+  +26.1 ps and hold +2.2 ps on its final reading, 1,093 own hold cells (release 1.0: 2,557).
 
 Partitions
 ----------
@@ -170,6 +174,12 @@ reroute procedure were added; its first routing ended with no marker, so those s
 to do, but the base tile has not been rebuilt with the committed script. ``duplicates`` still finds the
 sign-off session preamble of both repair scripts repeated from ECO 1's scripts, which are left as they are so
 that release 1.1 rebuilds from unchanged inputs.
+
+On the shrunk tile, before its sign-off run: pin revisions of the four release 1.2 DEFs (0 south, east and
+west pins moved, 0 pins added, 0 north pins out of order: PIN REVISIONS PASS), its floorplan (channels 10.37
+um: FLOORPLAN PASS), SLVT 4.2% of 24,956 cells, 1,093 own hold cells (RECOVERY GOALS PASS), and the north pin
+map written from both release 1.2 tiles, identical to the committed map but for its header line (392 north
+pins in the same order).
 
 Not run in this build: the shrunk tile's sign-off run and the own checks that need it (pin revisions, flat
 timing and simulations of the shrunk revision), the DRC seeds of the tiles, and ``make handoff`` of release
