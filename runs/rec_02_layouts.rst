@@ -181,6 +181,15 @@ um: FLOORPLAN PASS), SLVT 4.2% of 24,956 cells, 1,093 own hold cells (RECOVERY G
 map written from both release 1.2 tiles, identical to the committed map but for its header line (392 north
 pins in the same order).
 
-Not run in this build: the shrunk tile's sign-off run and the own checks that need it (pin revisions, flat
-timing and simulations of the shrunk revision), the DRC seeds of the tiles, and ``make handoff`` of release
-1.2.
+Shrunk tile
+-----------
+
+``rtr_tile_shrink_rec``'s whole run with ``--record``: SIGNOFF FAIL on its static-drop row (2.25% on VDD,
+2.12% on VSS; listed as a 'tool:' row) and on DRC: one marker of rule V0.M1.AUX.3 (a V0 not as wide as its M1)
+at (574.86, 63.85) um in the 186 windows that the deck drew, in the area that the last repair's marker passes
+routed again. Every other check passed (28): power 233.6 mW (release 1.1: 234.9), setup +26.4 ps, hold +2.0 ps,
+port-register skew 26.8 ps, clock slew 24.3 ps, frozen pins, pin order, outline and macro places. The DRC
+marker is open; the shrunk tile is not signed off in this build.
+
+Not run in this build: flat timing, simulations and the static drop with the partitions' load on the shrunk
+revision, the DRC seeds of the tiles, and ``make handoff`` of release 1.2.

@@ -158,3 +158,18 @@ rtr_tile_shrink_eco1,setup_slack_ns,0.060965
 rtr_tile_shrink_eco1,synth_cells,16392
 rtr_tile_shrink_eco1,timed_endpoints,35018
 rtr_tile_shrink_eco1,wire_length_um,677276
+rtr_tile_shrink_rec,bench_decisions_per_port_cycle,1
+rtr_tile_shrink_rec,bench_latency_cycles,9
+rtr_tile_shrink_rec,cell_area_um2,4005.75
+rtr_tile_shrink_rec,core_area_um2,87795.6
+rtr_tile_shrink_rec,die_area_um2,88586.9
+rtr_tile_shrink_rec,excepted_endpoints,112
+rtr_tile_shrink_rec,exceptions,12
+rtr_tile_shrink_rec,hold_slack_ns,0.001996
+rtr_tile_shrink_rec,max_delays_ns,1
+rtr_tile_shrink_rec,period_ns,1
+rtr_tile_shrink_rec,power_mw,233.624
+rtr_tile_shrink_rec,setup_slack_ns,0.02641
+rtr_tile_shrink_rec,synth_cells,16378
+rtr_tile_shrink_rec,timed_endpoints,35018
+rtr_tile_shrink_rec,wire_length_um,690603
