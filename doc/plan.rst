@@ -1215,6 +1215,7 @@ Release 1.2 is in preparation. In the working build both partitions pass
 (SIGNOFF PASS) and meet every recovery goal (15,730 and 15,863 placed cells,
 430 and 431 hold cells, 4.8% and 7.8% SLVT, power under release 1.1's), and
 the base tile is open only on the same static-drop row with 699 hold cells of
-its own. The shrunk tile's last repair does not yet close, and the clean
-release run is still to come. The SRAM clock offsets of C1 and one tile
+its own. The shrunk tile passes every check but its listed drop row and one
+DRC marker that its last repair's rerouting left, and the clean release run
+is still to come. The SRAM clock offsets of C1 and one tile
 endpoint of the correlation band are listed misses.
