@@ -9,3 +9,6 @@ eqcheck-shrink-rec: eco1-rtl $(LIBS_SS) $(PART_MACRO_LIBS) ## prove release 1.2'
 	mkdir -p $(REC_SHRUNK_PART_DIR)/eqcheck && \
 	    tclsh tools/drop_unconnected.tcl $(REC_PART_DIR)/6_final.v $(REC_SHRUNK_PART_DIR)/eqcheck/base_final.v
 	$(call eqcheck_eco1,$(REC_SHRUNK_PART_DIR)/eqcheck/base,$(REC_SHRUNK_PART_DIR)/eqcheck/base_final.v,$(REC_SHRUNK_PART_DIR)/6_final.v,$(REC_PART_DIR)/layout/synth/stages)
+
+# The proof runs among the own checks of release 1.2.
+REC_OWN_CHECK_TARGETS += eqcheck-shrink-rec
