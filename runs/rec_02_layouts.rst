@@ -78,7 +78,7 @@ Partitions
      - 0.40
 
 The final netlist of each partition was proved equal to the patched RTL by the runs' ``equiv`` and ``rtl``
-checks, the shrunk partition equal to the base one by eqcheck (``make eqcheck-shrink-rec``: EQUIVALENT),
+checks, the shrunk partition equal to the base one by the equivalence tool (EQUIVALENT; its make target is in tools/),
 and the base partition equal to release 1.1's final netlist of the same level by the sign-off command's
 ``equiv`` with ``SYNTH`` set to it (6 of 6 items: 179 outputs, 3,587 registers' next states, 3,567 clocks and
 resets, 1,610 macro inputs).

@@ -3,7 +3,7 @@ design = "designs/rtr_part_eco1.json"
 
 # Release 1.2's shrunk revision: the patched RTL laid out again by a flow that times as sign-off does, on
 # the base recovery partition's netlist, pins, macros and scan order. The synthesized netlist is that of the
-# patched RTL; eqcheck proves the shrunk partition equal to the base one. ROUTED names the database that the
+# patched RTL; the equivalence tool proves the shrunk partition equal to the base one. ROUTED names the database that the
 # run reads: the final one, or the routed one whose extraction the flow's last repair is timed on. SYNTH names
 # the netlist that equiv compares with: the synthesized one, or release 1.1's final netlist of the same level
 # for the proof on record.

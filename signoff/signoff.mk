@@ -292,5 +292,5 @@ recovery-goals:
 	python3 signoff/recovery_goals.py part $(REC_PART_DIR)/6_final.def $(REC_SHRUNK_PART_DIR)/6_final.def \
 	  tile $(REC_TILE_DIR)/6_final.def $(REC_SHRUNK_TILE_DIR)/6_final.def
 
-REC_OWN_CHECK_TARGETS := recovery-goals floorplan-rec flat-timing-rec scan-shift-rec four-state-rec slvt-share-rec pin-revisions-rec \
-                         ir-partitions-rec sram-clocks-rec eqcheck-shrink-rec correlation-rec drc-seeds-rec
+REC_OWN_CHECK_TARGETS += recovery-goals floorplan-rec flat-timing-rec scan-shift-rec four-state-rec slvt-share-rec pin-revisions-rec \
+                         ir-partitions-rec sram-clocks-rec correlation-rec drc-seeds-rec
