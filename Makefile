@@ -168,24 +168,35 @@ signoff-release-1.1:
 	$(signoff_verdict)
 
 # Release 1.2 at both revisions, from the RTL and the ECO 1 patch alone. Each tile's run reads its partition's
-# run, so it follows that run.
+# run, so it follows that run. The shrunk partition is laid out while the base tile is; each tile's sign-off run starts once its
+# layout and its partition's run are done, and the further DRC draws (drc-seeds-rec) start, at low priority,
+# as soon as the layouts that they read exist. The own checks other than those draws run once the four sign-off
+# runs are done, then hand-off, and the draws are judged last.
 signoff-release-1.2:
 	@$(signoff_functions); \
 	run layout-part-rec; \
 	background signoff-part-rec & part_run=$$!; \
+	background layout-part-shrink-rec & shrink_layout=$$!; \
 	run final-tile-rec; \
-	run layout-part-shrink-rec; \
-	collect signoff-part-rec $$part_run; \
-	background signoff-part-shrink-rec & shrink_run=$$!; \
-	run final-tile-shrink-rec; \
 	run views-tile-rec; \
+	collect layout-part-shrink-rec $$shrink_layout; \
+	background signoff-part-shrink-rec & shrink_run=$$!; \
+	background drc-seeds-part-rec & part_drc=$$!; \
+	background drc-seeds-tile-rec & tile_drc=$$!; \
+	collect signoff-part-rec $$part_run; \
+	background signoff-tile-rec & tile_run=$$!; \
+	run final-tile-shrink-rec; \
 	run views-tile-shrink-rec; \
+	background drc-seeds-tile-shrink-rec & tile_shrink_drc=$$!; \
 	collect signoff-part-shrink-rec $$shrink_run; \
-	background signoff-tile-shrink-rec & tile_shrink_run=$$!; \
-	run signoff-tile-rec; \
-	collect signoff-tile-shrink-rec $$tile_shrink_run; \
-	run signoff-checks OWN_CHECK_TARGETS="$(REC_OWN_CHECK_TARGETS)"; \
+	run signoff-tile-shrink-rec; \
+	collect signoff-tile-rec $$tile_run; \
+	run signoff-checks OWN_CHECK_TARGETS="$(filter-out drc-seeds-rec,$(REC_OWN_CHECK_TARGETS))"; \
 	run handoff HANDOFF_RELEASE=1.2; \
+	collect drc-seeds-part-rec $$part_drc; \
+	collect drc-seeds-tile-rec $$tile_drc; \
+	collect drc-seeds-tile-shrink-rec $$tile_shrink_drc; \
+	run signoff-checks OWN_CHECK_TARGETS=drc-seeds-rec; \
 	$(signoff_verdict)
 
 # HELP

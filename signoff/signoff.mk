@@ -129,14 +129,15 @@ OWN_CHECK_TARGETS += floorplan-final floorplan-shrink flat-timing scan-shift fou
 RELEASE_1_0_CHECKS := $(filter-out %-eco1,$(OWN_CHECK_TARGETS))
 
 .PHONY: signoff-checks
-# A check that fails while signoff/pending lists its target name is a listed miss, and such a row must go
-# once the check passes.
+# A check that fails while signoff/pending lists its target name is a listed miss. A listed check that passes
+# is named at the end as a stale row, to be taken out of signoff/pending; it does not fail the run, since the
+# check itself passed.
 signoff-checks:
-	@failed=""; listed=""; for target in $(OWN_CHECK_TARGETS); do \
+	@failed=""; listed=""; stale=""; for target in $(OWN_CHECK_TARGETS); do \
 	  echo "=== $$target"; \
 	  row=no; grep -q "^$$target[[:space:]]" signoff/pending && row=yes; \
 	  if $(MAKE) --no-print-directory $$target; then \
-	    [ $$row = no ] || { echo "=== $$target passes: remove its row from signoff/pending"; failed="$$failed $$target"; }; \
+	    [ $$row = no ] || { echo "=== $$target passes: its row in signoff/pending is stale"; stale="$$stale $$target"; }; \
 	  elif [ $$row = yes ]; then \
 	    echo "=== $$target: listed in signoff/pending"; listed="$$listed $$target"; \
 	  else \
@@ -144,6 +145,7 @@ signoff-checks:
 	  fi; \
 	done; \
 	[ -z "$$listed" ] || echo "own checks missed, listed in signoff/pending:$$listed"; \
+	[ -z "$$stale" ] || echo "own checks passed whose rows in signoff/pending are stale:$$stale"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 # ECO 1
@@ -271,20 +273,52 @@ sram-clocks-rec:
 	$(MAKE) --no-print-directory sram-clocks-part-shrink-rec || failed=1; \
 	exit $$failed
 
-# The deck runs on windows drawn from the die; each configuration gets two further draws, side by side.
-REC_DRC_SEEDS   ?= 2 3
-REC_DRC_CONFIGS ?= $(PART)_rec $(PART)_shrink_rec $(TILE)_rec $(TILE)_shrink_rec
+# The deck runs on windows drawn from the die; each configuration gets two further draws, side by side, at low
+# priority, so that they take the cores that the layout and sign-off runs leave. The draws of a configuration
+# are a stage of their own: they run again only when the configuration, its limits or a layout file that it
+# names changes, and their verdicts are kept beside the runs. drc-seeds-rec passes only where every draw of
+# every configuration gave PASS drc; a run that ends without a verdict counts as failed. A tile's draw takes
+# REC_DRC_TILE_THREADS threads and a partition's one.
+REC_DRC_SEEDS        ?= 2 3
+REC_DRC_CONFIGS      ?= $(PART)_rec $(PART)_shrink_rec $(TILE)_rec $(TILE)_shrink_rec
+REC_DRC_TILE_THREADS ?= 3
+REC_DRC_DIR          := $(OWN_CHECKS)/drc-rec
+
+# $(call rec_drc_inputs,CONFIG): the configuration, its limits and the layout files (DEF, GDS, LEF) that it names.
+rec_drc_inputs = signoff/$(1).toml signoff/$(1).limits.toml \
+	$(sort $(subst $${ROUTED},6_final,$(shell grep -o '"build/[^"]*\.\(def\|gds\|lef\)"' signoff/$(1).toml | tr -d '"')))
+
+# $(call rec_drc_draws,CONFIG,THREADS): each seed's run of the deck; CONFIG.verdicts gets one line a seed.
+rec_drc_draws = $(call stage,$(REC_DRC_DIR)/$(1).verdicts,$(call rec_drc_inputs,$(1)),seeds $(REC_DRC_SEEDS),\
+	pids=""; for seed in $(REC_DRC_SEEDS); do \
+	  nice -n 10 signoff run signoff/$(1).toml --only drc --seed $$seed -j $(2) --out $(REC_DRC_DIR)/$(1)_s$$seed \
+	    > $(REC_DRC_DIR)/$(1)_s$$seed.log 2>&1 & pids="$$pids $$!"; \
+	done; wait $$pids; \
+	for seed in $(REC_DRC_SEEDS); do \
+	  echo "$(1) seed $$seed: $$(grep -E '^(PASS|FAIL|ERROR) +drc' $(REC_DRC_DIR)/$(1)_s$$seed.log || echo 'no drc verdict')"; \
+	done > $(REC_DRC_DIR)/$(1).verdicts)
+
+.PHONY: drc-seeds-rec drc-seeds-part-rec drc-seeds-tile-rec drc-seeds-tile-shrink-rec
+$(addprefix drc-seeds-,$(PART)_rec $(PART)_shrink_rec $(TILE)_rec $(TILE)_shrink_rec):
+	@mkdir -p $(REC_DRC_DIR)
+	$(call rec_drc_draws,$(patsubst drc-seeds-%,%,$@),$(if $(findstring $(TILE),$@),$(REC_DRC_TILE_THREADS),1))
+
+# The draws of the partitions, of the base tile and of the shrunk tile, as make signoff starts them while other
+# runs go on.
+drc-seeds-part-rec:
+	@$(MAKE) --no-print-directory -j 2 drc-seeds-$(PART)_rec drc-seeds-$(PART)_shrink_rec
+drc-seeds-tile-rec: drc-seeds-$(TILE)_rec
+drc-seeds-tile-shrink-rec: drc-seeds-$(TILE)_shrink_rec
+
 drc-seeds-rec:
-	@mkdir -p $(OWN_CHECKS)/drc-rec; pids=""; \
-	for config in $(REC_DRC_CONFIGS); do for seed in $(REC_DRC_SEEDS); do \
-	  ( signoff run signoff/$$config.toml --only drc --seed $$seed -j 1 --out $(OWN_CHECKS)/drc-rec/$${config}_s$$seed \
-	      > $(OWN_CHECKS)/drc-rec/$${config}_s$$seed.log 2>&1; \
-	    echo "$$config seed $$seed: $$(grep -E '^(PASS|FAIL|ERROR) +drc' $(OWN_CHECKS)/drc-rec/$${config}_s$$seed.log || echo 'no drc verdict')" ) & \
-	  pids="$$pids $$!"; \
-	done; done; wait $$pids; \
-	failed=0; for config in $(REC_DRC_CONFIGS); do for seed in $(REC_DRC_SEEDS); do \
-	  grep -qE '^PASS +drc' $(OWN_CHECKS)/drc-rec/$${config}_s$$seed.log || { echo "drc $$config seed $$seed did not pass"; failed=1; }; \
-	done; done; exit $$failed
+	@$(MAKE) --no-print-directory -j 4 $(addprefix drc-seeds-,$(REC_DRC_CONFIGS)); \
+	failed=0; for config in $(REC_DRC_CONFIGS); do \
+	  cat $(REC_DRC_DIR)/$$config.verdicts || failed=1; \
+	  for seed in $(REC_DRC_SEEDS); do \
+	    grep -qE "^$$config seed $$seed: PASS +drc" $(REC_DRC_DIR)/$$config.verdicts 2>/dev/null || \
+	      { echo "drc $$config seed $$seed did not pass"; failed=1; }; \
+	  done; \
+	done; exit $$failed
 
 # Placed cells, SLVT share and hold cells of the partitions, hold cells of the tiles (signoff/recovery_goals.py).
 .PHONY: recovery-goals
