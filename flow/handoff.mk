@@ -5,7 +5,9 @@
 # date first, and HANDOFF_LAYOUTS= takes the build folders as they stand.
 HANDOFF_RELEASE ?= 1.2
 HANDOFF_DIR      = $(BUILD)/handoff/$(HANDOFF_RELEASE)
-HANDOFF_COMMIT  := $(shell git describe --always --dirty 2>/dev/null)
+# The commit, marked dirty where a tracked file differs from it; the run record runs/signoff.csv, which a
+# sign-off run with --record writes before the hand-off step, does not count.
+HANDOFF_COMMIT  := $(shell git describe --always 2>/dev/null)$(shell git status --porcelain --untracked-files=no -- . ':!runs/signoff.csv' 2>/dev/null | grep -q . && echo -dirty)
 
 ifeq ($(HANDOFF_RELEASE),1.2)
 HANDOFF_PART_DIR        = $(REC_PART_DIR)
