@@ -1138,6 +1138,23 @@ Margins
   mend.
 - No setup margin is added: setup pessimism stays in the flow's extraction.
 
+Routing of the tile's last repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile routes on M1, so the last repair routes again, besides the nets
+whose pins it changed, the signal nets that the router's markers name (clock
+nets keep their wires, which rerouted moved the shrunk tile's clock arrivals),
+and mends what is left with the router's own command. The shrunk tile's first
+layout had one marker at sign-off in rule V0.M1.AUX.3 (a V0 as wide as its
+M1): the tile's route had taken a net to a hold buffer's input through two
+VIA12s, one below and one above the pin's horizontal M1 bar, so that the M1
+between them widened the metal over the cell's V0. The repair therefore also
+routes again every net whose M1 crosses one of its own pins' horizontal bars
+so (a script lists them from the routed DEF and the cells' LEFs: 23 nets on
+that tile, 13 on the base tile), and in all its routes and mends keeps the
+vias onto the cells' M1 pins inside the pins where it can. The tile's own
+routing stage is release 1.0's and is not changed.
+
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
 

@@ -171,17 +171,23 @@ REC_TILE_HOLD_MARGIN  := 2
 REC_TILE_SETUP_MARGIN := 0
 REC_TILE_REPAIR_INPUTS = $(TILE_SCRIPTS)/setup.tcl $(TILE_SCRIPTS)/config.mk $(TILE_FUNC_SDC) $(TILE_SDC) \
                          tools/hooks/hold_options.tcl tools/hooks/eco_timing.tcl flow/common/eco.tcl flow/common/report.tcl \
-                         flow/common/spef_without.py flow/rtr_tile_rec/repair.tcl tools/hooks/route_mend.tcl
+                         flow/common/spef_without.py flow/rtr_tile_rec/repair.tcl tools/hooks/route_mend.tcl \
+                         flow/common/pin_crossings.py
 
 # $(call rec_tile_repair,FOLDER,PARTITION VIEWS)
+# The nets whose M1 crosses one of their own pins' horizontal bars in the routed tile
+# (flow/common/pin_crossings.py) are listed first, for the repair to route again.
 rec_tile_repair = $(call stage,$(1)/6_final.def,\
-	    $(1)/layout/6_final.odb $(1)/layout/parasitics.sums $(2)/$(PART).lef $(2)/$(PART)_ss.lib $(2)/$(PART)_ff.lib \
-	    $(REC_TILE_REPAIR_INPUTS),\
+	    $(1)/layout/6_final.odb $(1)/layout/6_final.def $(1)/layout/parasitics.sums $(2)/$(PART).lef \
+	    $(2)/$(PART)_ss.lib $(2)/$(PART)_ff.lib $(REC_TILE_REPAIR_INPUTS),\
 	    $(PNR_VERSION) $(REC_TILE_HOLD_MARGIN) $(REC_TILE_SETUP_MARGIN),\
+	    mkdir -p $(1)/reports && \
+	    python3 flow/common/pin_crossings.py $(1)/layout/6_final.def $(1)/reports/6_0_pin_crossings.txt $(CELL_LEFS) && \
 	    $(call eco1_tile_stage,$(1),$(2),6_repair,flow/rtr_tile_rec/repair.tcl,\
 	        REPAIR_START_DB=$(abspath $(1))/layout/6_final.odb REPAIR_SPEF_DIR=$(abspath $(1))/layout/so/parasitics \
 	        REPAIR_SDC_FILE=$(CURDIR)/$(TILE_FUNC_SDC) REPAIR_TIMING_HOOK=$(CURDIR)/tools/hooks/eco_timing.tcl \
-	        REPAIR_HOLD_MARGIN=$(REC_TILE_HOLD_MARGIN) REPAIR_SETUP_MARGIN=$(REC_TILE_SETUP_MARGIN)))
+	        REPAIR_HOLD_MARGIN=$(REC_TILE_HOLD_MARGIN) REPAIR_SETUP_MARGIN=$(REC_TILE_SETUP_MARGIN) \
+	        REPAIR_CROSSING_NETS=$(abspath $(1))/reports/6_0_pin_crossings.txt REPAIR_CELL_LEFS='$(CELL_LEFS)'))
 
 .PHONY: parasitics-tile-rec final-tile-rec views-tile-rec parasitics-tile-shrink-rec final-tile-shrink-rec views-tile-shrink-rec
 parasitics-tile-rec: route-tile-rec ## sign-off's extraction of release 1.2's routed base tile

@@ -93,6 +93,31 @@ proc drc_marker_nets {report} {
   return [lsort -unique $nets]
 }
 
+# PINS CROSSED ON M1
+# The shrunk tile's first layout had one V0.M1.AUX.3 marker at sign-off (a V0 not as wide as its M1): the tile's
+# route took a net to a hold buffer's input through two VIA12s, one below and one above the pin's horizontal M1
+# bar, and the M1 between them widened the metal over the cell's V0 under the bar. The nets whose M1 crosses
+# one of their own pins' horizontal bars so (REPAIR_CROSSING_NETS, from flow/common/pin_crossings.py: 23 on that
+# tile, 13 on the base tile) lose their wires in the first round and are routed again, and in every route of
+# this repair and its mends the vias onto the cells' M1 pins stay inside the pins where they can.
+set ::via_in_pin {-via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1}
+set ::route_mend_args $::via_in_pin
+set ::crossing_nets {}
+set channel [open $::env(REPAIR_CROSSING_NETS)]
+foreach name [split [string trim [read $channel]] \n] {
+  if {$name eq ""} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "repair: net $name of the pin crossings not in the design"
+  }
+  lappend ::crossing_nets $net
+}
+close $channel
+puts "repair: [llength $::crossing_nets] nets that cross their own pins on M1 to route again"
+
 # NETS lose their wires and are routed again, with the router's markers in the round's report; returns
 # their names.
 proc route_again {name nets} {
@@ -105,8 +130,53 @@ proc route_again {name nets} {
   global_route -end_incremental
   detailed_route -output_drc $::reports/${name}_drc.rpt \
     -bottom_routing_layer M1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
+    -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) {*}$::via_in_pin
   return [lmap net $nets { $net getName }]
+}
+
+# The nets whose M1 crosses one of their own pins' bars in the design as it stands, by the same script as
+# the routed tile's list, on a DEF written beside the round's reports and removed after.
+proc crossing_nets {file} {
+  write_def $file.def
+  puts [exec python3 $::env(FLOW_DIR)/common/pin_crossings.py $file.def $file.txt {*}$::env(REPAIR_CELL_LEFS)]
+  file delete $file.def
+  set nets {}
+  set channel [open $file.txt]
+  foreach name [split [string trim [read $channel]] \n] {
+    if {$name eq ""} continue
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "repair: net $name of the pin crossings not in the design"
+    }
+    lappend nets $net
+  }
+  close $channel
+  return $nets
+}
+
+# Markers that a route leaves are mended by the router's own command (tools/hooks/route_mend.tcl), as the
+# tile's routing stage mends its own; the first shrunk tile kept 6 at one crowded spot after two passes, and
+# 2 after one mend. Where markers remain, the nets that the last route's markers name are routed again and
+# mended, up to three times, and the run stops if any remain. (drt::check_drc's report named none of them
+# when read back at once.) Returns the names of the nets routed again.
+proc mend_markers {name} {
+  set changed {}
+  for {set mend 1} {1} {incr mend} {
+    source $::hooks/route_mend.tcl
+    if {$::route_markers_left == 0} {
+      break
+    }
+    if {$mend == 3} {
+      error "repair: $name, $::route_markers_left router markers left after three mends"
+    }
+    set marked [drc_marker_nets $::reports/${name}_drc.rpt]
+    puts "repair: $name, [llength $marked] nets named by the remaining markers routed again, mend $mend"
+    lappend changed {*}[route_again $name $marked]
+  }
+  return $changed
 }
 
 proc repair_round {name} {
@@ -127,11 +197,20 @@ proc repair_round {name} {
     }
   }
   set ::slew_nets {}
+  foreach net $::crossing_nets {
+    if {[$net getName] ni $changed} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend changed [$net getName]
+    }
+  }
+  set ::crossing_nets {}
   puts "repair: $name, [llength $changed] nets to route again"
   global_route -end_incremental
   detailed_route -output_drc $::reports/${name}_drc.rpt \
     -bottom_routing_layer M1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
+    -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) {*}$::via_in_pin
   # The tile routes on M1, so a new cell can stand under another net's M1 wire, which the incremental route
   # leaves in place: the first base tile of release 1.2 ended with 1,275 M1 spacing markers against the new
   # hold cells. The nets that the markers name lose their wires and are routed again, up to twice.
@@ -143,23 +222,14 @@ proc repair_round {name} {
     puts "repair: $name, [llength $marked] nets named by the router's markers routed again, pass $pass"
     lappend changed {*}[route_again $name $marked]
   }
-  # Markers that the passes leave are mended by the router's own command (tools/hooks/route_mend.tcl), as the
-  # tile's routing stage mends its own; the first shrunk tile kept 6 at one crowded spot after two passes, and
-  # 2 after one mend. Where markers remain, the nets that the last route's markers name are routed again and
-  # mended, up to three times, and the run stops if any remain. (drt::check_drc's report named none of them
-  # when read back at once.)
-  for {set mend 1} {1} {incr mend} {
-    source $::hooks/route_mend.tcl
-    if {$::route_markers_left == 0} {
-      break
-    }
-    if {$mend == 3} {
-      error "repair: $name, $::route_markers_left router markers left after three mends"
-    }
-    set marked [drc_marker_nets $::reports/${name}_drc.rpt]
-    puts "repair: $name, [llength $marked] nets named by the remaining markers routed again, mend $mend"
-    lappend changed {*}[route_again $name $marked]
-  }
+  # Markers that the passes leave are mended (mend_markers).
+  lappend changed {*}[mend_markers $name]
+  # The routes of the round can leave or make crossings of pins on M1 where a via could not stay inside its
+  # pin: on the first base tile 13 crossings before the round and 4 after it, on the shrunk tile 23 and 3.
+  # They are listed in the round's reports and named in the log. (Routing those nets once more with another
+  # seed of the router left three of them open on the base tile, which three mends did not close.)
+  set left [crossing_nets $::reports/${name}_crossings]
+  puts "repair: $name, [llength $left] nets cross their own pins on M1 after the round: [lmap net $left { $net getName }]"
   filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
   global_connect
   check_placement
