@@ -196,7 +196,7 @@ release 1.0:
   of run 07, 365 signal nets cross the keep-out, all on M6 and M7 and none
   below M6.
 - R13. In sign-off 05, the ``make signoff`` of release 1.0 from a clean
-  checkout at 292d4ed (``runs/signoff_05_release.rst``), the sign-off clock
+  checkout at 292d4ed (record "Sign-off 05"), the sign-off clock
   check passes at every level, with port-register skew of 16.0 ps in the base
   tile and 15.4 ps in the shrunk tile. The flat run of the base holds the
   4,110 port registers within 12.3 ps of their mean at SS and 15.9 ps at FF,
@@ -211,7 +211,7 @@ release 1.0:
   with partition plus tile at most 0.83% of 3%. It failed a copy with one M6
   strap left over a partition at 3.5% and 4.0%, in a run made before two
   small changes to the script, which were not run on that copy again
-  (``runs/ir_partition_load.rst``). The sign-off rows stay open as a fault
+  (record "Static drop with the partitions' load"). The sign-off rows stay open as a fault
   of the command's load model, with this check standing in.
 - C5. The same run passes gate-level simulation of both tiles' final
   netlists (24 of 24 items each), where the tile's sign-off 01 had failed it.

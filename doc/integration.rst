@@ -389,7 +389,7 @@ Release 1.1
 Release 1.1 is commit 05af51e: release 1.0 with ECO 1, which gates the SRAM
 clocks by their enables to cut the block's power (plan, ECO 1). Its views are
 those that ``make handoff`` wrote in the clean ``make signoff`` of sign-off
-06 (``runs/signoff_06_release11.rst``), with manifests that name release 1.1
+06 (record "Sign-off 06"), with manifests that name release 1.1
 and commit 05af51e. Chip integration sees the same block:
 
 - Ports, pins, pin order, outline and placement are release 1.0's at each
@@ -470,7 +470,7 @@ Open items
 ~~~~~~~~~~
 
 - Release 1.0 is commit 292d4ed. Its ``make signoff`` from a clean checkout
-  (sign-off 05, ``runs/signoff_05_release.rst``) signed off both partitions
+  (record "Sign-off 05") signed off both partitions
   (SIGNOFF PASS), and left both tiles open only on the sign-off command's
   static-drop row, where our own check stands in. Its hand-off folders are
   those of that run (``make handoff HANDOFF_RELEASE=1.0``); the default

@@ -103,7 +103,7 @@ of 7.6 to 20.6 ps left at SS. Other figures of run 16:
    * - router markers at the end
      - 0
 
-The flat run before the fix is the one recorded in ``runs/signoff_03_make.rst``,
+The flat run before the fix is the one in record "Sign-off 03",
 and lead3's was made with a scan stitch that was then being worked on.
 
 Not checked here: the partition's mean insertion is measured at a zero input
