@@ -445,11 +445,12 @@ Signed off in release 1.1: both partitions, base and shrunk (SIGNOFF PASS).
 Open: both tiles, on the sign-off command's static-drop row alone, where our
 own check stands in, as for release 1.0.
 
-Release 1.2 (in preparation)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.2
+~~~~~~~~~~~
 
-Release 1.2 lays both revisions out again from release 1.1's RTL with a flow
-that times as sign-off does. For chip integration:
+Release 1.2 (commit 586e549, sign-off 07) lays both revisions out again from
+release 1.1's RTL with a flow that times as sign-off does. For chip
+integration:
 
 - Ports, pins, pin order and outline are release 1.1's at each revision,
   held by each configuration's frozen check against committed DEFs of
@@ -457,14 +458,17 @@ that times as sign-off does. For chip integration:
   they stood. The abstracts' footprints and the north pin map do not change.
 - The constraints are the same files, and the port budgets and clocks do not
   change.
-- The timing models are new. The partition's clock tree is shorter: its mean
+- The timing models are new: ``make handoff`` (its default) writes release
+  1.2's folders under ``build/handoff/1.2``, with manifests that name release
+  1.2 and commit 586e549. The partition's clock tree is shorter: its mean
   register insertion is 188.9, 139.3 and 110.9 ps at SS, TT and FF (222.1,
-  165.1 and 132.6 in release 1.1), and the base tile's port registers sit at
-  333.4 ps at SS (395.0). Power falls slightly (54.8 mW a partition, 232.2 mW
-  the base tile, working build).
-- No hand-off folder of release 1.2 exists yet; the default of ``make
-  handoff`` is release 1.2, and ``HANDOFF_RELEASE=1.1`` gathers release
-  1.1's views, which are those described above.
+  165.1 and 132.6 in release 1.1), and the base tile's port registers' mean
+  clock arrival at SS is 352.8 ps by the sign-off command (420.0 ps on
+  release 1.1's final tile by the same command). Power falls slightly: 54.8 and 54.9 mW a
+  partition, 232.2 and 233.6 mW a tile.
+- The base tile's port registers spread 30.07 ps at SS by sign-off, against
+  16.9 ps in release 1.1, within the locked 50 ps but over the plan's 30 ps.
+- ``HANDOFF_RELEASE=1.1`` still gathers release 1.1's views.
 
 Open items
 ~~~~~~~~~~
@@ -473,8 +477,9 @@ Open items
   (record "Sign-off 05") signed off both partitions
   (SIGNOFF PASS), and left both tiles open only on the sign-off command's
   static-drop row, where our own check stands in. Its hand-off folders are
-  those of that run (``make handoff HANDOFF_RELEASE=1.0``); the default
-  folders described here are release 1.1's (sign-off 06).
+  those of that run (``make handoff HANDOFF_RELEASE=1.0``); release 1.1's are
+  those of sign-off 06 (``HANDOFF_RELEASE=1.1``), and the default folders are
+  release 1.2's (sign-off 07).
 - The timing views are estimates wherever an SRAM macro is in the path.
 - The abstracts block every layer that a level routes on over its whole
   outline, the monitor keep-out included. The monitor is placed by the

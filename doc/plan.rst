@@ -1228,11 +1228,15 @@ and 2.26%, where our own check reads 0.70% and 0.52%. The power goals are met,
 at 55.0 and 55.3 mW a partition and 233.7 and 234.9 mW a tile, and every
 other target of the table above holds at both levels of both revisions.
 
-Release 1.2 is in preparation. In the working build both partitions pass
-(SIGNOFF PASS) and meet every recovery goal (15,730 and 15,863 placed cells,
-430 and 431 hold cells, 4.8% and 7.8% SLVT, power under release 1.1's), and
-the base tile is open only on the same static-drop row with 699 hold cells of
-its own. The shrunk tile passes every check but its listed drop row and one
-DRC marker that its last repair's rerouting left, and the clean release run
-is still to come. The SRAM clock offsets of C1 and one tile
-endpoint of the correlation band are listed misses.
+Release 1.2 is commit 586e549: both revisions laid out again from the patched
+RTL with the recovery flow above. Its ``make signoff`` from a clean checkout
+(sign-off 07) took 169 minutes, within the five hours allowed. Both partitions pass (SIGNOFF PASS) and
+both tiles are open only on the same static-drop row, at 1.92% and 2.25%,
+where our own check reads 0.34% and 0.44%. Every recovery goal is met: 15,730
+and 15,863 placed cells a partition, 430 and 431 hold cells, 4.8% and 7.8%
+SLVT, 699 and 1,093 hold cells of the tiles' own, power under release 1.1's
+at every level, utilization 47.2% and 52.8%. Listed misses: the SRAM clock
+offsets of C1, the correlation band at the tiles (one base and six shrunk
+setup endpoints with over 100 ps of slack read up to 8.7 ps better in the
+flow), and the base tile's port-register skew, which sign-off reads at 30.07
+ps against the 30 ps of the table above.

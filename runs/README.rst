@@ -483,3 +483,4 @@ Sign-off runs
 - ``rec_01_aim_choice.rst``: release 1.2's timing model, by the correlation record's method: on release 1.0's final partition ``-placed`` and ``-plain`` read as the aim turned off (setup 12.8 and 13.0 ps, hold 2.8 and 2.9 ps below sign-off, mean), on release 1.2's base partition after the tree within 8 ps (setup median) and 0.5 ps (hold median) of sign-off where release 1.0's aim reads 240 and 95 ps below, and the final stage with no endpoint more than 3 ps better than sign-off.
 - ``rec_02_layouts.rst``: release 1.2's four configurations in the working build: both partitions SIGNOFF PASS (15,730 and 15,863 placed cells, 430 and 431 hold cells, 4.8% and 7.8% SLVT, 54.78 and 54.92 mW), the base tile open only on its listed drop row with 699 own hold cells, the shrunk tile's last repair not closing; the first layouts' pin, SRAM clock gate and tile repair faults and their fixes, and the frozen check failing on a moved pin.
 - ``rec_03_earlier_releases.rst``: releases 1.0 and 1.1 rebuilt after release 1.2's changes to shared scripts, every final DEF and netlist identical to sign-off 06's.
+- ``signoff_07_release12.rst``: release 1.2 (commit 586e549), ``make signoff`` from a clean checkout in 169 minutes: both recovery partitions SIGNOFF PASS, both recovery tiles open only on their listed static-drop rows with our own drop check passing, every recovery goal met, two further DRC seeds on each layout clean, listed misses for the SRAM clock offsets, the tiles' correlation band and the base tile's port-register skew (30.07 ps against 30); the final correlation table, each tile proved equal to release 1.1's, release 1.2's hand-off folders built.

@@ -120,14 +120,14 @@ rtr_tile_rec,core_area_um2,95139.7
 rtr_tile_rec,die_area_um2,95941.3
 rtr_tile_rec,excepted_endpoints,112
 rtr_tile_rec,exceptions,12
-rtr_tile_rec,hold_slack_ns,0.001924
+rtr_tile_rec,hold_slack_ns,0.001911
 rtr_tile_rec,max_delays_ns,1
 rtr_tile_rec,period_ns,1
 rtr_tile_rec,power_mw,232.227
-rtr_tile_rec,setup_slack_ns,0.0451
+rtr_tile_rec,setup_slack_ns,0.045066
 rtr_tile_rec,synth_cells,16378
 rtr_tile_rec,timed_endpoints,35018
-rtr_tile_rec,wire_length_um,627580
+rtr_tile_rec,wire_length_um,627586
 rtr_tile_shrink,bench_decisions_per_port_cycle,1
 rtr_tile_shrink,bench_latency_cycles,9
 rtr_tile_shrink,cell_area_um2,4110.7
@@ -165,11 +165,11 @@ rtr_tile_shrink_rec,core_area_um2,87795.6
 rtr_tile_shrink_rec,die_area_um2,88586.9
 rtr_tile_shrink_rec,excepted_endpoints,112
 rtr_tile_shrink_rec,exceptions,12
-rtr_tile_shrink_rec,hold_slack_ns,0.001996
+rtr_tile_shrink_rec,hold_slack_ns,0.001708
 rtr_tile_shrink_rec,max_delays_ns,1
 rtr_tile_shrink_rec,period_ns,1
-rtr_tile_shrink_rec,power_mw,233.624
-rtr_tile_shrink_rec,setup_slack_ns,0.02641
+rtr_tile_shrink_rec,power_mw,233.623
+rtr_tile_shrink_rec,setup_slack_ns,0.027642
 rtr_tile_shrink_rec,synth_cells,16378
 rtr_tile_shrink_rec,timed_endpoints,35018
-rtr_tile_shrink_rec,wire_length_um,690603
+rtr_tile_shrink_rec,wire_length_um,690570
