@@ -265,6 +265,15 @@ The shrunk tile's ``_02128_`` runs its M1 over that pin's V0, the pattern of the
 The sign-off command's DRC draws judge it only where they sample that spot: none of the shrunk tile's three draws (its sign-off run's and seeds 2 and 3) reported a
 violation. Whether a draw covered that spot is not known.
 
+Earlier releases
+----------------
+
+The commits of this release after record "Release 1.2: releases 1.0 and 1.1 rebuilt" change the release 1.2
+target of the Makefile, the recovery make rules and scripts, the own checks' runner (a listed check that
+passes is named as stale), the DRC draws of release 1.2 and the hand-off manifest's commit name, and add two
+scripts of release 1.2's tile repair. None of them is an input of a stage of release 1.0 or 1.1, so their
+final DEFs and netlists stand as recorded there; they were not rebuilt again.
+
 Not checked
 -----------
 
