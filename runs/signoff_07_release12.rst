@@ -115,7 +115,7 @@ Figures
      - 15.2 (17.3)
      - 30.1 (16.9)
      - 26.0 (15.4)
-   * - mean clock arrival at the port registers, SS (ps)
+   * - mean clock arrival at SS, the command's clock latency (ps)
      - 205.2
      - 209.6
      - 352.8
