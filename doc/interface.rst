@@ -384,23 +384,25 @@ for each route entry written to that partition. The latency from the edge that
 accepts a descriptor at the south pins to the edge that accepts its decision at
 the north pins is 9 cycles with no backpressure, and at most 11. Decisions of a
 port leave in the order of its descriptors. When ``decN_ready`` is low,
-decisions wait; no decision is lost or repeated, and ``descN_ready`` falls once
-the partition's output buffer can take no more.
+decisions wait; no decision is lost or repeated, and ``descN_ready`` falls at
+the latest once the partition's output buffer can take no more. While the
+output buffer holds decisions, ``descN_ready`` can fall before the buffer is
+full, so after ``decN_ready`` has been low no rate is specified until the buffer
+is empty again.
 
 Queue depth and time seen by a descriptor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The vector loaded at edge ``e`` is used by every descriptor accepted at the
-south pins at edge ``e + 1`` or later, until the next vector is loaded. A
-descriptor accepted earlier may see either vector. The four partitions take
-their copies at different times, up to four cycles apart, so the order is free
-for descriptors within that window.
+south pins at edge ``e + 1`` or later, until the next vector is loaded, and
+may be used by one accepted up to four cycles earlier, since the partitions
+take their copies at different times.
 
-The vector, the congestion bytes and the stamp are all taken when the
-descriptor enters the partition. A descriptor held in the south buffer behind a
-stopped partition therefore enters late and can use any vector or congestion
-byte loaded up to the edge at which its decision is accepted at the north
-pins.
+The vector, the congestion bytes, the route entry and the partition registers
+are read after the descriptor enters the partition. A descriptor held in the
+south buffer behind a stopped partition therefore enters late and can use any
+vector, congestion byte, route entry or partition register value in force up
+to the edge at which its decision is accepted at the north pins.
 
 ``time_now`` follows the ``tbase_clk`` count through a synchronizer. The stamp
 is taken when the descriptor enters the partition, so it can differ by one tick
@@ -424,6 +426,9 @@ partition's replica. ``ntf_ready`` is low in the cycle after each accepted
 notification, so at most one is accepted every two cycles. Two notifications
 to one byte or one word are applied in the order accepted; the second sees
 the first one's result.
+
+A notification accepted 16 cycles or more after the data flit of an EWMA write
+uses the new shift, and one accepted earlier may use the old or the new.
 
 A descriptor accepted at the south pins 16 cycles or more after a
 notification was accepted uses the updated byte. One accepted earlier may see
@@ -471,13 +476,15 @@ high. Header fields:
      - writes route entry ``address`` of partition ``target`` (0 to 3)
    * - 4
      - congestion read
-     - header
+     - header, target 4
      - one response flit: master table group ``address``, slot ``s`` in byte ``s``
 
 A packet with another opcode, target or length is dropped up to its
 ``cfg_last`` and counts in the error register. ``cfg_ready`` is low while a
 read waits for its response and while a route write waits for its done flit,
-so responses return in the order of the reads. Responses appear on
+so responses return in the order of the reads. A read's response, and the rise
+of ``cfg_ready`` that ends a route write, come within 32 cycles of the
+packet's last flit. Responses appear on
 ``cfg_rsp_valid`` for one cycle each and cannot be stalled.
 
 A route write is made in a cycle in which the partition takes no descriptor:
@@ -485,7 +492,13 @@ the partition lowers ``desc_ready`` for one cycle, and both words are written
 in the bubble. A descriptor accepted at the south pins after ``cfg_ready``
 rises again at the end of the route write uses the new entry. One accepted
 between the header's acceptance and that edge may use the old or the new
-entry. A partition register write takes effect in the same way, and a read
+entry.
+
+A descriptor accepted at the south pins 16 cycles or more after the data flit
+of a partition register write uses the new value, and one accepted between the
+header and then may use the old or the new value. Writes to different
+registers take effect each in its own window, so a descriptor can use a later
+write to one register with the old value of another. A partition register read
 returns the value at the time the ring delivers it.
 
 Registers
@@ -604,7 +617,7 @@ Where requests meet
    * - Two descriptors of one flowlet index, any spacing
      - the later sees the entry written by the earlier
    * - Two flows of one index, same or different destination group
-     - one entry; each keeps the stored slot, taken from its own route entry; the collision flag is set and counted
+     - one entry; each keeps the stored slot, taken from its own route entry, where that slot is valid there; the collision flag is set and counted either way
    * - Route write and a descriptor of that group
      - old or new entry in the window given above; never a mix of the two words
    * - Replica write and a descriptor read of that row in one cycle
@@ -612,7 +625,7 @@ Where requests meet
    * - Two notifications to one byte or word
      - applied in order, the second on the result of the first
    * - Congestion read and a notification to that word
-     - order free: the read returns the value before or after the update
+     - order free for a notification accepted less than 8 cycles before the read's header: the read returns the value before or after the update
    * - Configuration read and write of one register
      - applied in packet order, since ``cfg_ready`` holds a packet until the previous read returns
    * - INJECT written and a descriptor in flight
@@ -623,12 +636,15 @@ Resets
 
 ``rst_n`` resets everything in the ``clk`` domain: registers take their reset
 values, counters clear, buffers empty, and descriptors and decisions in flight
-are dropped. The time-base counter keeps running. After the reset ends each
-partition clears its flowlet, route and replica tables and the tile clears the
-master table, which takes 256 cycles. ``descN_ready``, ``ntf_ready`` and
-``cfg_ready`` are low from at most three cycles after ``rst_n`` falls until
-the clear is over. A transfer accepted after ``rst_n`` falls is dropped. The
-queue-depth vector reads 0 after the reset until the first ``qd_valid``.
+are dropped. The time-base counter keeps running, and ``time_now`` takes its
+count again once the reset ends, even where that is lower. After the reset
+ends each partition clears its flowlet, route and replica tables and the tile
+clears the master table. ``descN_ready``, ``ntf_ready`` and ``cfg_ready`` are
+low from at most three cycles after ``rst_n`` falls until the clear is over,
+263 or 264 cycles after ``rst_n`` rises at the pin. A transfer accepted after
+``rst_n`` falls is dropped. ``qd_valid`` is ignored while ``rst_n`` is low and
+may be ignored for up to 8 cycles after it rises. The queue-depth vector reads
+0 after the reset until the first ``qd_valid`` that is taken.
 ``decN_valid`` and ``cfg_rsp_valid`` are low from at most three cycles after
 ``rst_n`` falls until new traffic arrives. The minimum length of ``rst_n`` is
 four ``clk`` cycles.
@@ -636,8 +652,8 @@ four ``clk`` cycles.
 ``tbase_rst_n`` resets the time-base counter to 0 and nothing else. The core
 keeps working. ``time_now`` holds its last value while the synchronized
 time-base reset is asserted and for at least 12 cycles after it, then counts on
-from that value, so it never goes backwards. It steps again at most 32
-cycles after ``tbase_rst_n`` rises. A gap that spans a time-base
-reset reads shorter than it was, which can only keep a path. The minimum
-length of ``tbase_rst_n`` is four ``tbase_clk`` periods. Both resets may be
-asserted together, in any order.
+from that value, so a time-base reset alone never moves it backwards. It steps
+again at most 32 cycles after ``tbase_rst_n`` rises. A gap that spans a
+time-base reset reads shorter than it was, which can only keep a path. The
+minimum length of ``tbase_rst_n`` is four ``tbase_clk`` periods. Both resets
+may be asserted together, in any order.
