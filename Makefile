@@ -98,16 +98,17 @@ include tools/tools.mk
 -include $(wildcard flow/*.mk) signoff/signoff.mk
 
 # The sign-off make includes define the sign-off runs of every configuration and the own checks of each release.
-# make signoff signs off the newest release, release 1.2; RELEASE=1.1 or RELEASE=1.0 selects an earlier one,
-# whose clean runs are sign-offs 06 and 05. Every step runs even after one fails, so that a run shows all that
-# is open, and the target fails at the end. A tile's layout needs only its partition's views, so it is built
-# while the partition's sign-off runs. Runs that go side by side keep their output in a log, shown once they
-# are done.
-RELEASE ?= 1.2
-RELEASES := 1.0 1.1 1.2
+# make signoff signs off the newest release, release 1.3; RELEASE=1.1 or RELEASE=1.0 selects an earlier one,
+# whose clean runs are sign-offs 06 and 05. Release 1.2 (sign-off 07) is made at commit 586e549, since release
+# 1.3 lays out the same recovery configurations from the RTL with the ECO 2 patch as well. Every step runs even
+# after one fails, so that a run shows all that is open, and the target fails at the end. A tile's layout needs
+# only its partition's views, so it is built while the partition's sign-off runs. Runs that go side by side
+# keep their output in a log, shown once they are done.
+RELEASE ?= 1.3
+RELEASES := 1.0 1.1 1.3
 
-.PHONY: signoff signoff-release-1.0 signoff-release-1.1 signoff-release-1.2
-signoff: ## sign-off of RELEASE (1.2, the newest, by default) from the RTL through hand-off and own checks
+.PHONY: signoff signoff-release-1.0 signoff-release-1.1 signoff-release-1.3
+signoff: ## sign-off of RELEASE (1.3, the newest, by default) from the RTL through hand-off and own checks
 	@$(if $(filter $(RELEASE),$(RELEASES)),$(MAKE) --no-print-directory signoff-release-$(RELEASE),echo "no release $(RELEASE): $(RELEASES)"; exit 1)
 
 # Shell functions of the sign-off targets: run a target, or start one in the background and collect it.
@@ -167,12 +168,12 @@ signoff-release-1.1:
 	run handoff HANDOFF_RELEASE=1.1; \
 	$(signoff_verdict)
 
-# Release 1.2 at both revisions, from the RTL and the ECO 1 patch alone. Each tile's run reads its partition's
-# run, so it follows that run. The shrunk partition is laid out while the base tile is; each tile's sign-off run starts once its
-# layout and its partition's run are done, and the further DRC draws (drc-seeds-rec) start, at low priority,
-# as soon as the layouts that they read exist. The own checks other than those draws run once the four sign-off
-# runs are done, then hand-off, and the draws are judged last.
-signoff-release-1.2:
+# Release 1.3 at both revisions, from the RTL and the ECO 1 and ECO 2 patches. Each tile's run reads its
+# partition's run, so it follows that run. The shrunk partition is laid out while the base tile is; each tile's
+# sign-off run starts once its layout and its partition's run are done, and the further DRC draws
+# (drc-seeds-rec) start, at low priority, as soon as the layouts that they read exist. The own checks other
+# than those draws run once the four sign-off runs are done, then hand-off, and the draws are judged last.
+signoff-release-1.3:
 	@$(signoff_functions); \
 	run layout-part-rec; \
 	background signoff-part-rec & part_run=$$!; \
@@ -192,7 +193,7 @@ signoff-release-1.2:
 	run signoff-tile-shrink-rec; \
 	collect signoff-tile-rec $$tile_run; \
 	run signoff-checks OWN_CHECK_TARGETS="$(filter-out drc-seeds-rec,$(REC_OWN_CHECK_TARGETS))"; \
-	run handoff HANDOFF_RELEASE=1.2; \
+	run handoff HANDOFF_RELEASE=1.3; \
 	collect drc-seeds-part-rec $$part_drc; \
 	collect drc-seeds-tile-rec $$tile_drc; \
 	collect drc-seeds-tile-shrink-rec $$tile_shrink_drc; \

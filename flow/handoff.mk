@@ -1,15 +1,15 @@
 # HAND-OFF
 # Both levels of both revisions of a release are gathered into $(HANDOFF_DIR)/REVISION/LEVEL with a manifest.
-# Release 1.2, the newest, is the layout again from the patched RTL; HANDOFF_RELEASE=1.1 gathers ECO 1 on
-# release 1.0's layouts, and HANDOFF_RELEASE=1.0 release 1.0. The layouts in HANDOFF_LAYOUTS are brought up to
-# date first, and HANDOFF_LAYOUTS= takes the build folders as they stand.
-HANDOFF_RELEASE ?= 1.2
+# Release 1.3, the newest, is the recovery layout of the RTL with both ECO patches; HANDOFF_RELEASE=1.1
+# gathers ECO 1 on release 1.0's layouts, and HANDOFF_RELEASE=1.0 release 1.0. The layouts in HANDOFF_LAYOUTS
+# are brought up to date first, and HANDOFF_LAYOUTS= takes the build folders as they stand.
+HANDOFF_RELEASE ?= 1.3
 HANDOFF_DIR      = $(BUILD)/handoff/$(HANDOFF_RELEASE)
 # The commit, marked dirty where a tracked file differs from it; the run record runs/signoff.csv, which a
 # sign-off run with --record writes before the hand-off step, does not count.
 HANDOFF_COMMIT  := $(shell git describe --always 2>/dev/null)$(shell git status --porcelain --untracked-files=no -- . ':!runs/signoff.csv' 2>/dev/null | grep -q . && echo -dirty)
 
-ifeq ($(HANDOFF_RELEASE),1.2)
+ifeq ($(HANDOFF_RELEASE),1.3)
 HANDOFF_PART_DIR        = $(REC_PART_DIR)
 HANDOFF_TILE_DIR        = $(REC_TILE_DIR)
 HANDOFF_SHRUNK_PART_DIR = $(REC_SHRUNK_PART_DIR)

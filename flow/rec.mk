@@ -1,8 +1,8 @@
-# RELEASE 1.2: RECOVERY
-# Both revisions of both levels are laid out again from the patched RTL of ECO 1, by release 1.0's stage
-# scripts with a timing hook that reads as sign-off reads (tools/hooks/rec_timing.tcl), and a hold margin of
-# 6 ps beyond the uncertainty. Each level's stages run through release 1.0's make rules in a make call of
-# its own, with the build folders and the hook named on its command line, into LEVEL_rec/layout. The last
+# RELEASE 1.3: RECOVERY LAYOUTS
+# Both revisions of both levels are laid out again from the RTL with the ECO 1 and ECO 2 patches, by release
+# 1.0's stage scripts with a timing hook that reads as sign-off reads (tools/hooks/rec_timing.tcl), and a hold
+# margin of 6 ps beyond the uncertainty. Each level's stages run through release 1.0's make rules in a make call
+# of its own, with the build folders and the hook named on its command line, into LEVEL_rec/layout. The last
 # setup and hold repair of each partition is then timed on the parasitics that the sign-off command extracts
 # from that layout, and writes LEVEL_rec/6_final.*, from which GDS and views are made.
 REC_PART_DIR        := $(BUILD)/$(PART)_rec
@@ -47,7 +47,7 @@ released-defs: ## flow/released/*.def from release 1.1's final layouts of both l
 	    --source "release 1.1's shrunk tile ($(TILE)_shrink_eco1)" --macros $(PART) $(TILE_MACROS)
 
 # What a recovery make call of the partition is given.
-REC_PART_MAKE = $(MAKE) --no-print-directory PART_RTL='$(ECO1_PART_RTL)' PART_DIR=$(REC_PART_DIR)/layout \
+REC_PART_MAKE = $(MAKE) --no-print-directory PART_RTL='$(ECO2_PART_RTL)' PART_DIR=$(REC_PART_DIR)/layout \
 	PART_TIMING_HOOK=$(REC_PART_TIMING_HOOK) PART_ROUTE_HOOK=$(REC_PART_ROUTE_HOOK) \
 	SHRUNK_TIMING_HOOK=$(REC_SHRUNK_TIMING_HOOK) CORE_SITES=$(REC_CORE_SITES) HOLD_SLACK_MARGIN=$(REC_HOLD_MARGIN)
 
@@ -56,7 +56,7 @@ REC_PART_MAKE = $(MAKE) --no-print-directory PART_RTL='$(ECO1_PART_RTL)' PART_DI
 released-part-rec: ## the table of release 1.1's partition pins, outline and macros
 	$(call rec_released_table,$(REC_RELEASED)/$(PART).def,$(TECH_LEF) $(CELL_LEFS) $(PART_MACRO_LEFS),$(REC_PART_DIR)/released.tcl)
 
-route-part-rec: eco1-rtl released-part-rec ## release 1.2's base partition from the patched RTL through the flow's routing and final stage
+route-part-rec: eco2-rtl released-part-rec ## release 1.3's base partition from the patched RTL through the flow's routing and final stage
 	$(REC_PART_MAKE) RELEASED_TABLE=$(REC_PART_DIR)/released.tcl final-part
 
 # SIGN-OFF'S EXTRACTION OF THE ROUTED LAYOUT
@@ -99,21 +99,21 @@ rec_view = $(call stage,$(1)/views/$(PART)_$(2).lib,\
 	    $(call rec_stage,$(1),7_views_$(2),$(PART_SCRIPTS)/views.tcl,$(3),CORNERS=$(2) VIEWS_SDC_FILE=$(CURDIR)/$(PART_VIEWS_SDC)))
 
 .PHONY: parasitics-part-rec repair-part-rec gds-part-rec views-part-rec layout-part-rec
-parasitics-part-rec: route-part-rec ## sign-off's extraction of release 1.2's routed base partition
+parasitics-part-rec: route-part-rec ## sign-off's extraction of release 1.3's routed base partition
 	$(call rec_parasitics,$(PART)_rec,$(REC_PART_DIR))
 
-repair-part-rec: parasitics-part-rec ## release 1.2's base partition: the last repair on sign-off's extraction, fill, final database
+repair-part-rec: parasitics-part-rec ## release 1.3's base partition: the last repair on sign-off's extraction, fill, final database
 	$(call rec_repair,$(REC_PART_DIR),$(REC_PART_TIMING_HOOK))
 
-gds-part-rec: repair-part-rec ## GDS of release 1.2's base partition
+gds-part-rec: repair-part-rec ## GDS of release 1.3's base partition
 	$(call eco1_gds,$(REC_PART_DIR))
 
-views-part-rec: repair-part-rec ## abstract and SS, TT and FF timing views of release 1.2's base partition
+views-part-rec: repair-part-rec ## abstract and SS, TT and FF timing views of release 1.3's base partition
 	$(call rec_view,$(REC_PART_DIR),ss,$(REC_PART_TIMING_HOOK))
 	$(call rec_view,$(REC_PART_DIR),tt,$(REC_PART_TIMING_HOOK))
 	$(call rec_view,$(REC_PART_DIR),ff,$(REC_PART_TIMING_HOOK))
 
-layout-part-rec: gds-part-rec views-part-rec ## release 1.2's base partition through GDS and views
+layout-part-rec: gds-part-rec views-part-rec ## release 1.3's base partition through GDS and views
 
 # SHRUNK PARTITION
 # The shrunk revision's stages take the base's netlist, pins, macros and scan order from the base's routed
@@ -123,24 +123,24 @@ REC_SHRUNK_PART_MAKE = $(REC_PART_MAKE) SHRUNK_PART_DIR=$(REC_SHRUNK_PART_DIR)/l
 
 .PHONY: route-part-shrink-rec parasitics-part-shrink-rec repair-part-shrink-rec gds-part-shrink-rec views-part-shrink-rec \
         layout-part-shrink-rec
-route-part-shrink-rec: route-part-rec ## release 1.2's shrunk partition through the flow's routing and final stage
+route-part-shrink-rec: route-part-rec ## release 1.3's shrunk partition through the flow's routing and final stage
 	$(REC_SHRUNK_PART_MAKE) final-part-shrink
 
-parasitics-part-shrink-rec: route-part-shrink-rec ## sign-off's extraction of release 1.2's routed shrunk partition
+parasitics-part-shrink-rec: route-part-shrink-rec ## sign-off's extraction of release 1.3's routed shrunk partition
 	$(call rec_parasitics,$(PART)_shrink_rec,$(REC_SHRUNK_PART_DIR))
 
-repair-part-shrink-rec: parasitics-part-shrink-rec ## release 1.2's shrunk partition: the last repair on sign-off's extraction
+repair-part-shrink-rec: parasitics-part-shrink-rec ## release 1.3's shrunk partition: the last repair on sign-off's extraction
 	$(call rec_repair,$(REC_SHRUNK_PART_DIR),$(REC_SHRUNK_TIMING_HOOK))
 
-gds-part-shrink-rec: repair-part-shrink-rec ## GDS of release 1.2's shrunk partition
+gds-part-shrink-rec: repair-part-shrink-rec ## GDS of release 1.3's shrunk partition
 	$(call eco1_gds,$(REC_SHRUNK_PART_DIR))
 
-views-part-shrink-rec: repair-part-shrink-rec ## abstract and SS, TT and FF timing views of release 1.2's shrunk partition
+views-part-shrink-rec: repair-part-shrink-rec ## abstract and SS, TT and FF timing views of release 1.3's shrunk partition
 	$(call rec_view,$(REC_SHRUNK_PART_DIR),ss,$(REC_SHRUNK_TIMING_HOOK))
 	$(call rec_view,$(REC_SHRUNK_PART_DIR),tt,$(REC_SHRUNK_TIMING_HOOK))
 	$(call rec_view,$(REC_SHRUNK_PART_DIR),ff,$(REC_SHRUNK_TIMING_HOOK))
 
-layout-part-shrink-rec: gds-part-shrink-rec views-part-shrink-rec ## release 1.2's shrunk partition through GDS and views
+layout-part-shrink-rec: gds-part-shrink-rec views-part-shrink-rec ## release 1.3's shrunk partition through GDS and views
 
 # TILES
 # Each revision's tile on the recovery partition of that revision, from the patched RTL. Every tile
@@ -150,7 +150,7 @@ layout-part-shrink-rec: gds-part-shrink-rec views-part-shrink-rec ## release 1.2
 # shrunk tile's inputs, and the last repair, on sign-off's extraction, now takes every such miss. With 4 ps
 # here the first base tile held 1,872 hold cells and the last repair found one end to mend.
 REC_TILE_ROUTED_HOLD_MARGIN := 0
-REC_TILE_MAKE = $(MAKE) --no-print-directory TILE_RTL='$(ECO1_TILE_RTL)' PART_DIR=$(REC_PART_DIR) \
+REC_TILE_MAKE = $(MAKE) --no-print-directory TILE_RTL='$(ECO2_TILE_RTL)' PART_DIR=$(REC_PART_DIR) \
 	TILE_DIR=$(REC_TILE_DIR)/layout TILE_PART_VIEWS= TILE_ROUTED_HOLD_MARGIN=$(REC_TILE_ROUTED_HOLD_MARGIN)
 REC_SHRUNK_TILE_MAKE = $(REC_TILE_MAKE) SHRUNK_TILE_DIR=$(REC_SHRUNK_TILE_DIR)/layout BASE_TILE_DIR=$(REC_TILE_DIR)/layout \
 	SHRUNK_VIEW_DIR=$(REC_SHRUNK_PART_DIR)/views SHRINK_TILE_BASE= SHRINK_TILE_PART_VIEWS= RELEASED_TABLE=
@@ -159,10 +159,10 @@ REC_SHRUNK_TILE_MAKE = $(REC_TILE_MAKE) SHRUNK_TILE_DIR=$(REC_SHRUNK_TILE_DIR)/l
 released-tile-rec: views-part-rec ## the table of release 1.1's tile pins, outline and macros
 	$(call rec_released_table,$(REC_RELEASED)/$(TILE).def,$(TECH_LEF) $(CELL_LEFS) $(TILE_MACRO_LEFS) $(REC_PART_DIR)/views/$(PART).lef,$(REC_TILE_DIR)/released.tcl)
 
-route-tile-rec: eco1-rtl views-part-rec gds-part-rec released-tile-rec ## release 1.2's base tile from the patched RTL through the flow's final stage and GDS
+route-tile-rec: eco2-rtl views-part-rec gds-part-rec released-tile-rec ## release 1.3's base tile from the patched RTL through the flow's final stage and GDS
 	$(REC_TILE_MAKE) RELEASED_TABLE=$(REC_TILE_DIR)/released.tcl final-tile
 
-route-tile-shrink-rec: eco1-rtl views-part-shrink-rec gds-part-shrink-rec route-tile-rec ## release 1.2's shrunk tile through the flow's final stage and GDS
+route-tile-shrink-rec: eco2-rtl views-part-shrink-rec gds-part-shrink-rec route-tile-rec ## release 1.3's shrunk tile through the flow's final stage and GDS
 	$(REC_SHRUNK_TILE_MAKE) final-tile-shrink
 
 # The tile's last repair, as flow/rtr_tile_rec/repair.tcl describes, keeps REC_TILE_HOLD_MARGIN of hold at FF
@@ -190,26 +190,26 @@ rec_tile_repair = $(call stage,$(1)/6_final.def,\
 	        REPAIR_CROSSING_NETS=$(abspath $(1))/reports/6_0_pin_crossings.txt REPAIR_CELL_LEFS='$(CELL_LEFS)'))
 
 .PHONY: parasitics-tile-rec final-tile-rec views-tile-rec parasitics-tile-shrink-rec final-tile-shrink-rec views-tile-shrink-rec
-parasitics-tile-rec: route-tile-rec ## sign-off's extraction of release 1.2's routed base tile
+parasitics-tile-rec: route-tile-rec ## sign-off's extraction of release 1.3's routed base tile
 	$(call rec_parasitics,$(TILE)_rec,$(REC_TILE_DIR))
 
-final-tile-rec: parasitics-tile-rec ## release 1.2's base tile: the last repair on sign-off's extraction, final database and GDS
+final-tile-rec: parasitics-tile-rec ## release 1.3's base tile: the last repair on sign-off's extraction, final database and GDS
 	$(call rec_tile_repair,$(REC_TILE_DIR),$(REC_PART_DIR)/views)
 	$(call eco1_tile_gds,$(REC_TILE_DIR),$(REC_PART_DIR)/views)
 
-views-tile-rec: final-tile-rec ## abstract and SS, TT and FF timing views of release 1.2's base tile
+views-tile-rec: final-tile-rec ## abstract and SS, TT and FF timing views of release 1.3's base tile
 	$(call eco1_tile_view,ss,$(REC_TILE_DIR),$(REC_PART_DIR)/views)
 	$(call eco1_tile_view,tt,$(REC_TILE_DIR),$(REC_PART_DIR)/views)
 	$(call eco1_tile_view,ff,$(REC_TILE_DIR),$(REC_PART_DIR)/views)
 
-parasitics-tile-shrink-rec: route-tile-shrink-rec ## sign-off's extraction of release 1.2's routed shrunk tile
+parasitics-tile-shrink-rec: route-tile-shrink-rec ## sign-off's extraction of release 1.3's routed shrunk tile
 	$(call rec_parasitics,$(TILE)_shrink_rec,$(REC_SHRUNK_TILE_DIR))
 
-final-tile-shrink-rec: parasitics-tile-shrink-rec ## release 1.2's shrunk tile: the last repair on sign-off's extraction, final database and GDS
+final-tile-shrink-rec: parasitics-tile-shrink-rec ## release 1.3's shrunk tile: the last repair on sign-off's extraction, final database and GDS
 	$(call rec_tile_repair,$(REC_SHRUNK_TILE_DIR),$(REC_SHRUNK_PART_DIR)/views)
 	$(call eco1_tile_gds,$(REC_SHRUNK_TILE_DIR),$(REC_SHRUNK_PART_DIR)/views)
 
-views-tile-shrink-rec: final-tile-shrink-rec ## abstract and SS, TT and FF timing views of release 1.2's shrunk tile
+views-tile-shrink-rec: final-tile-shrink-rec ## abstract and SS, TT and FF timing views of release 1.3's shrunk tile
 	$(call eco1_tile_view,ss,$(REC_SHRUNK_TILE_DIR),$(REC_SHRUNK_PART_DIR)/views)
 	$(call eco1_tile_view,tt,$(REC_SHRUNK_TILE_DIR),$(REC_SHRUNK_PART_DIR)/views)
 	$(call eco1_tile_view,ff,$(REC_SHRUNK_TILE_DIR),$(REC_SHRUNK_PART_DIR)/views)
@@ -249,7 +249,7 @@ rec_clocks = mkdir -p $(1)/clocks && \
 	    --after $(1)/clocks/rec_ss.tsv $(1)/clocks/rec_ff.tsv --slew-limit-ps $(ECO1_SRAM_SLEW_LIMIT_PS) \
 	    --out $(1)/clocks/sram_clocks.tsv
 
-sram-clocks-part-rec: ## SRAM clock arrival and slew of release 1.2's base partition against release 1.0's, on sign-off's parasitics
+sram-clocks-part-rec: ## SRAM clock arrival and slew of release 1.3's base partition against release 1.0's, on sign-off's parasitics
 	$(call rec_clocks,$(REC_PART_DIR),$(REC_BASE_SIGNOFF_DIR),$(PART))
 
 sram-clocks-part-shrink-rec: ## the same for the shrunk partition
@@ -258,16 +258,16 @@ sram-clocks-part-shrink-rec: ## the same for the shrunk partition
 # SIGN-OFF
 # Each tile configuration judges its partition by that partition's own run.
 .PHONY: signoff-part-rec signoff-part-shrink-rec signoff-tile-rec signoff-tile-shrink-rec
-signoff-part-rec: layout-part-rec ## sign-off run of release 1.2's base partition
+signoff-part-rec: layout-part-rec ## sign-off run of release 1.3's base partition
 	signoff run signoff/$(PART)_rec.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(REC_PART_DIR)/so
 
-signoff-part-shrink-rec: layout-part-shrink-rec ## sign-off run of release 1.2's shrunk partition
+signoff-part-shrink-rec: layout-part-shrink-rec ## sign-off run of release 1.3's shrunk partition
 	signoff run signoff/$(PART)_shrink_rec.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(REC_SHRUNK_PART_DIR)/so
 
-signoff-tile-rec: final-tile-rec ## sign-off run of release 1.2's base tile
+signoff-tile-rec: final-tile-rec ## sign-off run of release 1.3's base tile
 	signoff run signoff/$(TILE)_rec.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(REC_TILE_DIR)/so
 
-signoff-tile-shrink-rec: final-tile-shrink-rec ## sign-off run of release 1.2's shrunk tile
+signoff-tile-shrink-rec: final-tile-shrink-rec ## sign-off run of release 1.3's shrunk tile
 	signoff run signoff/$(TILE)_shrink_rec.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(REC_SHRUNK_TILE_DIR)/so
 include tools/rec.mk
 
@@ -291,7 +291,7 @@ rec_correlation = rm -rf $(2)/correlation && \
 	    --out $(2)/correlation/table.tsv
 
 .PHONY: correlation-rec
-correlation-rec: ## flow against sign-off at the final stage of release 1.2's four configurations (needs their sign-off runs)
+correlation-rec: ## flow against sign-off at the final stage of release 1.3's four configurations (needs their sign-off runs)
 	@failed=0; \
 	$(call rec_correlation,$(PART),$(REC_PART_DIR),$(REC_PART_DIR)/6_final.spef,$(REC_PART_DIR)/views,$(PART)_rec) || failed=1; \
 	$(call rec_correlation,$(PART),$(REC_SHRUNK_PART_DIR),$(REC_SHRUNK_PART_DIR)/6_final.spef,$(REC_SHRUNK_PART_DIR)/views,$(PART)_shrink_rec) || failed=1; \
@@ -300,13 +300,13 @@ correlation-rec: ## flow against sign-off at the final stage of release 1.2's fo
 	exit $$failed
 
 # CI GATE
-# Release 1.2's base partition through placement with the gate's checks, and the placed netlist proved equal to
+# Release 1.3's base partition through placement with the gate's checks, and the placed netlist proved equal to
 # the patched RTL.
 .PHONY: ci-part-rec ci-equiv-rec
-ci-part-rec: eco1-rtl released-part-rec ## release 1.2's partition flow through placement, with the gate's checks
+ci-part-rec: eco2-rtl released-part-rec ## release 1.3's partition flow through placement, with the gate's checks
 	$(REC_PART_MAKE) RELEASED_TABLE=$(REC_PART_DIR)/released.tcl ci-part
 
-ci-equiv-rec: eco1-rtl ## prove release 1.2's placed partition netlist equal to the patched RTL
+ci-equiv-rec: eco2-rtl ## prove release 1.3's placed partition netlist equal to the patched RTL
 	$(REC_PART_MAKE) RELEASED_TABLE=$(REC_PART_DIR)/released.tcl ci-equiv
 
 # AIM CHOICE
@@ -329,9 +329,9 @@ aim-choice-rec: ## the base partition's placement and tree timed under each aim 
 	python3 flow/common/stage_correlation.py --runs $(REC_AIM_DIR) --signoff $(REC_PART_DIR)/so/timing --out $(REC_AIM_DIR)/table.tsv
 
 # PICTURES
-# Release 1.2's base partition and tile, with each SRAM clock gate marked, as for ECO 1.
+# Release 1.3's base partition and tile, with each SRAM clock gate marked, as for ECO 1.
 .PHONY: picture-rec
-picture-rec: ## doc/layout_part_rec.png and doc/layout_tile_rec.png from release 1.2's base revision
+picture-rec: ## doc/layout_part_rec.png and doc/layout_tile_rec.png from release 1.3's base revision
 	@test -f $(REC_PART_DIR)/6_final.def -a -f $(REC_TILE_DIR)/6_final.def || { echo "picture-rec: build final-tile-rec first"; exit 1; }
 	$(call eco1_picture,$(REC_PART_DIR)/6_final.def,doc/layout_part_rec.png,,,800 700)
 	$(call eco1_picture,$(REC_TILE_DIR)/6_final.def,doc/layout_tile_rec.png,$(REC_PART_DIR)/views/$(PART).lef,\

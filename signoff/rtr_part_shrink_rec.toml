@@ -1,12 +1,11 @@
 include = "signoff/rtr_part_shrink_rec.limits.toml"
-design = "designs/rtr_part_eco1.json"
+design = "designs/rtr_part_eco2.json"
 
-# Release 1.2's shrunk revision: the patched RTL laid out again by a flow that times as sign-off does, on
-# the base recovery partition's netlist, pins, macros and scan order. The synthesized netlist is that of the
-# patched RTL; the equivalence tool proves the shrunk partition equal to the base one. ROUTED names the database that the
-# run reads: the final one, or the routed one whose extraction the flow's last repair is timed on. SYNTH names
-# the netlist that equiv compares with: the synthesized one, or release 1.1's final netlist of the same level
-# for the proof on record.
+# Release 1.3's shrunk revision: the RTL with the ECO 1 and ECO 2 patches laid out again by the recovery flow,
+# on the base recovery partition's netlist, pins, macros and scan order. The synthesized netlist is that of
+# the patched RTL; the equivalence tool proves the shrunk partition equal to the base one. ROUTED names the
+# database that the run reads: the final one, or the routed one whose extraction the flow's last repair is
+# timed on. SYNTH names the netlist that equiv compares with.
 [vars]
 ROUTED = "6_final"
 SYNTH = "build/rtr_part_rec/layout/1_synth.v"
@@ -20,7 +19,7 @@ gds = "build/rtr_part_shrink_rec/6_final.gds"
 [frozen]
 start = "flow/released/rtr_part_shrink.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "Release 1.2 keeps release 1.1's ports, pins, pin order and outline, which chip integration holds, and its macros' places. The start holds these alone, written from release 1.1's final layout of this revision by flow/common/pin_outline_def.py, so placement compares the macros."
+reason = "Release 1.3 keeps the ports, pins, pin order and outline of releases 1.1 and 1.2, which chip integration holds, and its macros' places. The start holds these alone, written from release 1.1's final layout of this revision by flow/common/pin_outline_def.py, so placement compares the macros."
 
 # MEMORIES
 [[macro]]
@@ -81,7 +80,7 @@ mode = "func"
 figure = "die_area_um2"
 max = 13650
 
-# Release 1.2 places fewer cells in release 1.0's shrunk outline (54.6% there); nothing is padded.
+# Release 1.3 places fewer cells in release 1.0's shrunk outline (54.6% there); nothing is padded.
 [[goal]]
 figure = "utilisation_pct"
 max = 54.6
@@ -97,12 +96,12 @@ max = 70.0
 # gated SRAM pin has an edge in exactly the cycles in which its port's enable is high.
 [[extra_bench]]
 top = "rtr_tile_tb"
-files = ["build/eco1/rtl/tile/*.sv", "model/rtr_model_pkg.sv", "tb/rtr_tile_tb.sv", "eco/sram_clock_check.sv", "eco/clock_gate_check.sv"]
-inc = ["tb", "tests/cases"]
+files = ["build/eco2/rtl/tile/*.sv", "model/rtr_model_pkg.sv", "build/eco2/tb/rtr_tile_tb.sv", "eco/sram_clock_check.sv", "eco/clock_gate_check.sv"]
+inc = ["build/eco2/tb", "tests/cases"]
 plusargs = ["+test=workload", "+test=reset", "+test=backpressure"]
 
 # RECOVERY GOALS
-# Release 1.2 takes back what the pessimistic reading cost: power on the workload run at most release 1.1's
+# Release 1.3 takes back what the pessimistic reading cost: power on the workload run at most release 1.1's
 # figure of this level and revision (55.3 mW in sign-off 06), and at most 17,000 placed cells. SLVT share
 # and hold cells are counted by make recovery-goals.
 [[goal]]

@@ -1,11 +1,10 @@
 include = "signoff/rtr_tile_shrink_rec.limits.toml"
-design = "designs/rtr_tile_eco1.json"
+design = "designs/rtr_tile_eco2.json"
 
-# Release 1.2's shrunk revision: the base recovery tile's netlist, pins and macros on the shrunk outline, on
-# release 1.2's shrunk partition. As for the release, it is judged against the base's synthesized netlist.
+# Release 1.3's shrunk revision: the base recovery tile's netlist, pins and macros on the shrunk outline, on
+# release 1.3's shrunk partition. As for the release, it is judged against the base's synthesized netlist.
 # ROUTED names the database that the run reads: the final one, or the routed one whose extraction the flow's
-# last repair is timed on. SYNTH names the netlist that equiv compares with: the synthesized one, or release
-# 1.1's final netlist of the same level for the proof on record.
+# last repair is timed on. SYNTH names the netlist that equiv compares with.
 [vars]
 ROUTED = "6_final"
 SYNTH = "build/rtr_tile_rec/layout/1_synth.v"
@@ -19,10 +18,10 @@ gds = "build/rtr_tile_shrink_rec/6_final.gds"
 [frozen]
 start = "flow/released/rtr_tile_shrink.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "Release 1.2 keeps release 1.1's ports, pins, pin order and outline, which chip integration holds, and the places of its partitions and master table macros. The start holds these alone, written from release 1.1's final layout of this revision by flow/common/pin_outline_def.py, so placement compares the macros."
+reason = "Release 1.3 keeps the ports, pins, pin order and outline of releases 1.1 and 1.2, which chip integration holds, and the places of its partitions and master table macros. The start holds these alone, written from release 1.1's final layout of this revision by flow/common/pin_outline_def.py, so placement compares the macros."
 
 # PARTITION
-# Release 1.2's partition of the same revision, judged by its own run.
+# Release 1.3's partition of the same revision, judged by its own run.
 [[macro]]
 name = "rtr_part"
 lef = "build/rtr_part_shrink_rec/views/rtr_part.lef"
@@ -143,12 +142,12 @@ reason = "lockup latch on tbase_clk that ends the time-base segment of scan chai
 # gated SRAM pin has an edge in exactly the cycles in which its port's enable is high.
 [[extra_bench]]
 top = "rtr_tile_tb"
-files = ["model/rtr_model_pkg.sv", "tb/rtr_tile_tb.sv", "eco/sram_clock_check.sv", "eco/clock_gate_check.sv"]
-inc = ["tb", "tests/cases"]
+files = ["model/rtr_model_pkg.sv", "build/eco2/tb/rtr_tile_tb.sv", "eco/sram_clock_check.sv", "eco/clock_gate_check.sv"]
+inc = ["build/eco2/tb", "tests/cases"]
 plusargs = ["+test=workload", "+test=reset", "+test=backpressure"]
 
 # RECOVERY GOALS
-# Release 1.2 takes back what the pessimistic reading cost: power on the workload run at most release 1.1's
+# Release 1.3 takes back what the pessimistic reading cost: power on the workload run at most release 1.1's
 # figure of this level and revision (234.9 mW in sign-off 06). Hold cells are counted by make
 # recovery-goals.
 [[goal]]

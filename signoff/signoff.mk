@@ -209,11 +209,11 @@ ir-partitions-eco1:
 OWN_CHECK_TARGETS += floorplan-eco1 flat-timing-eco1 scan-shift-eco1 four-state-eco1 \
                      slvt-share-eco1 pin-revisions-eco1 ir-partitions-eco1
 
-# RELEASE 1.2
-# Every own check of release 1.0 on release 1.2's layouts and sign-off runs, the SRAM clock tables against
+# RELEASE 1.3
+# Every own check of release 1.0 on release 1.3's layouts and sign-off runs, the SRAM clock tables against
 # release 1.0's and DRC with two further draws of windows. The final partitions hold fewer cells in release
-# 1.0's outlines, so the floorplan check takes the plan's expected utilization of release 1.2 (47% and 52.5%,
-# plan "Recovery") in place of 50% and 56%, within the same 2 points.
+# 1.0's outlines, so the floorplan check takes the plan's expected utilization of the recovery layouts (47% and
+# 52.5%, plan "Recovery") in place of 50% and 56%, within the same 2 points.
 REC_PART_SIGNOFF        := $(REC_PART_DIR)/so
 REC_SHRUNK_PART_SIGNOFF := $(REC_SHRUNK_PART_DIR)/so
 REC_TILE_SIGNOFF        := $(REC_TILE_DIR)/so
