@@ -24,7 +24,8 @@
       "+test=wrap",
       "+test=reset",
       "+test=candidates",
-      "+test=flowlet_write"
+      "+test=flowlet_write",
+      "+test=score_write"
     ]
   },
   "spec": "doc/interface.rst",

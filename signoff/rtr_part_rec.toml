@@ -102,6 +102,18 @@ patch = "tests/faults/eco1_replica_gate.patch"
 command = "make eco1-bench BUILD=build_fault ECO1_BENCH_TESTS=reset THREADS=2"
 says = "reset: FAIL"
 
+# The threshold compared with the register as it stands, as before ECO 2, and the hop weights scored a cycle
+# late: each ECO 2 test on the patched RTL must fail.
+[[fault]]
+patch = "tests/faults/eco2_threshold_late.patch"
+command = "make eco2-bench BUILD=build_fault ECO2_BENCH_TESTS=flowlet_write THREADS=2"
+says = "flowlet_write: fail"
+
+[[fault]]
+patch = "tests/faults/eco2_score_late.patch"
+command = "make eco2-bench BUILD=build_fault ECO2_BENCH_TESTS=score_write THREADS=2"
+says = "score_write: fail"
+
 # RECOVERY GOALS
 # Release 1.3 takes back what the pessimistic reading cost: power on the workload run at most release 1.1's
 # figure of this level and revision (55.0 mW in sign-off 06), and at most 17,000 placed cells (18,422 in
