@@ -98,8 +98,9 @@ by what they check.
        with packets in flight.
      - serious
      - ``time_now`` holds for at least 12 cycles after the synchronized reset
-       and then counts on from its last value, so it never goes backwards. The
-       minimum ``tbase_rst_n`` is four ``tbase_clk`` periods.
+       and then counts on from its last value, so a time-base reset never
+       moves it backwards. The minimum ``tbase_rst_n`` is four ``tbase_clk``
+       periods.
      - ``tbase``, with a gap that spans a time-base reset, and an access in the
        first cycle after the hold
    * - R10

@@ -140,8 +140,9 @@ the edge at which the tile's south port register accepts the descriptor.
        FIFO
 
 The tag takes no part in the keep rule. Two active flows that share an index
-share one slot, which keeps both in order, and the mismatch only sets the
-collision flag and its counter.
+share one slot, which keeps both in order where that slot is valid in each
+flow's own route entry, and the mismatch only sets the collision flag and its
+counter.
 
 The flowlet table is a read-modify-write pipeline over eight
 ``fakeregfile_128x64`` banks. A descriptor that follows its own flowlet on the

@@ -293,19 +293,80 @@ final netlists. Three checks of our own cover what the patch changes:
   updates alone. Sign-off's fault check plants it and expects the ``reset``
   run to fail, which it does.
 
+ECO 2
+-----
+
+ECO 2 makes each descriptor compare its flowlet gap with the threshold of the
+FLOWLET value whose resolution gave its stamp. Its tests are added to a copy
+of the testbench by ``eco/eco2_test.patch``, and the recovery configurations
+run them with the other twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - What it covers
+   * - ``flowlet_write``
+     - On each partition, FLOWLET ``0x103E8`` (threshold 1000, resolution 1),
+       a descriptor X of a fresh index, and 250 cycles later a FLOWLET write
+       of ``0x80014`` (threshold 20, resolution 8) with its header at edge H
+       and its data at H+1. W repeats X's tuple at H+1+k and R at W+15, for
+       k from -3 to +10. W must keep X's path on the old value or take a new
+       path on the new one, R must keep W's path if W took a new one, and W
+       must use the old value for k of -2 or less. Every transfer is checked
+       at its edge, and one line a partition shows where W takes the new
+       value.
+   * - ``score_write``
+     - On each partition, a SCORE write between two values that pick
+       different slots of a group with three valid slots, and a descriptor
+       of a new flow at H+1+k for k from -3 to +10, in both directions. A
+       mix of the two values' fields picks a third slot. W must use the old
+       or the new value, and the old for k of -2 or less.
+
+The model applies a register write at its data flit. Inside a test's window
+the scoreboard checks each descriptor against the old and the new value, and
+fails on a route write, notification or queue-depth load near it. For a
+FLOWLET write it accepts either gap outcome and leaves the pair rule to the
+test, because the model's stamps cannot follow a change of unit.
+
+- ``make eco2-before`` runs ``flowlet_write`` on release 1.2's RTL, where it
+  must fail. It misses k = 4 to 7 on ``u_part0``, 2 to 5 on ``u_part1``, 0 to
+  3 on ``u_part2`` and -2 to +1 on ``u_part3``, in each case W and R both
+  taking new paths, and at k = -2 on ``u_part3`` W uses the new value though
+  accepted before the header.
+- ``make eco2-bench`` runs both tests and the twelve others on the patched
+  RTL. With the mend W takes the new FLOWLET from k = 8, 6, 4 and 2 on
+  ``u_part0`` to ``u_part3``, and the new SCORE from k = 5, 3, 1 and -1.
+- The base partition's configuration plants two faults: the threshold read
+  from the register at the compare again, which fails ``flowlet_write`` at
+  the same 16 cases, and the hop weights scored a cycle late, which fails
+  ``score_write``.
+
 Known limits
 ------------
 
 - The model follows the design's choice where outcomes are free, so two
   choices that give the same decision fields are not told apart.
-- Register writes to a partition are made only while it is idle and are read
-  back before traffic resumes, so their own window is not exercised. INJECT
-  is written the same way, so the case of a mask written with descriptors in
-  flight is not run.
+- Outside ``flowlet_write`` and ``score_write``, register writes to a
+  partition are made only while it is idle. Those two runs write on one port
+  of an otherwise idle tile, and check no edge after which the new value must
+  be in force (16 cycles after the data flit by the interface specification).
+  Their k ends at +10, and the latest partition takes the new FLOWLET at
+  k = 8. A delay of all three SCORE fields together would still give one
+  value a descriptor and passes ``score_write``; on ``u_part3`` the new SCORE
+  is used from k = -1, one edge from the bound. INJECT is never written with
+  descriptors in flight.
 - A descriptor that waits in the south skid behind a stalled partition reads
   its tables and takes its stamp late. Where a port's ready was low near a
   descriptor, the model lets it see route, queue-depth and congestion updates
   up to two cycles later plus one for each cycle the ready was low after its
   acceptance. The bound rests on the plan's two-entry skid and a pipeline that
-  never stalls, which the interface specification does not state.
+  never stalls, and is tighter than the interface specification's, which
+  allows any value in force up to the decision's acceptance at the north pins.
+- The bench checks no upper bound on a response, on the end of a route write
+  (32 cycles in the interface specification) or on the readies' rise after a
+  reset (263 or 264 cycles), and a run that stalls ends by the watchdog. The
+  model lets a congestion read miss a notification accepted exactly 8 cycles
+  before its header, one cycle more than the specification allows.
 - The time-base hold after ``tbase_rst_n`` is taken to end within 48 cycles.
