@@ -83,34 +83,36 @@ eco1-clock-check: eco1-rtl ## the SRAM clock checks on the patched RTL (ECO1_CLO
 ECO1_LOCKSTEP_DIR   := $(BUILD)/eco1/lockstep
 ECO1_LOCKSTEP_TESTS ?= workload forward replica ecc collide backpressure route notify tbase wrap reset candidates
 
-.PHONY: eco1-lockstep
-eco1-lockstep: eco1-rtl ## the testbench's runs on release 1.0's and the patched RTL, compared port by port each cycle
-	mkdir -p $(ECO1_LOCKSTEP_DIR)/release $(ECO1_LOCKSTEP_DIR)/patched
-	printf '%s\n' +incdir+tb +incdir+tests/cases $(RELEASE_RTL) $(sort $(wildcard models/*.v)) \
-	    model/rtr_model_pkg.sv tb/rtr_tile_tb.sv eco/lockstep_trace.sv > $(ECO1_LOCKSTEP_DIR)/release/files.f
-	printf '%s\n' +incdir+tb +incdir+tests/cases $(ECO1_ALL_RTL) $(sort $(wildcard models/*.v)) $(ECO1_SIM_MODELS) \
-	    model/rtr_model_pkg.sv tb/rtr_tile_tb.sv eco/lockstep_trace.sv > $(ECO1_LOCKSTEP_DIR)/patched/files.f
-	@status=0; \
-	for test in $(ECO1_LOCKSTEP_TESTS); do \
+# $(call lockstep,FOLDER,RELEASE SOURCES,PATCHED SOURCES,TESTS)
+lockstep = mkdir -p $(1)/release $(1)/patched && \
+	printf '%s\n' +incdir+tb +incdir+tests/cases $(2) $(sort $(wildcard models/*.v)) \
+	    model/rtr_model_pkg.sv tb/rtr_tile_tb.sv eco/lockstep_trace.sv > $(1)/release/files.f && \
+	printf '%s\n' +incdir+tb +incdir+tests/cases $(3) $(sort $(wildcard models/*.v)) \
+	    model/rtr_model_pkg.sv tb/rtr_tile_tb.sv eco/lockstep_trace.sv > $(1)/patched/files.f && \
+	status=0; \
+	for test in $(4); do \
 	  verdict=""; \
 	  for side in release patched; do \
-	    run=$(ECO1_LOCKSTEP_DIR)/$$side/$$test; \
+	    run=$(1)/$$side/$$test; \
 	    rm -f $$run.trace $$run.log; \
-	    poppy sim -f $(ECO1_LOCKSTEP_DIR)/$$side/files.f --top rtr_tile_tb --seed 1 --threads $(THREADS) \
+	    poppy sim -f $(1)/$$side/files.f --top rtr_tile_tb --seed 1 --threads $(THREADS) \
 	        +test=$$test +period_ns=1 +lockstep_trace=$$run.trace > $$run.log 2>&1; \
 	    code=$$?; \
 	    if [ $$code -ne 0 ] || ! grep -qx "BENCH PASS" $$run.log || grep -q "BENCH FAIL" $$run.log; then \
 	      verdict="$$verdict, bench FAIL on $$side ($$run.log)"; \
 	    fi; \
 	  done; \
-	  result=$$(python3 eco/lockstep_compare.py $(ECO1_LOCKSTEP_DIR)/release/$$test.trace \
-	      $(ECO1_LOCKSTEP_DIR)/patched/$$test.trace); \
+	  result=$$(python3 eco/lockstep_compare.py $(1)/release/$$test.trace $(1)/patched/$$test.trace); \
 	  same=$$?; \
 	  echo "$$test: $$result$$verdict"; \
 	  if [ $$same -ne 0 ] || [ -n "$$verdict" ]; then status=1; fi; \
 	done; \
-	echo "lockstep traces in $(ECO1_LOCKSTEP_DIR)"; \
+	echo "lockstep traces in $(1)"; \
 	exit $$status
+
+.PHONY: eco1-lockstep
+eco1-lockstep: eco1-rtl ## the testbench's runs on release 1.0's and the patched RTL, compared port by port each cycle
+	@$(call lockstep,$(ECO1_LOCKSTEP_DIR),$(RELEASE_RTL),$(ECO1_ALL_RTL) $(ECO1_SIM_MODELS),$(ECO1_LOCKSTEP_TESTS))
 
 # SYNTHESIS
 # The release's script and settings on the patched RTL. The tile reads the ECO partition's views once they

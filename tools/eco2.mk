@@ -34,5 +34,14 @@ eco2-bench: eco2-rtl eco2-tb ## the ECO 2 tests and the testbench's other runs (
 eco2-before: eco1-rtl eco2-tb ## the FLOWLET test of ECO 2 on release 1.2's RTL, where it must fail
 	@$(call eco2_bench,$(ECO2_BENCH_DIR)/release,$(ECO1_ALL_RTL),$(ECO2_FAILING),fail)
 
-# Both run among the own checks of release 1.3.
-REC_OWN_CHECK_TARGETS += eco2-bench eco2-before
+# LOCKSTEP WITH RELEASE 1.2
+# The locked testbench's twelve runs on release 1.2's RTL and on the RTL with ECO 2, compared port by port in
+# every cycle as for ECO 1. None of them writes FLOWLET with a descriptor in flight, so every trace must agree.
+ECO2_LOCKSTEP_DIR := $(BUILD)/eco2/lockstep
+
+.PHONY: eco2-lockstep
+eco2-lockstep: eco1-rtl eco2-rtl ## the testbench's runs on release 1.2's and release 1.3's RTL, compared port by port each cycle
+	@$(call lockstep,$(ECO2_LOCKSTEP_DIR),$(ECO1_ALL_RTL) $(ECO1_SIM_MODELS),$(ECO2_ALL_RTL) $(ECO1_SIM_MODELS),$(ECO1_LOCKSTEP_TESTS))
+
+# All three run among the own checks of release 1.3.
+REC_OWN_CHECK_TARGETS += eco2-bench eco2-before eco2-lockstep
