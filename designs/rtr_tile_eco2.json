@@ -26,9 +26,7 @@
       "+test=tbase",
       "+test=wrap",
       "+test=reset",
-      "+test=candidates",
-      "+test=flowlet_write",
-      "+test=score_write"
+      "+test=candidates"
     ]
   },
   "spec": "doc/interface.rst",

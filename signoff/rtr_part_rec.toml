@@ -94,6 +94,14 @@ files = ["build/eco2/rtl/tile/*.sv", "model/rtr_model_pkg.sv", "build/eco2/tb/rt
 inc = ["build/eco2/tb", "tests/cases"]
 plusargs = ["+test=workload", "+test=reset", "+test=backpressure"]
 
+# ECO 2's runs, FLOWLET and SCORE writes against descriptors in flight on every partition. The bench holds
+# twelve runs at most, so they stand here beside the testbench's own.
+[[extra_bench]]
+top = "rtr_tile_tb"
+files = ["build/eco2/rtl/tile/*.sv", "model/rtr_model_pkg.sv", "build/eco2/tb/rtr_tile_tb.sv"]
+inc = ["build/eco2/tb", "tests/cases"]
+plusargs = ["+test=flowlet_write", "+test=score_write"]
+
 # FAULTS
 # Review row E2: the replica write clocks gated by the ring's updates alone leave the replicas uncleared, which
 # the reset run of the locked testbench on the patched RTL must show.

@@ -100,6 +100,14 @@ files = ["build/eco2/rtl/tile/*.sv", "model/rtr_model_pkg.sv", "build/eco2/tb/rt
 inc = ["build/eco2/tb", "tests/cases"]
 plusargs = ["+test=workload", "+test=reset", "+test=backpressure"]
 
+# ECO 2's runs, FLOWLET and SCORE writes against descriptors in flight on every partition. The bench holds
+# twelve runs at most, so they stand here beside the testbench's own.
+[[extra_bench]]
+top = "rtr_tile_tb"
+files = ["build/eco2/rtl/tile/*.sv", "model/rtr_model_pkg.sv", "build/eco2/tb/rtr_tile_tb.sv"]
+inc = ["build/eco2/tb", "tests/cases"]
+plusargs = ["+test=flowlet_write", "+test=score_write"]
+
 # RECOVERY GOALS
 # Release 1.3 takes back what the pessimistic reading cost: power on the workload run at most release 1.1's
 # figure of this level and revision (55.3 mW in sign-off 06), and at most 17,000 placed cells. SLVT share
