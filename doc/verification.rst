@@ -298,8 +298,10 @@ ECO 2
 
 ECO 2 makes each descriptor compare its flowlet gap with the threshold of the
 FLOWLET value whose resolution gave its stamp. Its tests are added to a copy
-of the testbench by ``eco/eco2_test.patch``, and the recovery configurations
-run them with the other twelve.
+of the testbench by ``eco/eco2_test.patch``. The sign-off bench holds twelve
+runs at most, so the recovery configurations run them as an extra bench,
+which sign-off's coverage and mutant checks run and which must pass there with
+no mutant.
 
 .. list-table::
    :header-rows: 1
