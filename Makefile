@@ -173,8 +173,10 @@ signoff-release-1.1:
 # sign-off run starts once its layout and its partition's run are done, and the further DRC draws
 # (drc-seeds-rec) start, at low priority, as soon as the layouts that they read exist. The own checks other
 # than those draws run once the four sign-off runs are done, then hand-off, and the draws are judged last.
+# The testbench's copy, which every sign-off run reads, is made first.
 signoff-release-1.3:
 	@$(signoff_functions); \
+	run eco2-tb; \
 	run layout-part-rec; \
 	background signoff-part-rec & part_run=$$!; \
 	background layout-part-shrink-rec & shrink_layout=$$!; \

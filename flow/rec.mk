@@ -258,16 +258,16 @@ sram-clocks-part-shrink-rec: ## the same for the shrunk partition
 # SIGN-OFF
 # Each tile configuration judges its partition by that partition's own run.
 .PHONY: signoff-part-rec signoff-part-shrink-rec signoff-tile-rec signoff-tile-shrink-rec
-signoff-part-rec: layout-part-rec ## sign-off run of release 1.3's base partition
+signoff-part-rec: layout-part-rec eco2-tb ## sign-off run of release 1.3's base partition
 	signoff run signoff/$(PART)_rec.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(REC_PART_DIR)/so
 
-signoff-part-shrink-rec: layout-part-shrink-rec ## sign-off run of release 1.3's shrunk partition
+signoff-part-shrink-rec: layout-part-shrink-rec eco2-tb ## sign-off run of release 1.3's shrunk partition
 	signoff run signoff/$(PART)_shrink_rec.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(REC_SHRUNK_PART_DIR)/so
 
-signoff-tile-rec: final-tile-rec ## sign-off run of release 1.3's base tile
+signoff-tile-rec: final-tile-rec eco2-tb ## sign-off run of release 1.3's base tile
 	signoff run signoff/$(TILE)_rec.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(REC_TILE_DIR)/so
 
-signoff-tile-shrink-rec: final-tile-shrink-rec ## sign-off run of release 1.3's shrunk tile
+signoff-tile-shrink-rec: final-tile-shrink-rec eco2-tb ## sign-off run of release 1.3's shrunk tile
 	signoff run signoff/$(TILE)_shrink_rec.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(REC_SHRUNK_TILE_DIR)/so
 include tools/rec.mk
 

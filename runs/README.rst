@@ -484,3 +484,4 @@ Sign-off runs
 - ``rec_02_layouts.rst``: release 1.2's four configurations in the working build: both partitions SIGNOFF PASS (15,730 and 15,863 placed cells, 430 and 431 hold cells, 4.8% and 7.8% SLVT, 54.78 and 54.92 mW), the base tile open only on its listed drop row with 699 own hold cells, the shrunk tile's last repair not closing; the first layouts' pin, SRAM clock gate and tile repair faults and their fixes, and the frozen check failing on a moved pin.
 - ``rec_03_earlier_releases.rst``: releases 1.0 and 1.1 rebuilt after release 1.2's changes to shared scripts, every final DEF and netlist identical to sign-off 06's.
 - ``signoff_07_release12.rst``: release 1.2 (commit 586e549), ``make signoff`` from a clean checkout in 169 minutes: both recovery partitions SIGNOFF PASS, both recovery tiles open only on their listed static-drop rows with our own drop check passing, every recovery goal met, two further DRC seeds on each layout clean, listed misses for the SRAM clock offsets, the tiles' correlation band and the base tile's port-register skew (30.07 ps against 30); the final correlation table, each tile proved equal to release 1.1's, release 1.2's hand-off folders built.
+- ``eco2_tests.rst``: ECO 2, a FLOWLET write in traffic: the threshold read four edges after the stamp, its fix (the threshold carried with the stamp), ``flowlet_write`` missing the sixteen cases of release 1.2's RTL and none after the fix, ``score_write`` passing on both and failing on its planted fault, and the twelve runs in lockstep with release 1.2's RTL.
