@@ -1,4 +1,4 @@
-"""Release 1.2's recovery goals, counted in the final DEFs.
+"""The recovery goals, counted in the final DEFs.
 
     recovery_goals.py part LAYOUT.def ... tile LAYOUT.def ...
 

@@ -1,4 +1,4 @@
-"""Sets each SRAM clock pin of release 1.2 beside release 1.0's, at SS and FF.
+"""Sets each SRAM clock pin of the recovery layout beside release 1.0's, at SS and FF.
 
     sram_clocks.py --before SS FF --after SS FF --slew-limit-ps PS --out FILE
 
@@ -43,8 +43,8 @@ for corner, before_path, after_path in (("SS", args.before[0], args.after[0]), (
     after, after_mean = read_table(after_path)
     if set(before) != set(after):
         sys.exit(f"sram clocks: the tables at {corner} name different pins")
-    lines.append(f"{corner}: mean register clock arrival {before_mean:.1f} in release 1.0, {after_mean:.1f} in release 1.2")
-    lines.append("pin\tarrival 1.0\tarrival 1.2\toffset 1.0\toffset 1.2\toffset moved\tslew 1.2")
+    lines.append(f"{corner}: mean register clock arrival {before_mean:.1f} in release 1.0, {after_mean:.1f} in the recovery layout")
+    lines.append("pin\tarrival 1.0\tarrival rec\toffset 1.0\toffset rec\toffset moved\tslew rec")
     for pin in sorted(before):
         (arrival_before, _), (arrival_after, slew_after) = before[pin], after[pin]
         offset_before, offset_after = arrival_before - before_mean, arrival_after - after_mean

@@ -1,6 +1,6 @@
 # SRAM clock table of a partition layout (flow/rtr_part_eco1/sram_clocks.tcl), with one more row: the mean
 # and the spread of the late arrival of every register clock pin on the free-running clock, against which
-# release 1.2's SRAM clocks are set beside release 1.0's.
+# the recovery layout's SRAM clocks are set beside release 1.0's.
 source $::env(FLOW_DIR)/rtr_part_eco1/sram_clocks.tcl
 
 set arrivals {}
