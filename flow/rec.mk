@@ -172,7 +172,10 @@ REC_TILE_SETUP_MARGIN := 0
 REC_TILE_REPAIR_INPUTS = $(TILE_SCRIPTS)/setup.tcl $(TILE_SCRIPTS)/config.mk $(TILE_FUNC_SDC) $(TILE_SDC) \
                          tools/hooks/hold_options.tcl tools/hooks/eco_timing.tcl flow/common/eco.tcl flow/common/report.tcl \
                          flow/common/spef_without.py flow/rtr_tile_rec/repair.tcl tools/hooks/route_mend.tcl \
-                         flow/common/pin_crossings.py
+                         flow/common/pin_crossings.py flow/common/v0_crossings.py
+# The kit's cell GDS, whose V0 shapes the repair reads with the Python that has the klayout module.
+REC_CELL_GDS          := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+REC_KLAYOUT_PYTHON    ?= $(PYTHON_EXE)
 
 # $(call rec_tile_repair,FOLDER,PARTITION VIEWS)
 # The nets whose M1 crosses one of their own pins' horizontal bars in the routed tile
@@ -182,12 +185,14 @@ rec_tile_repair = $(call stage,$(1)/6_final.def,\
 	    $(2)/$(PART)_ss.lib $(2)/$(PART)_ff.lib $(REC_TILE_REPAIR_INPUTS),\
 	    $(PNR_VERSION) $(REC_TILE_HOLD_MARGIN) $(REC_TILE_SETUP_MARGIN),\
 	    mkdir -p $(1)/reports && \
+	    { [ -x "$(REC_KLAYOUT_PYTHON)" ] || { echo "no Python with the klayout module (REC_KLAYOUT_PYTHON)"; exit 1; }; } && \
 	    python3 flow/common/pin_crossings.py $(1)/layout/6_final.def $(1)/reports/6_0_pin_crossings.txt $(CELL_LEFS) && \
 	    $(call eco1_tile_stage,$(1),$(2),6_repair,flow/rtr_tile_rec/repair.tcl,\
 	        REPAIR_START_DB=$(abspath $(1))/layout/6_final.odb REPAIR_SPEF_DIR=$(abspath $(1))/layout/so/parasitics \
 	        REPAIR_SDC_FILE=$(CURDIR)/$(TILE_FUNC_SDC) REPAIR_TIMING_HOOK=$(CURDIR)/tools/hooks/eco_timing.tcl \
 	        REPAIR_HOLD_MARGIN=$(REC_TILE_HOLD_MARGIN) REPAIR_SETUP_MARGIN=$(REC_TILE_SETUP_MARGIN) \
-	        REPAIR_CROSSING_NETS=$(abspath $(1))/reports/6_0_pin_crossings.txt REPAIR_CELL_LEFS='$(CELL_LEFS)'))
+	        REPAIR_CROSSING_NETS=$(abspath $(1))/reports/6_0_pin_crossings.txt REPAIR_CELL_LEFS='$(CELL_LEFS)' \
+	        REPAIR_CELL_GDS='$(REC_CELL_GDS)' REPAIR_KLAYOUT_PYTHON=$(REC_KLAYOUT_PYTHON)))
 
 .PHONY: parasitics-tile-rec final-tile-rec views-tile-rec parasitics-tile-shrink-rec final-tile-shrink-rec views-tile-shrink-rec
 parasitics-tile-rec: route-tile-rec ## sign-off's extraction of release 1.3's routed base tile

@@ -120,7 +120,7 @@ puts "repair: [llength $::crossing_nets] nets that cross their own pins on M1 to
 
 # NETS lose their wires and are routed again, with the router's markers in the round's report; returns
 # their names.
-proc route_again {name nets} {
+proc route_again {name nets {bottom M1}} {
   global_route -start_incremental
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
@@ -129,7 +129,7 @@ proc route_again {name nets} {
   }
   global_route -end_incremental
   detailed_route -output_drc $::reports/${name}_drc.rpt \
-    -bottom_routing_layer M1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -bottom_routing_layer $bottom -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) {*}$::via_in_pin
   return [lmap net $nets { $net getName }]
 }
@@ -155,6 +155,29 @@ proc crossing_nets {file} {
   }
   close $channel
   return $nets
+}
+
+# The nets among those that cross their own pins whose crossing M1 lies over a V0 of the cell under the bar
+# (flow/common/v0_crossings.py, with the kit's cell GDS), read on a DEF written beside the round's reports.
+proc crossings_over_v0 {file} {
+  write_def $file.def
+  set text [exec $::env(REPAIR_KLAYOUT_PYTHON) $::env(FLOW_DIR)/common/v0_crossings.py $file.def \
+    {*}$::env(REPAIR_CELL_LEFS) -- {*}$::env(REPAIR_CELL_GDS)]
+  file delete $file.def
+  puts $text
+  set nets {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+) at \S+ \(.*\): over V0$} $line -> name]} continue
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "repair: net $name of the crossings over a V0 not in the design"
+    }
+    lappend nets $net
+  }
+  return [lsort -unique $nets]
 }
 
 # Markers that a route leaves are mended by the router's own command (tools/hooks/route_mend.tcl), as the
@@ -230,6 +253,24 @@ proc repair_round {name} {
   # seed of the router left three of them open on the base tile, which three mends did not close.)
   set left [crossing_nets $::reports/${name}_crossings]
   puts "repair: $name, [llength $left] nets cross their own pins on M1 after the round: [lmap net $left { $net getName }]"
+  # A crossing left over a V0 is the pattern of a V0.M1.AUX.3 marker: the first shrunk tile of release 1.3 kept
+  # two after the round, and sign-off's DRC found one of them. Those nets are routed once more with M1 closed to
+  # wires, so that they reach their pins by vias alone, and the run stops if such a crossing remains.
+  set over [crossings_over_v0 $::reports/${name}_v0]
+  if {[llength $over]} {
+    puts "repair: $name, [llength $over] nets cross their own pins over a V0, routed again above M1: [lmap net $over { $net getName }]"
+    set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    lappend changed {*}[route_again ${name}_v0 $over M2]
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+      -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    lappend changed {*}[mend_markers ${name}_v0]
+    set left [crossing_nets $::reports/${name}_crossings]
+    puts "repair: $name, [llength $left] nets cross their own pins on M1 after the second route: [lmap net $left { $net getName }]"
+    set over [crossings_over_v0 $::reports/${name}_v0]
+    if {[llength $over]} {
+      error "repair: $name, crossings over a V0 left on [lmap net $over { $net getName }]"
+    }
+  }
   filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
   global_connect
   check_placement
