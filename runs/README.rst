@@ -485,3 +485,4 @@ Sign-off runs
 - ``rec_03_earlier_releases.rst``: releases 1.0 and 1.1 rebuilt after release 1.2's changes to shared scripts, every final DEF and netlist identical to sign-off 06's.
 - ``signoff_07_release12.rst``: release 1.2 (commit 586e549), ``make signoff`` from a clean checkout in 169 minutes: both recovery partitions SIGNOFF PASS, both recovery tiles open only on their listed static-drop rows with our own drop check passing, every recovery goal met, two further DRC seeds on each layout clean, listed misses for the SRAM clock offsets, the tiles' correlation band and the base tile's port-register skew (30.07 ps against 30); the final correlation table, each tile proved equal to release 1.1's, release 1.2's hand-off folders built.
 - ``eco2_tests.rst``: ECO 2, a FLOWLET write in traffic: the threshold read four edges after the stamp, its fix (the threshold carried with the stamp), ``flowlet_write`` missing the sixteen cases of release 1.2's RTL and none after the fix, ``score_write`` passing on both and failing on its planted fault, and the twelve runs in lockstep with release 1.2's RTL.
+- ``signoff_08_release13.rst``: release 1.3, ``make signoff`` in a fresh clone at 458cd05 (stopped after 95 minutes on the shrunk tile's V0.M1.AUX.3 marker) and again at d22695d after the tile repair's fix for crossings over a V0: both recovery partitions SIGNOFF PASS, both recovery tiles open only on their listed static-drop rows, every recovery goal met, the shrunk tile's port-register skew and two flat-timing readings listed.

@@ -29,18 +29,18 @@ rtr_part_eco1,timed_endpoints,16844
 rtr_part_eco1,wire_length_um,179078
 rtr_part_rec,bench_decisions_per_port_cycle,1
 rtr_part_rec,bench_latency_cycles,9
-rtr_part_rec,cell_area_um2,2565.39
+rtr_part_rec,cell_area_um2,2601.58
 rtr_part_rec,core_area_um2,14556.7
 rtr_part_rec,die_area_um2,15083.9
 rtr_part_rec,excepted_endpoints,0
 rtr_part_rec,exceptions,2
-rtr_part_rec,hold_slack_ns,0.005846
+rtr_part_rec,hold_slack_ns,0.006058
 rtr_part_rec,period_ns,1
-rtr_part_rec,power_mw,54.7826
-rtr_part_rec,setup_slack_ns,0.054608
-rtr_part_rec,synth_cells,12846
-rtr_part_rec,timed_endpoints,16844
-rtr_part_rec,wire_length_um,162114
+rtr_part_rec,power_mw,54.9459
+rtr_part_rec,setup_slack_ns,0.041955
+rtr_part_rec,synth_cells,12962
+rtr_part_rec,timed_endpoints,17100
+rtr_part_rec,wire_length_um,168762
 rtr_part_shrink,bench_decisions_per_port_cycle,1
 rtr_part_shrink,bench_latency_cycles,9
 rtr_part_shrink,cell_area_um2,2801.82
@@ -71,18 +71,18 @@ rtr_part_shrink_eco1,timed_endpoints,16844
 rtr_part_shrink_eco1,wire_length_um,208046
 rtr_part_shrink_rec,bench_decisions_per_port_cycle,1
 rtr_part_shrink_rec,bench_latency_cycles,9
-rtr_part_shrink_rec,cell_area_um2,2575.48
+rtr_part_shrink_rec,cell_area_um2,2605.07
 rtr_part_shrink_rec,core_area_um2,13017
 rtr_part_shrink_rec,die_area_um2,13518.6
 rtr_part_shrink_rec,excepted_endpoints,0
 rtr_part_shrink_rec,exceptions,2
-rtr_part_shrink_rec,hold_slack_ns,0.00614
+rtr_part_shrink_rec,hold_slack_ns,0.007172
 rtr_part_shrink_rec,period_ns,1
-rtr_part_shrink_rec,power_mw,54.9247
-rtr_part_shrink_rec,setup_slack_ns,0.021453
-rtr_part_shrink_rec,synth_cells,12846
-rtr_part_shrink_rec,timed_endpoints,16844
-rtr_part_shrink_rec,wire_length_um,191326
+rtr_part_shrink_rec,power_mw,55.0321
+rtr_part_shrink_rec,setup_slack_ns,0.053718
+rtr_part_shrink_rec,synth_cells,12962
+rtr_part_shrink_rec,timed_endpoints,17100
+rtr_part_shrink_rec,wire_length_um,190961
 rtr_tile,bench_decisions_per_port_cycle,1
 rtr_tile,bench_latency_cycles,9
 rtr_tile,cell_area_um2,4067.21
@@ -115,19 +115,19 @@ rtr_tile_eco1,timed_endpoints,35018
 rtr_tile_eco1,wire_length_um,657190
 rtr_tile_rec,bench_decisions_per_port_cycle,1
 rtr_tile_rec,bench_latency_cycles,9
-rtr_tile_rec,cell_area_um2,3980.98
+rtr_tile_rec,cell_area_um2,4012.58
 rtr_tile_rec,core_area_um2,95139.7
 rtr_tile_rec,die_area_um2,95941.3
 rtr_tile_rec,excepted_endpoints,112
 rtr_tile_rec,exceptions,12
-rtr_tile_rec,hold_slack_ns,0.001911
+rtr_tile_rec,hold_slack_ns,0.001612
 rtr_tile_rec,max_delays_ns,1
 rtr_tile_rec,period_ns,1
-rtr_tile_rec,power_mw,232.227
-rtr_tile_rec,setup_slack_ns,0.045066
-rtr_tile_rec,synth_cells,16378
+rtr_tile_rec,power_mw,233.308
+rtr_tile_rec,setup_slack_ns,0.04101
+rtr_tile_rec,synth_cells,16388
 rtr_tile_rec,timed_endpoints,35018
-rtr_tile_rec,wire_length_um,627586
+rtr_tile_rec,wire_length_um,647449
 rtr_tile_shrink,bench_decisions_per_port_cycle,1
 rtr_tile_shrink,bench_latency_cycles,9
 rtr_tile_shrink,cell_area_um2,4110.7
@@ -160,16 +160,16 @@ rtr_tile_shrink_eco1,timed_endpoints,35018
 rtr_tile_shrink_eco1,wire_length_um,677276
 rtr_tile_shrink_rec,bench_decisions_per_port_cycle,1
 rtr_tile_shrink_rec,bench_latency_cycles,9
-rtr_tile_shrink_rec,cell_area_um2,4005.75
+rtr_tile_shrink_rec,cell_area_um2,3979.42
 rtr_tile_shrink_rec,core_area_um2,87795.6
 rtr_tile_shrink_rec,die_area_um2,88586.9
 rtr_tile_shrink_rec,excepted_endpoints,112
 rtr_tile_shrink_rec,exceptions,12
-rtr_tile_shrink_rec,hold_slack_ns,0.001708
+rtr_tile_shrink_rec,hold_slack_ns,0.002524
 rtr_tile_shrink_rec,max_delays_ns,1
 rtr_tile_shrink_rec,period_ns,1
-rtr_tile_shrink_rec,power_mw,233.623
-rtr_tile_shrink_rec,setup_slack_ns,0.027642
-rtr_tile_shrink_rec,synth_cells,16378
+rtr_tile_shrink_rec,power_mw,233.638
+rtr_tile_shrink_rec,setup_slack_ns,0.035883
+rtr_tile_shrink_rec,synth_cells,16388
 rtr_tile_shrink_rec,timed_endpoints,35018
-rtr_tile_shrink_rec,wire_length_um,690570
+rtr_tile_shrink_rec,wire_length_um,689540
