@@ -402,8 +402,9 @@ rows are C1 to C5. Records are named by their titles in ``runs/``.
        (20 ``ICGx8DC`` a partition, 2 in the tile).
      - ``make sram-clocks-rec`` (slew and offset from the mean register
        clock at SS and FF against release 1.0's), sign-off clock slew of the
-       four recovery configurations; records "Release 1.2 layouts" and
-       "Sign-off 07" (offsets a listed miss, slews within the limit)
+       four recovery configurations; records "Release 1.2 layouts",
+       "Sign-off 07" and "Sign-off 08" (offsets a listed miss, slews within
+       the limit)
    * - C2
      - With the old pessimism gone, hold at FF rests on the flow's
        extraction, which can read an endpoint better than sign-off.
@@ -415,8 +416,9 @@ rows are C1 to C5. Records are named by their titles in ``runs/``.
        tile keeps 2 ps at its last repair, which takes the misses that its
        extraction probe found.
      - ``make correlation-rec`` on the four final layouts (no hold end over
-       the band; seven tile setup ends with over 100 ps of slack are, a listed
-       miss), ``make flat-timing-rec``; record "Sign-off 07"
+       the band; seven tile setup ends with over 100 ps of slack are in
+       release 1.2 and five with over 60 ps in release 1.3, a listed miss),
+       ``make flat-timing-rec``; records "Sign-off 07" and "Sign-off 08"
    * - C3
      - The aim setting has no home that keeps the earlier releases
        rebuildable.
@@ -434,7 +436,8 @@ rows are C1 to C5. Records are named by their titles in ``runs/``.
        build from the RTL and the patch alone; ``RELEASE=1.1`` and
        ``RELEASE=1.0`` select the earlier ones. The plan says which stepping
        takes each revision.
-     - the clean run of release 1.2 in 169 minutes; record "Sign-off 07"
+     - the clean run of release 1.2 in 169 minutes; record "Sign-off 07";
+       release 1.3's runs, record "Sign-off 08"
    * - C5
      - Nothing holds release 1.2's pins to the released ones.
      - serious
@@ -446,4 +449,4 @@ rows are C1 to C5. Records are named by their titles in ``runs/``.
      - frozen check of each recovery configuration, seen failing on a copy
        of the base partition's DEF with ``dec_valid`` moved 0.43 um (one pin
        and three places in the order); record "Release 1.2 layouts"; passed
-       in all four runs of sign-off 07
+       in all four runs of sign-offs 07 and 08

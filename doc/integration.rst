@@ -470,6 +470,30 @@ integration:
   16.9 ps in release 1.1, within the locked 50 ps but over the plan's 30 ps.
 - ``HANDOFF_RELEASE=1.1`` still gathers release 1.1's views.
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 (commit d22695d, sign-off 08) is release 1.2's recovery layout of
+the RTL with ECO 2 as well. ECO 2 changes one behaviour seen at the pins: a
+descriptor in flight across a FLOWLET write compares its flowlet gap with the
+threshold of the value whose resolution gave its stamp, so a flow whose idle
+gap is under both thresholds keeps its path. For chip integration:
+
+- Ports, pins, pin order, outline, the abstracts' footprints and the north pin
+  map are those of releases 1.1 and 1.2 at each revision, and the constraints,
+  port budgets and clocks do not change.
+- The timing models are new: ``make handoff`` (its default) writes release
+  1.3's folders under ``build/handoff/1.3``, with manifests that name release
+  1.3 and its commit. The partition's mean register insertion at SS is 208.3
+  ps (base) and 234.4 ps (shrunk) by the sign-off command, against 205.2 and
+  209.6 ps in release 1.2. Power is 54.9 and 55.0 mW a partition and 233.3
+  and 233.6 mW a tile.
+- The base tile's port registers spread 22.5 ps at SS by sign-off. The shrunk
+  tile's spread 42.3 ps, within the locked 50 ps but over the plan's 30 ps,
+  with ``u_congestion.lookup_sample[3]`` the latest at every corner.
+- ``HANDOFF_RELEASE=1.1`` gathers release 1.1's views; release 1.2's are
+  written by ``make handoff`` at commit 586e549.
+
 Open items
 ~~~~~~~~~~
 
@@ -478,8 +502,9 @@ Open items
   (SIGNOFF PASS), and left both tiles open only on the sign-off command's
   static-drop row, where our own check stands in. Its hand-off folders are
   those of that run (``make handoff HANDOFF_RELEASE=1.0``); release 1.1's are
-  those of sign-off 06 (``HANDOFF_RELEASE=1.1``), and the default folders are
-  release 1.2's (sign-off 07).
+  those of sign-off 06 (``HANDOFF_RELEASE=1.1``), release 1.2's those of
+  sign-off 07 at commit 586e549, and the default folders are release 1.3's
+  (sign-off 08).
 - The timing views are estimates wherever an SRAM macro is in the path.
 - The abstracts block every layer that a level routes on over its whole
   outline, the monitor keep-out included. The monitor is placed by the

@@ -1194,6 +1194,18 @@ to 700 hold cells (at most 800), power at or under release 1.1's 55.0 and
 which were sized for release 1.0's cells. Nothing is padded. The tile's own
 hold cells: at most 1,520, half of the 3,039 before the closure work.
 
+ECO 2: the threshold travels with the stamp (release 1.3)
+---------------------------------------------------------
+
+The partition takes a descriptor's stamp with the FLOWLET resolution as it
+enters (stage 2) and compares its gaps with the threshold at the edge from
+stage 6 to 7. Release 1.3 takes the threshold into the flowlet pipeline with
+the stamp and carries it to the compare, 16 flops in each of stages 3 to 6,
+so that one FLOWLET value serves each descriptor. SCORE's three fields feed
+the scorer at one edge, three edges after entry, and stay. The patch is
+applied after ECO 1's to a copy of release 1.0's RTL, and both revisions are
+laid out again by the recovery flow with the same pins, outlines and goals.
+
 Checks of our own
 -----------------
 
@@ -1241,3 +1253,17 @@ offsets of C1, the correlation band at the tiles (one base and six shrunk
 setup endpoints with over 100 ps of slack read up to 8.7 ps better in the
 flow), and the base tile's port-register skew, which sign-off reads at 30.07
 ps against the 30 ps of the table above.
+
+Release 1.3 is commit d22695d: release 1.2's recovery layout of the RTL with
+ECO 2 as well. Its ``make signoff`` (sign-off 08) ran from a clean checkout,
+and again in the same checkout after the tile repair's fix for a crossing over
+a V0 that the first run's DRC found on the shrunk tile. Both partitions pass
+(SIGNOFF PASS) and both tiles are open only on the same static-drop row, at 1.92% and 2.25%,
+where our own check reads 0.70% and 0.56%. Every recovery goal is met:
+15,874 and 16,062 placed cells a partition, 404 and 557 hold cells, 4.0% and
+5.7% SLVT, 1,346 and 894 hold cells of the tiles' own, power at or
+under release 1.1's at every level. Listed misses: the SRAM clock offsets of
+C1, the correlation band at the tiles, the shrunk tile's port-register skew
+(42.3 ps against the 30 ps of the table above) and the flat timing of both
+tiles (the base tile's ``u_part1`` 30.5 ps after its top, and the shrunk
+tile's port registers).
